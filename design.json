@@ -1,0 +1,29 @@
+{
+  "top": "menkar_zc",
+  "files": [
+    "rtl/menkar_zc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "axi_clk", "period_ns": 1.818, "target_ns": 1.818}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "menkar_zc_tb",
+    "files": ["tb/menkar_zc_ref.sv", "tb/menkar_zc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ps/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/menkar_zc_ref.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
