@@ -1,6 +1,11 @@
 {
   "top": "menkar_zc",
   "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/tag_ram.sv",
+    "rtl/entry_ram.sv",
     "rtl/menkar_zc.sv"
   ],
   "inc": [],
