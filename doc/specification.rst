@@ -1,0 +1,765 @@
+.. ===========================================================================
+.. specification.rst : Menkar-ZC datasheet and implementation plan
+.. ===========================================================================
+
+==========================
+Menkar-ZC specification
+==========================
+
+1 Design
+========
+
+Menkar-ZC is the depth-compression and fast-clear codec of one depth slice of
+the GPU. It takes half tiles of D24 depth from the depth-test unit on its west
+edge, rewrites the compression entry of each 8x8 tile in a 2-way cache of 512
+entries, and sends the new encoding east to the L2 slice, with the samples
+themselves whenever the tile is stored uncompressed. Entries move between the
+cache and the L2 slice over a credit-based fill and evict link. The block is
+hardened as one flat ASAP7 block, ``menkar_zc`` (top module ``menkar_zc``).
+
+The main figures are listed in the following table. Figures marked plan are
+targets and not results.
+
+=====================  =======================================================
+Item                   Value
+=====================  =======================================================
+Core clock             1.1 GHz (909 ps) at SS, 0.63 V, 100 C
+Register clock         550 MHz (1.818 ns), from the source of the core clock
+Throughput             one tile in 2 cycles, 32 samples per cycle
+Latency                at most 13 cycles (section 4)
+Cache                  2 ways of 256 sets, 512 tiles
+Memories               one fakeram_256x64, four fakeram_256x128
+Cells                  about 50,000 placed (plan)
+Core                   150 x 200 um at 54% utilization (plan)
+Modes                  func, shift
+=====================  =======================================================
+
+The clock follows from the depth rate of the GPU. The 16 depth slices must
+take 563 Gsample/s together, and one slice takes 32 samples per cycle. The
+clock must therefore be at least 563e9 / 16 / 32 = 1.0996 GHz. It is set at
+1.1 GHz, at which the 16 slices take 563.2 Gsample/s.
+
+The behaviour at the ports and registers is defined in the Menkar-ZC
+interface document, which the RTL, the reference model and the testbench
+share. Where this specification describes the inside of the block, the
+interface document governs what is seen outside it.
+
+2 Function
+==========
+
+A tile arrives as two half tiles, H0 (rows 0 to 3) and then H1 (rows 4 to 7).
+Each half carries 32 samples of 24 bits and 32 coverage bits, and H0 also
+carries the tile address, the opcode (write or clear) and the clear-value
+index. Each tile is a read-modify-write of its cache entry. The entry is
+decoded into 64 samples, either from its stored planes or from one of 16
+clear values, the covered samples are replaced by the incoming ones, and the
+plane fitter tries to describe the merged tile with one or two planes. The
+tile leaves east with its new entry. A tile that cannot be fitted spills and
+leaves with its samples and a byte mask, and it stays uncompressed until a
+fully covered write or a clear. The decoding, merging and fitting rules are
+given in the Menkar-ZC interface, section 5.
+
+The block is built from the units in the following table.
+
+==================  ==========================================================
+Unit                Function
+==================  ==========================================================
+Ingress             west link, skid buffer, tag lookup, issue into the pipe
+Tile pipe           entry decode, merge, plane derivation, fitter, output
+Miss and flush      victim choice, evict and fill requests, flush sweep
+Register file       AXI4-Lite port, CLEAR_VALUE, MODE, CONTROL and STATUS
+Memories            tag_ram and entry_ram_0 to entry_ram_3 behind wrappers
+==================  ==========================================================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has the two clocks listed in the following table. Both come from
+one source outside the block, and each rising edge of ``axi_clk`` coincides
+with a rising edge of ``clk`` at the ports.
+
+=========  =========  ========================================================
+Port       Period     Domain
+=========  =========  ========================================================
+clk        0.909 ns   ingress, tile pipe, cache, miss and flush, L2 link
+axi_clk    1.818 ns   register file and its AXI4-Lite port
+=========  =========  ========================================================
+
+Paths between the two domains are ordinary synchronous paths and have no
+synchronizer. A path from clk into the register file has one clk period,
+because it can be launched at the clk edge between two axi_clk edges. A
+signal from the register file to the core changes only at axi_clk edges and
+is seen by the core for two clk cycles. The flush request is such a signal,
+and the core starts a flush on its rising edge only. The levels that the core
+returns (flush busy, miss pending) are read by the register file at its own
+edges.
+
+3.2 Resets
+----------
+
+Each reset acts on its own domain alone. Both are active low, are asserted
+and released on their clock's edge, and pass a two-flop synchronizer on that
+clock before they are applied as synchronous resets. The synchronizers are
+bypassed when ``scan_mode`` is high. The resets are listed in the following
+table.
+
+==========  ========  ==============  ========================================
+Port        Domain    Minimum length  Effect
+==========  ========  ==============  ========================================
+rst_n       clk       4 clk cycles    empties the pipe and the skid buffer,
+                                      drops the cache entries without evicts,
+                                      ends a flush, restores the 2 credits and
+                                      the slot phase, starts the tag sweep
+axi_rst_n   axi_clk   4 axi_clk       returns the registers to their reset
+                      cycles          values, abandons a transfer in progress
+==========  ========  ==============  ========================================
+
+The minimum length is derived from the synchronizer. A reset that is low for
+4 cycles leaves the synchronizer two edges later, still 4 cycles long, and is
+applied at 4 consecutive edges. One edge is enough to clear the valid bits,
+the credit count, the slot phase and the sweep counter, because all of them
+have a synchronous reset. The remaining edges are margin for the L2 end of
+the link, which is reset by the same ``rst_n``. The register-file reset
+clears the AXI4-Lite handshake and the registers in one edge. The behaviour
+of the ports during and after each reset, including the cycle at which each
+port is ready again, is given in the Menkar-ZC interface, section 8.
+
+After a core reset the tag sweep writes an invalid tag word to each of the 256
+sets, one set per cycle, since no lookup runs during the sweep. It ends 256
+cycles after the reset is released, and ``in_ready`` rises at the next H0
+edge. The count from the rise of ``rst_n`` is about 2 + 256 + 2 = 260 cycles,
+against the bound of 300 in the interface. A sweep that kept to the write
+slots would take 512 cycles and miss that bound. Until the sweep ends, the
+block ignores ``l2_req_credit`` and ``l2_fill_valid``, because pulses sent
+before the reset can still be on the link.
+
+The core and the register file keep running through the reset of the other
+domain. A flush that was requested before a register-file reset is completed,
+because the flush state is held in the clk domain. A core reset ends a flush
+in progress, since the entries are dropped in any case, and STATUS.flush busy
+then reads 0.
+
+3.3 Modes
+---------
+
+Two modes are signed off. Their settings are listed in the following table.
+
+=======  ========  ========  =======  =========  =============================
+Mode     clk       axi_clk   scan_en  scan_mode  Use
+=======  ========  ========  =======  =========  =============================
+func     0.909 ns  1.818 ns  0        0          normal operation
+shift    5.0 ns    5.0 ns    1        1          scan load and unload
+=======  ========  ========  =======  =========  =============================
+
+In shift mode the clock gates are held open through their test enable, which
+is driven by ``scan_en``, and both resets reach the logic directly from their
+ports.
+
+4 Pipeline
+==========
+
+The pipe does not stall. A tile enters it only once its entry is resident and
+both of its halves are held, and it leaves after a fixed number of cycles.
+Ahead of the pipe, the ingress stage (ING) captures each half from the port
+into a skid buffer and looks the tile's tag up as its H0 is captured. A tile
+is issued into IN when its tag hits, both halves are held and the cycle is a
+read slot.
+
+The stages are listed in the following table, with the cycle in which a
+tile's H0 is in each. Cycle 0 is the cycle in which H0 is in IN. The H1 of
+the tile follows one cycle later through the same stages.
+
+=====  =====  ================================================================
+Cycle  Stage  Work
+=====  =====  ================================================================
+-2     ING    H0 captured behind the port, tag read launched
+-1     ING    tag compare, H1 captured, issue decided, tag word rewritten
+0      IN     input register of the pipe, entry read of the hit way launched
+1      LK     entry register (or the new entry of an older same-address
+              tile), clear value looked up, address match against older tiles
+2      PC     decode precompute: row terms (4 anchor + y dy + 2) and column
+              terms (x dx) of both stored planes
+3      DEC    32 decode lanes: row term plus column term, shifted right by 2,
+              plane chosen by the select bit, or the clear value
+4      MRG    covered samples replace the decoded or forwarded samples
+6      PD     candidate planes A and B derived from the merged tile
+7      FPC    fitter precompute of the row and column terms of both
+              candidates
+8      EVL    64 lanes: both candidates predicted and compared on a half tile,
+              match bits registered
+10     FIT    fit or spill from the 64 registered per-sample results of the
+              tile in one cycle, new entry formed
+11     OUT    output register, entry written to the hit way
+=====  =====  ================================================================
+
+The latency is counted as in the Menkar-ZC interface, section 6.3. For a tile
+whose halves arrive back to back, H0 is captured in cycle -2 and its result
+is in the output register in cycle 11, which is 13 cycles. The bound is 13,
+which leaves no room for another stage. A tile that waits in the skid buffer,
+for its H1 or behind a miss or a flush, is counted from the end of that wait
+and takes 11 cycles from IN to OUT.
+
+An H0 is accepted only at an edge that lets it reach IN in a read slot, and a
+gap on the link therefore does not shift the slot phase. Because ``in_ready``
+is registered, a miss is known only after the next H0 has been accepted. The
+skid buffer holds two tiles for this reason: the tile that missed and the one
+behind it. After a stall, ``in_ready`` is raised at the H0 edge at which the
+last held tile is due to enter IN. A tile accepted there enters IN two edges
+later, unless the held tile misses again on its repeated lookup, which starts
+a new stall.
+
+5 Memories
+==========
+
+The memories are listed in the following table. Each is single ported and is
+reached through a wrapper. The wrappers carry their own simulation model,
+because the model shipped with the fakeram views ORs the written data into
+the word.
+
+============  ===============  ===============================================
+Instance      Macro            Contents
+============  ===============  ===============================================
+tag_ram       fakeram_256x64   per set: valid, dirty and 16-bit tag of both
+                               ways, one LRU bit (37 of 64 bits used)
+entry_ram_0   fakeram_256x128  way 0, entry bits 127:0
+entry_ram_1   fakeram_256x128  way 1, entry bits 127:0
+entry_ram_2   fakeram_256x128  way 0, entry bits 255:128
+entry_ram_3   fakeram_256x128  way 1, entry bits 255:128
+============  ===============  ===============================================
+
+A tile address has 24 bits. Bits 7:0 select the set and bits 23:8 are the
+tag. The entry is a 256-bit word whose fields are given in the Menkar-ZC
+interface, section 4. It is the same word in the cache and on the L2 link.
+
+A tile needs one read and one write of its set in each memory. A free-running
+phase bit divides the cycles into read slots (even) and write slots (odd),
+and the two-cycle read-modify-write cadence then needs no second port. The use
+of each slot is listed in the following table.
+
+=========  ===============================  ==================================
+Slot       tag_ram                          entry_ram_0 to entry_ram_3
+=========  ===============================  ==================================
+Read       lookup of the H0 just captured   entry read of the tile in IN
+Write      rewrite (LRU, dirty) of the      entry write of the tile in OUT
+           tile being issued
+=========  ===============================  ==================================
+
+Fills, evictions and the flush sweep use the memories only while the pipe is
+empty. The tag sweep after a core reset writes in both slots.
+
+6 Hazards
+=========
+
+6.1 Forwarding
+--------------
+
+An entry is read at IN (cycle 0) and written at OUT (cycle 11). A younger tile
+to the same address whose read comes before an older tile's write would
+decode a stale entry. Distance is counted in two-cycle slots between the IN
+cycles of the two tiles, idle slots included. A younger tile k slots behind
+therefore reads in cycle 2k of the older tile's time line. The write lands at
+the edge that ends cycle 11, and a read in cycle 12 or later sees it. Tiles
+one to five slots apart are inside the window, and tiles six slots apart are
+outside it.
+
+The slot arithmetic for each distance is worked through in the following
+table, on the older tile's time line.
+
+=====  ======  =======  ==========  ================================  ========
+Slots  Read    Write    Younger     Source of the older tile's data   Younger
+k      (2k)    (11)     MRG                                           FIT
+=====  ======  =======  ==========  ================================  ========
+1      2       11       6, 7        merged halves in PD               12
+2      4       11       8, 9        merged halves in EVL              14
+3      6       11       10, 11      merged halves in FIT              16
+4      8       11       12, 13      one-half register behind OUT      18
+5      10      11       14, 15      new entry in OUT, taken at LK     20
+                                    (cycle 11) in place of the SRAM
+                                    word
+6      12      11       16, 17      none, the SRAM read follows the   22
+                                    write
+=====  ======  =======  ==========  ================================  ========
+
+For one to four slots, the older tile's merged samples replace the younger
+tile's decoded samples, and the younger tile's covered samples are merged on
+top of them. The older tile's new state is held from its FIT stage (cycle 10)
+to the younger tile's FIT stage (cycle 2k + 10), where a spilled older state
+keeps a partially covered younger tile uncompressed. The one-half register
+behind OUT holds each half for one more cycle and serves only as the source
+at four slots. At five slots the older tile's new entry is already in the OUT
+register while the younger tile is in LK, and LK takes it in place of the
+SRAM word.
+
+When several older tiles in the window share the address, only the youngest
+of them is used, since its data already includes the others. Forward selects
+are computed at LK and registered. In each sample band the four sources (PD,
+EVL, FIT and the register behind OUT) are chained onto one westbound 24-bit
+bus, and each source column muxes its half in under its registered select. A
+band thus carries one return bus instead of four.
+
+6.2 Tag updates
+---------------
+
+The tag word of a tile's set is rewritten (LRU way, dirty bit) in the write
+slot in which the tile is issued, and a tile that is held makes no rewrite.
+Otherwise a tile held behind a miss in the same set could change the victim
+of the miss ahead of it, and a tile held across a flush could mark a clean
+entry dirty and cause an evict that the interface does not allow. Only a tile
+that enters the pipe updates the LRU way and the dirty bit, as the Menkar-ZC
+interface, section 7.1, requires.
+
+6.3 Misses
+----------
+
+A tile that misses holds ``in_ready`` low at H0 edges, and the tiles accepted
+after it are held in order. The miss is served in the following steps.
+
+1. Wait until the older tiles have left the output register, so that no entry
+   in the pipe is evicted before its last write.
+2. Choose the victim: way 0 if it is invalid, else way 1 if it is invalid,
+   else the least recently used way.
+3. If the victim is valid and dirty, read its entry (both 128-bit words in one
+   read slot) and send an evict request with its address and entry.
+4. Send a fill request for the missing address, and wait for a fill whose
+   address matches it. A fill with another address is dropped.
+5. Write the fill to the victim's entry words and its tag (valid, clean).
+6. Repeat the lookups of the held tiles in order, because the fill may have
+   replaced the entry of a later held tile.
+
+Each request takes one of the 2 credits, and a miss with a dirty victim can
+send its evict and its fill request without waiting for a credit. At most one
+fill is outstanding. A miss with a dirty victim takes about L + 21 cycles from
+the compare to the issue of the missing tile, where L is the fill latency of
+the L2 slice in cycles. The estimate counts 11 cycles to drain the pipe, 2 to
+read the victim, 2 to send the requests, 2 to install the fill and 4 to
+repeat the lookup and issue.
+
+6.4 Flushes
+-----------
+
+A write of 1 to CONTROL.flush starts a flush. The flush holds ``in_ready`` low
+at H0 edges, issues no held tile and lets the pipe empty. A fill that is
+outstanding is installed first. The sweep then evicts each valid dirty entry,
+set 0 to 255 and way 0 before way 1, at the rate at which credits return, and
+invalidates all tags. After the sweep the lookups of the held tiles are
+repeated, and a tile held across a flush therefore misses and is fetched
+again. This includes a tile whose H0 was accepted before the flush and whose
+H1 arrives during it.
+
+A flush request that arrives while a flush is in progress is merged into it,
+since the cache is empty at its end either way. STATUS.flush busy is a level
+from the core, high from the request until the last tag is invalidated.
+
+6.5 Spills
+----------
+
+The samples of an uncompressed tile are kept in the L2 slice and not in the
+block. A partial write to an uncompressed tile is sent with a byte mask that
+enables the three bytes of each covered sample only. A tile that spills from
+a compressed state, or that is fully covered, is sent whole with all bytes
+enabled. A fully covered write or a clear leaves the uncompressed state. The
+spill rules at the ports are in the Menkar-ZC interface, section 5.4.
+
+6.6 Register values in flight
+-----------------------------
+
+A tile samples the MODE bits once, when it is issued, and its clear value
+once, at LK, and carries both to OUT. A register write or a register-file
+reset therefore cannot split a tile between two values. A register write
+takes effect no later than the edge at which its write response is raised,
+and a tile whose H0 is accepted after the response uses the new value.
+
+7 Size driver
+=============
+
+The size of the block is set by the number of fitter evaluation lanes,
+``LANES``. Each lane predicts one sample from one candidate plane and compares
+the prediction with the merged sample. A tile needs 64 samples x 2 candidates
+= 128 evaluations. The sizes allowed by the requirements are compared in the
+following table against the locked goals of one tile in 2 cycles and a
+latency of 13 cycles.
+
+=====  ================  =======================  ============================
+Lanes  Cycles per tile   Latency from capture     Goals met
+=====  ================  =======================  ============================
+64     128 / 64 = 2      13                       both
+32     128 / 32 = 4      15 (EVL takes 4 cycles)  neither
+=====  ================  =======================  ============================
+
+Only 64 lanes meet the goals. ``LANES`` is therefore 64, and both candidate
+planes are evaluated over a half tile in each cycle.
+
+The cell count of the first synthesis at 64 lanes is recorded in the
+following table, next to the plan figure.
+
+=========================  ==================  ===============================
+Figure                     Plan                First synthesis
+=========================  ==================  ===============================
+Standard cells             about 50,000        to be filled from the first
+                                               synthesis run
+Flip-flops                 about 13,500        to be filled from the first
+                                               synthesis run
+Cell area                  about 9,000 um2     to be filled from the first
+                                               synthesis run
+=========================  ==================  ===============================
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of aspect 4:3 with west and east as the long
+edges, sized for 54% utilization (standard cells, taps and macros over the
+core area) in the placed design after scan insertion, with hold buffers and
+taps counted. The plan derives it from the estimates in the following table.
+
+=========================================  ===================================
+Item                                       Area
+=========================================  ===================================
+13,500 scan flops (SDFHx1, 0.3645 um2)     4,920 um2
+36,000 other cells                         about 4,080 um2
+Standard cells                             about 9,000 um2
+4 x fakeram_256x128 (16.72 x 84.0 um)      5,618 um2
+1 x fakeram_256x64 (16.72 x 42.0 um)       702 um2
+Cells and macros                           about 15,320 um2
+=========================================  ===================================
+
+At 54%, 15,320 um2 needs 28,370 um2 of core. The core is set at about
+30,000 um2, which leaves about 900 um2 for hold buffers, timing repair and
+taps. A 4:3 rectangle of 30,000 um2 is sqrt(30,000 x 3 / 4) = 150 um wide
+and 200 um tall. The outline is derived again from the first synthesis and
+fixed at RTL freeze.
+
+The flop estimate is at risk. The sample path alone holds 17 half registers
+of 768 bits (4 in the skid buffer, 12 from IN to OUT and the one behind OUT),
+which is 13,056 flops. Coverage, addresses, planes, entries, match results,
+the register file and the L2 link add about 3,900 more, and the count may be
+nearer 17,000. That adds about 1,300 um2 and would need a core of about
+30,800 um2 (152 x 203 um).
+
+8.2 SRAM strip
+--------------
+
+The SRAMs form one strip along the north edge of the core, flush with it and
+upright, which leaves the middle of the block to the sample bands. The strip
+holds, from west to east, the parts listed in the following table.
+
+==================================  ==========  ==============================
+Part of the strip                   Width       Notes
+==================================  ==========  ==============================
+lookup and register-file logic      remainder   beside the AXI4-Lite pins
+tag_ram                             16.72 um    pins facing west
+entry_ram_0, entry_ram_1            33.44 um    pins facing each other across
+                                                one channel (way mux of bits
+                                                127:0)
+entry_ram_2, entry_ram_3            33.44 um    likewise (bits 255:128)
+L2 link and output control          remainder   beside the l2\_ pins
+==================================  ==========  ==============================
+
+The five macros take 83.6 um of the 150 um width, which leaves 66.4 um for the
+two pin channels, the halos and the logic at both ends of the strip. If the
+strip does not fit the width, the second pair moves to the south edge. The
+strip is 84 um tall.
+
+8.3 Sample bands and spine
+--------------------------
+
+South of the strip, 32 sample bands fill the full width, one for each sample
+position of a half, ordered north to south as the pins. The height left below
+the strip is 200 - 84 = 116 um. A band of 13 rows of 0.27 um is 3.51 um tall,
+and 32 bands take 112.3 um, which leaves 3.7 um between the strip and the
+first band.
+
+In each band the sample's registers are placed by the slice placement script
+as bit-sliced rows, stage by stage from west to east, and fixed before the
+rest of the logic is placed. After routing and all timing repair, each such
+register, clones and resized instances included, must lie inside its band.
+
+A vertical spine at the PC, FPC and FIT columns carries the precomputed plane
+terms down to the lanes and gathers the 64 match results. The fit decision is
+placed at the middle of the spine. The plane registers are placed as
+bit-sliced rows in the spine, in the order of their output pins.
+
+8.4 Pins
+--------
+
+Inputs enter on the west edge, outputs and the L2 link leave on the east
+edge, and the register port, scan and clocks use the north edge. The pins of
+sample i lie within the height of band i: ``in_depth[24i+23:24i]`` and
+``in_cover[i]`` on the west edge, and ``out_depth[24i+23:24i]``,
+``out_byte_mask[3i+2:3i]`` and bits i and 32 + i of ``out_select`` on the
+east edge. The east pins thus carry the samples in the same order, north to
+south, as the west pins. The other west and east pins lie beside the strip.
+The west and east pins use M4 and the north pins M5, both at two-track
+spacing (0.096 um). The pin counts are checked against the edges in the
+following table.
+
+=====================  ======  =========  ===========  =======================
+Edge part              Pins    Length     Pitch        Share of the slots
+=====================  ======  =========  ===========  =======================
+West, bands            800     112.3 um   0.140 um     68%
+West, beside strip     32      84 um      2.6 um       4%
+East, bands            928     112.3 um   0.121 um     79%
+East, beside strip     749     84 um      0.112 um     86%
+North                  168     150 um     0.89 um      11%
+=====================  ======  =========  ===========  =======================
+
+9 Timing budgets
+================
+
+9.1 Stages
+----------
+
+Each stage is one cycle of ``clk`` at SS. The budget of a register-to-register
+path is derived in the following table. The flop figures are estimates read
+from the SS Liberty of the LVT flops at light load.
+
+====================================  =========
+Term                                  ps
+====================================  =========
+Period                                909
+Setup uncertainty                     -27
+Derates (5% of the period)            -45
+Clock to output (DFFHQNx1)            -55
+Setup (SDFHx1)                        -20
+Logic and wire                        about 760
+====================================  =========
+
+Placement is accepted when the setup slack at SS is within 5% of the period
+(-45 ps), with scan flops, clock gates, derates and uncertainty in.
+
+9.2 Ports
+---------
+
+Port budgets count from the mean clock arrival at the port registers, which
+must lie within 30 ps of that mean. The budgets are listed in the following
+table.
+
+=====================  ========  =========  ==========================  =======
+Ports                  Clock     Outside    Structure                   Inside
+=====================  ========  =========  ==========================  =======
+in\_ (inputs)          clk       365 ps     input straight to a         544 ps
+                                            register
+out\_, l2\_ (outputs)  clk       455 ps     register within 20 um of    454 ps
+                                            the east edge
+l2\_ (inputs)          clk       455 ps     input straight to a         454 ps
+                                            register
+axi\_                  axi_clk   1,000 ps   register near the strip     818 ps
+rst_n, axi_rst_n,      own       40%        first synchronizer flop     60%
+scan\_ (func)
+all ports (shift)      own       40%        scan flop or chain end      60%
+=====================  ========  =========  ==========================  =======
+
+An input has 544 - 27 - 20 - 27 (derate) = 470 ps for its buffer and wire and
+goes straight to a register in its band. An output has 454 - 27 - 55 - 23
+(derate) = 350 ps from its register to the pin. Its register is placed within
+20 um of the east edge and drives the pin through one buffer.
+
+9.3 Memories and critical paths
+-------------------------------
+
+The SRAM views are typical only, and each figure that depends on them is an
+estimate. They are derated by 10% at all corners, which makes the read clock
+to output 218 x 1.1 = 240 ps and the input setup 50 x 1.1 = 55 ps.
+
+The critical paths known from the plan are listed in the following table.
+Paths that start or end at an SRAM include its derated clock to output or
+setup in the estimate, and their budget is the period less the uncertainty.
+
+==============================================  ============  ===============
+Path                                            Estimate      Budget
+==============================================  ============  ===============
+LK: entry read, five-slot forwarding mux,       about 630 ps  882 ps
+clear-value lookup
+ING: tag read, compare, issue decision, tag     about 630 ps  882 ps
+rewrite into the SRAM
+FIT: gather of the 64 match results, fit or     about 480 ps  about 760 ps
+spill decision
+MRG: westbound forwarding bus into the merge    first         about 760 ps
+                                                placement
+==============================================  ============  ===============
+
+10 Clock tree
+=============
+
+``clk`` has one tree rooted at the north edge, with a trunk down the spine and
+balanced branches into the bands. The SRAM clock pins are taken off before
+the tree is built and hung on the register tree after it, at the insertion
+delay of the registers around them. Registers on port paths must lie within
+30 ps of their clock's mean arrival, and the clock pin slew must be at most
+60 ps at the typical corner.
+
+Each pipeline stage is gated on its valid bit by a clock gate (ICG behind the
+clock gate wrapper). A stage that holds no tile keeps its values, which also
+keeps the ``out_`` ports steady while ``out_valid`` is low.
+
+The ``axi_clk`` tree is small and rooted near the register file. Its insertion
+delay is matched to that of the ``clk`` tree at the register file, which keeps
+the skew of the paths between the domains small.
+
+11 Power grid
+=============
+
+The grid has M1 and M2 rails, straps on M5, M6 and M7, and M8 and M9 straps
+that join the top grid. Signal routing uses M2 to M7. The static IR drop must
+be at most 3% per rail, which is 21 mV at the typical corner (0.7 V) at which
+sign-off measures it.
+
+The current is estimated in the following table for the sustained workload at
+1.1 GHz, with all stages active and the flop count of section 8.1 at its
+higher figure.
+
+===================================================  ===========
+Part                                                 Power
+===================================================  ===========
+Flop clock pins, 17,000 x 1.44 fJ per cycle          27 mW
+Clock tree buffers and wire (half the sink load)     10 mW
+Data flops and logic                                 about 15 mW
+4 x fakeram_256x128 at 3 mW                          12 mW
+1 x fakeram_256x64 at 2 mW                           2 mW
+Total                                                about 66 mW
+===================================================  ===========
+
+At 0.7 V that is about 94 mA, and the grid is sized for 100 mA. Over the
+30,000 um2 core the density is 3.3 uA/um2. A 256x128 macro draws 3 mW / 0.7 V
+= 4.3 mA over 1,404 um2, which is 3.1 uA/um2, and the strip therefore needs
+no denser grid than the bands. The macros have their supply pins on M4 and
+are joined by the M5 straps above them.
+
+The drop of each layer is estimated in the following table for a strap of
+width w at pitch p for each net, fed by the layer above at pitch L. The drop
+of a uniformly loaded segment fed at both ends is i r L^2 / 8. Sheet
+resistance is taken as 0.46 ohm/sq on M5 and 0.4 ohm/sq on M6 to M9.
+
+=========  ========  ========  ==========  ==================================
+Layer      w (um)    p (um)    L (um)      Drop (mV)
+=========  ========  ========  ==========  ==================================
+M1, M2     0.018     0.54      2.16        0.03
+M5         0.12      2.16      4.32        0.07
+M6         0.288     4.32      10.8        0.28
+M7         0.544     10.8      21.6        1.55
+M8         1.6       21.6      21.6        1.05
+M9         1.6       21.6      50          5.6
+Vias                                       about 1
+Total                                      about 10 (1.4%)
+=========  ========  ========  ==========  ==================================
+
+The M9 term assumes that the top grid feeds each M9 strap at points no more
+than 50 um apart. Fed only at the edge of the block, a 200 um M9 strap would
+drop several hundred millivolts, and the feed pattern is therefore part of
+the integration. The 3% is the block's share of the IR budget of the chip,
+and the drop of the top grid down to the block's straps adds to it.
+
+12 Threshold voltage mix
+========================
+
+LVT is the primary flavor and RVT is allowed. SLVT may be used on at most 32%
+of the cells (about 16,000 of 50,000), which is the leakage budget of the
+slice. Leakage at SS is about 7 times that at TT, and SLVT is kept to the
+paths that miss timing with LVT.
+
+13 Scan
+=======
+
+The block has 32 scan chains shifted at 200 MHz. Each chain stays in one clock
+domain, and no lock-up latch is needed. 31 chains on ``clk`` are stitched by
+location along the bands and the strip, and one chain on ``axi_clk`` holds the
+register file. With the plan's 13,500 flops a chain holds about 420 flops,
+and the register file (16 x 24 clear-value bits, the MODE bits and the
+AXI4-Lite state, about 450 flops) makes one chain of about the same length.
+A load or unload then takes about 420 x 5 ns = 2.1 us.
+
+The scan flop swap and stitching are done by a script of the project, because
+scan_replace does not work on ASAP7. The ASAP7 scan flop SDFHx1 has only a QN
+output. Each flop inverts the shifted data, and a chain of odd length shifts
+out the complement of what was shifted in.
+
+The chain lengths are recorded in the following table.
+
+======================  ==================================================
+Chains                  Flops per chain
+======================  ==================================================
+31 clk chains           to be filled from the first scan insertion run
+1 axi_clk chain         to be filled from the first scan insertion run
+======================  ==================================================
+
+14 Verification
+===============
+
+14.1 Testbench
+--------------
+
+The self-checking testbench is written from the Menkar-ZC interface,
+independently of the RTL. It drives the west link, the L2 link (with an L2
+model that is reset with ``rst_n``) and the register port, compares each
+output beat and each L2 request with the reference model, and measures the
+latency and the tile interval as defined in the Menkar-ZC interface, section
+6.3. Its runs are listed in the following table.
+
+===================  =========================================================
+Run                  Content
+===================  =========================================================
+test=workload        sustained traffic of hits, measures throughput and
+                     latency and gives the activity for power
+test=forwarding      same-address tiles at one to six slots, idle slots
+                     between them
+test=misses          misses with clean and dirty victims, tiles held behind
+                     them, fills with a wrong address
+test=flush           flushes against traffic and between the halves of a tile
+test=gaps            gaps on the west link between halves and between tiles
+test=core_reset      core reset in mid-traffic, in mid-miss and between halves
+test=axi_reset       register-file reset in mid-transfer and in mid-traffic
+test=reset_min       both resets at their minimum length, alone and together,
+                     from a random state and in each cycle of a transfer
+                     between the clocks
+test=registers       register writes and reads against tiles in flight
+test=fit_rules       each fitting rule, each gradient residue of plane B,
+                     anchors and predictions out of range
+test=random          random traffic, opcodes, coverage and register writes
+===================  =========================================================
+
+14.2 Reference model
+--------------------
+
+The reference model processes the accepted tiles one at a time in the order of
+acceptance, with the cache, the LRU rule, the credits and the register file of
+the Menkar-ZC interface. It predicts each output beat and each L2 request, and
+it is written before the RTL.
+
+14.3 Protocol models
+--------------------
+
+The fill and evict link and the read-modify-write pipe with its forwarding are
+each checked by a small Murphi model before their RTL is written, at the
+smallest size at which requests collide. The link model checks ownership of
+the latest value of each entry, its data, credit conservation and deadlock
+through misses, evictions, flushes and core resets. The pipe model follows
+the pipe cycle by cycle with its tables and the stalls and bypasses of
+sections 4 and 6. Both run with ``make model``, outside CI. Their findings,
+what each leaves out, and the test made from each counterexample are recorded
+in the following table.
+
+==========  ==================================================================
+Model       Findings
+==========  ==================================================================
+Link        to be filled from the first complete run of the model
+Pipe        to be filled from the first complete run of the model
+==========  ==================================================================
+
+14.4 Sign-off
+-------------
+
+Sign-off is the ``signoff`` command with the block's configuration, run by
+``make signoff`` from a clean checkout. It covers the testbench on the RTL and
+the netlists, coverage and mutants, equivalence, clock-domain crossings,
+timing in both modes at the slow and fast corners with extracted parasitics,
+port budgets, electrical limits, placement, routing, the power grid, IR drop,
+DRC and LVS. Scripts of the project cover a scan shift simulation through
+each chain, a short four-state simulation in which no control output is
+unknown after reset, and the targets that the command does not measure, such
+as the band placement of the sample registers, the SLVT share and the pin
+sides.
