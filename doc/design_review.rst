@@ -1,0 +1,154 @@
+.. ===========================================================================
+.. design_review.rst : review of the Menkar-ZC plan and its outcome
+.. ===========================================================================
+
+============================
+Menkar-ZC design review
+============================
+
+1 Review
+========
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and who received only the requirements and the plan. They worked
+concrete cases through the plan step by step: area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and
+power plans, and the hazards of the design itself. They recomputed the
+budgets and reported only the faults that they could show with a failing
+case. The plan was then fixed.
+
+2 Findings
+==========
+
+The findings of the review are listed in the following table. A serious
+finding names a testbench run or a flow check that fails without its fix.
+
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ID    | Severity   | Failing case                      | Fix                             | Covered by             |
++=======+============+===================================+=================================+========================+
+| DR-1  | serious    | A tile's miss was found only at   | An ingress stage ahead of the   | test=misses, which     |
+|       |            | LK, after its H0 had left the     | pipe holds the halves in a skid | fails against the      |
+|       |            | input register and the registered | buffer and looks the tag up.    | reference model        |
+|       |            | in_ready had already let the next | Only a tile that hits is issued | without the ingress    |
+|       |            | tile's H0 in. The tile entered    | into IN. The latency counts     | stage; test=workload   |
+|       |            | the pipe without a resident       | from IN, and a hit with         | for the latency        |
+|       |            | entry, and its update was lost.   | back-to-back halves still meets |                        |
+|       |            |                                   | 13 cycles from the capture of   |                        |
+|       |            |                                   | its H0.                         |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-2  | serious    | A one-cycle gap on the west link, | A tile is issued only with both | test=gaps, which fails |
+|       |            | between the halves or between     | halves held and only in a read  | without the slot rule  |
+|       |            | tiles, put H1 behind the schedule | slot. An H0 is accepted only at |                        |
+|       |            | of the pipe, or moved an entry    | an edge that keeps the slot     |                        |
+|       |            | read into a write slot, where it  | phase.                          |                        |
+|       |            | met the write of an older tile on |                                 |                        |
+|       |            | the single port.                  |                                 |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-3  | serious    | Addresses A, B, C, D, A at full   | Distance is counted in slots. A | test=forwarding, whose |
+|       |            | rate. The younger A read its      | one-half register behind OUT    | A, B, C, D, A sequence |
+|       |            | entry in cycle 8 and the older A  | keeps each half for one more    | fails without the      |
+|       |            | wrote it in cycle 11, but both    | cycle as the source at four     | register behind OUT    |
+|       |            | halves of the older A had left    | slots, and the result state of  |                        |
+|       |            | the output register before the    | the older tile is held until    |                        |
+|       |            | younger A merged in cycles 12 and | the FIT stage of the younger    |                        |
+|       |            | 13. The older update was lost.    | one.                            |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-4  | serious    | A core reset alone in the middle  | The L2 end is reset with rst_n  | test=core_reset and    |
+|       |            | of a miss. The L2 end, which was  | (an integration requirement),   | test=misses (fills     |
+|       |            | not reset, returned credits that  | and the credit count restarts   | with a wrong address), |
+|       |            | the reset had already restored,   | at 2. Fills carry their         | which fail without the |
+|       |            | and a late fill from before the   | address, and a fill that does   | address check; the     |
+|       |            | reset was installed under the tag | not match the outstanding       | link model             |
+|       |            | of a new miss.                    | request is dropped.             |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-5  | serious    | An AXI write to CLEAR_VALUE[3]    | The clear value is looked up    | test=registers, which  |
+|       |            | landed between the precompute of  | once per tile at LK and the     | fails when a tile      |
+|       |            | H0 and that of H1, and one tile   | MODE bits once at issue, and    | mixes two values;      |
+|       |            | decoded two clear values. An      | both travel with the tile. Both | test=axi_reset and     |
+|       |            | asynchronous axi_rst_n also       | resets are synchronized and     | test=reset_min         |
+|       |            | changed register-file flops at an | applied as synchronous resets   |                        |
+|       |            | arbitrary time under paths timed  | in their own domains.           |                        |
+|       |            | as synchronous.                   |                                 |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-6  | serious    | About 13,500 scan flops take      | The core is sized from the      | the floorplan check in |
+|       |            | 4,920 um2. In the 139 x 185 um    | placed area after scan          | CI, which fails on     |
+|       |            | core of the plan this left 0.071  | insertion, with taps and hold   | utilization above 54%  |
+|       |            | um2 for each of about 36,500      | buffers, at about 30,000 um2    | in the placed design   |
+|       |            | other cells, below the smallest   | (150 x 200 um), and derived     |                        |
+|       |            | usable gate (0.0875 um2), and the | again from the first synthesis. |                        |
+|       |            | core would have run near 59%      |                                 |                        |
+|       |            | utilization.                      |                                 |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-7  | serious    | Four westbound forwarding buses   | One westbound 24-bit bus per    | global-route overflow  |
+|       | (estimate) | (96 wires) and the pipe of the    | band, with each source column   | of the routed flow run |
+|       |            | band itself needed about 90% of   | muxing its half in under a      | in the runs table;     |
+|       |            | the horizontal tracks of a 3.2 um | select registered at LK.        | test=forwarding for    |
+|       |            | band left after the global-route  |                                 | the chained bus        |
+|       |            | adjustment.                       |                                 |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-8  | minor      | Chains kept within one clock      | 31 clk chains stitched by       | the scan shift         |
+|       |            | domain, at about one band per     | location and one axi_clk chain  | simulation through     |
+|       |            | chain, needed 33 chains for 32    | of similar length.              | each chain; the scan   |
+|       |            | bands and the axi_clk registers.  |                                 | check in CI (32        |
+|       |            |                                   |                                 | chains)                |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-9  | minor      | Candidate plane B with dx + dy =  | The anchor is carried back as   | test=fit_rules, with   |
+|       |            | 2 (mod 4) rounded its origin      | (4 s(7,7) - 7 dx - 7 dy + 1) >> | each residue of dx +   |
+|       |            | anchor up and missed its own      | 2, which reproduces the three   | dy (mod 4)             |
+|       |            | defining samples, and a quarter   | defining samples for any        |                        |
+|       |            | of the exact two-plane tiles      | gradient.                       |                        |
+|       |            | spilled.                          |                                 |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-10 | minor      | A flush during traffic competed   | A flush holds in_ready low and  | test=flush             |
+|       |            | with the tiles for the read and   | drains the pipe before it       |                        |
+|       |            | write slots, and the write of a   | sweeps.                         |                        |
+|       |            | tile could land in a way that the |                                 |                        |
+|       |            | flush had just invalidated.       |                                 |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+
+3 Second review
+===============
+
+The revised plan was reviewed again under the same rules. The two cases that
+this review found are listed in the following table.
+
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ID    | Severity   | Failing case                      | Fix                             | Covered by             |
++=======+============+===================================+=================================+========================+
+| DR-11 | serious    | A flush requested while the H0 of | No held tile is issued during a | test=flush, with a     |
+|       |            | a tile was held and its H1 had    | flush, and the lookups of the   | flush between the      |
+|       |            | not arrived. The tile had already | held tiles are repeated after   | halves of a tile,      |
+|       |            | hit, and it could be issued after | the sweep. The tile then misses | which fails or times   |
+|       |            | the sweep into a way that the     | and is fetched again.           | out without the fix    |
+|       |            | flush had invalidated, which lost |                                 |                        |
+|       |            | its update. Or the flush waited   |                                 |                        |
+|       |            | for the held tile to leave while  |                                 |                        |
+|       |            | the tile waited for the flush to  |                                 |                        |
+|       |            | end, which hung the block.        |                                 |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| DR-12 | serious    | A core reset between the H0 and   | After a core reset the block    | test=core_reset, with  |
+|       |            | the H1 of a tile. The reset       | discards each H1 until the      | a reset between the    |
+|       |            | discarded the H0, and the H1 that | first H0.                       | halves, which fails    |
+|       |            | arrived after it was taken as the |                                 | without the fix;       |
+|       |            | H0 of a new tile.                 |                                 | test=reset_min         |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+
+4 Budgets that close
+====================
+
+The reviewers also recomputed the following figures of the plan and found
+them to close.
+
+=========================================  ===================================
+Figure                                     Result
+=========================================  ===================================
+SRAM strip width                           55 um left beside 83.6 um of
+                                           macros
+Pin pitch on the west and east edges       within M4 at two-track spacing
+LK and tag-rewrite paths                   about 630 ps against 882 ps
+Port budgets                               met with registers at the ports
+Gather of the fit decision                 about 480 ps (estimate)
+=========================================  ===================================
+
+The IR drop and the Vt mix were not shown to fail. They are measured in the
+first full pass of the flow.
