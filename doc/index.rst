@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. index.rst : contents of the Menkar-ZC documents
+.. ===========================================================================
+
+==========================
+Menkar-ZC documents
+==========================
+
+Menkar-ZC is the depth-compression and fast-clear codec of one GPU depth
+slice, hardened as one flat ASAP7 block at 1.1 GHz. Its documents are listed
+in the following table.
+
+===============================  =============================================
+Document                         Content
+===============================  =============================================
+Menkar-ZC interface              ports, registers, entry format and the
+                                 behaviour seen at the boundary
+Menkar-ZC specification          pipeline, memories, hazards, floorplan,
+                                 timing budgets, clock tree, power grid, scan
+                                 and verification
+Menkar-ZC design review          faults found in the plan, their fixes and
+                                 the runs that cover them
+Menkar-ZC integration notes      clocks, resets, link rules, pins, power and
+                                 hand-off views for the chip team
+===============================  =============================================
