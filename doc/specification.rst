@@ -92,10 +92,14 @@ Paths between the two domains are ordinary synchronous paths and have no
 synchronizer. A path from clk into the register file has one clk period,
 because it can be launched at the clk edge between two axi_clk edges. A
 signal from the register file to the core changes only at axi_clk edges and
-is seen by the core for two clk cycles. The flush request is such a signal,
-and the core starts a flush on its rising edge only. The levels that the core
-returns (flush busy, miss pending) are read by the register file at its own
-edges.
+is seen by the core for two clk cycles. The flush request therefore crosses
+as a toggle: the register file inverts a request bit for each new flush, and
+the core compares it with an acknowledge bit of its own. The core turns a
+change of the request bit into a pending flush at the next clk edge, and it
+copies the request bit into the acknowledge bit while the register file is in
+reset. A register-file reset, which clears the request bit, then neither
+starts a flush nor loses one. The levels that the core returns (flush busy,
+miss pending) are read by the register file at its own edges.
 
 3.2 Resets
 ----------
@@ -176,10 +180,11 @@ the tile follows one cycle later through the same stages.
 Cycle  Stage  Work
 =====  =====  ================================================================
 -2     ING    H0 captured behind the port, tag read launched
--1     ING    tag compare, H1 captured, issue decided, tag word rewritten
+-1     ING    tag compare, H1 captured, issue decided, new tag word formed
 0      IN     input register of the pipe, entry read of the hit way launched
 1      LK     entry register (or the new entry of an older same-address
-              tile), clear value looked up, address match against older tiles
+              tile), clear value looked up, address match against older
+              tiles, tag word written
 2      PC     decode precompute: row terms (4 anchor + y dy + 2) and column
               terms (x dx) of both stored planes
 3      DEC    32 decode lanes: row term plus column term, shifted right by 2,
@@ -244,7 +249,7 @@ Slot       tag_ram                          entry_ram_0 to entry_ram_3
 =========  ===============================  ==================================
 Read       lookup of the H0 just captured   entry read of the tile in IN
 Write      rewrite (LRU, dirty) of the      entry write of the tile in OUT
-           tile being issued
+           tile issued one slot before
 =========  ===============================  ==================================
 
 Fills, evictions and the flush sweep use the memories only while the pipe is
@@ -303,9 +308,11 @@ band thus carries one return bus instead of four.
 6.2 Tag updates
 ---------------
 
-The tag word of a tile's set is rewritten (LRU way, dirty bit) in the write
-slot in which the tile is issued, and a tile that is held makes no rewrite.
-Otherwise a tile held behind a miss in the same set could change the victim
+The tag word of a tile's set is rewritten (LRU way, dirty bit) only when the
+tile is issued. The new word is formed in the compare cycle and written in the
+next write slot, after the next tile has already read its tag word. When that
+tile reads the same set, it takes the new word from a bypass instead of the
+stale word from the SRAM. A tile that is held makes no rewrite. Otherwise a tile held behind a miss in the same set could change the victim
 of the miss ahead of it, and a tile held across a flush could mark a clean
 entry dirty and cause an evict that the interface does not allow. Only a tile
 that enters the pipe updates the LRU way and the dirty bit, as the Menkar-ZC
@@ -575,8 +582,8 @@ Path                                            Estimate      Budget
 ==============================================  ============  ===============
 LK: entry read, five-slot forwarding mux,       about 630 ps  882 ps
 clear-value lookup
-ING: tag read, compare, issue decision, tag     about 630 ps  882 ps
-rewrite into the SRAM
+ING: tag read, bypass, compare, issue           about 630 ps  882 ps
+decision, new tag word
 FIT: gather of the 64 match results, fit or     about 480 ps  about 760 ps
 spill decision
 MRG: westbound forwarding bus into the merge    first         about 760 ps
