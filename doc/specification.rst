@@ -93,7 +93,7 @@ synchronizer. A path from clk into the register file has one clk period,
 because it can be launched at the clk edge between two axi_clk edges. A
 signal from the register file to the core changes only at axi_clk edges and
 is seen by the core for two clk cycles. The flush request therefore crosses
-as a toggle: the register file inverts a request bit for each new flush, and
+as a toggle. The register file inverts a request bit for each new flush, and
 the core compares it with an acknowledge bit of its own. The core turns a
 change of the request bit into a pending flush at the next clk edge, and it
 copies the request bit into the acknowledge bit while the register file is in
@@ -185,15 +185,16 @@ Cycle  Stage  Work
 1      LK     entry register (or the new entry of an older same-address
               tile), clear value looked up, address match against older
               tiles, tag word written
-2      PC     decode precompute: row terms (4 anchor + y dy + 2) and column
-              terms (x dx) of both stored planes
-3      DEC    32 decode lanes: row term plus column term, shifted right by 2,
-              plane chosen by the select bit, or the clear value
+2      PC     decode precompute of the row terms (4 anchor + y dy + 2) and
+              the column terms (x dx) of both stored planes
+3      DEC    32 decode lanes, each adding row term and column term and
+              shifting right by 2, plane chosen by the select bit, or the
+              clear value
 4      MRG    covered samples replace the decoded or forwarded samples
 6      PD     candidate planes A and B derived from the merged tile
 7      FPC    fitter precompute of the row and column terms of both
               candidates
-8      EVL    64 lanes: both candidates predicted and compared on a half tile,
+8      EVL    64 lanes, both candidates predicted and compared on a half tile,
               match bits registered
 10     FIT    fit or spill from the 64 registered per-sample results of the
               tile in one cycle, new entry formed
@@ -210,7 +211,7 @@ and takes 11 cycles from IN to OUT.
 An H0 is accepted only at an edge that lets it reach IN in a read slot, and a
 gap on the link therefore does not shift the slot phase. Because ``in_ready``
 is registered, a miss is known only after the next H0 has been accepted. The
-skid buffer holds two tiles for this reason: the tile that missed and the one
+skid buffer therefore holds two tiles, the tile that missed and the one
 behind it. After a stall, ``in_ready`` is raised at the H0 edge at which the
 last held tile is due to enter IN. A tile accepted there enters IN two edges
 later, unless the held tile misses again on its repeated lookup, which starts
