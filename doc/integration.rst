@@ -51,7 +51,7 @@ axi_clk    to be filled from the first routed database
 ========
 
 Both resets are active low and must be asserted and released on a rising
-edge of their own clock, since they are timed as synchronous inputs with 40%
+edge of their clock, since they are timed as synchronous inputs with 40%
 of the period outside the block. Their minimum lengths and what each does are
 listed in the following table.
 
@@ -84,7 +84,7 @@ the core runs on through a register-file reset.
 The depth-test unit sends each tile as two half tiles, H0 and then H1, on a
 valid/ready link with a registered ``in_ready``. Rising edges of ``clk``
 alternate between H0 edges and H1 edges from the release of the core reset,
-and a half is accepted only at an edge of its own kind. The opcode, clear
+and a half is accepted only at an edge of its kind. The opcode, clear
 index and address travel with H0.
 
 The scoreboard of the depth unit can assume the figures in the following

@@ -94,12 +94,12 @@ because it can be launched at the clk edge between two axi_clk edges. A
 signal from the register file to the core changes only at axi_clk edges and
 is seen by the core for two clk cycles. The flush request therefore crosses
 as a toggle. The register file inverts a request bit for each new flush, and
-the core compares it with an acknowledge bit of its own. The core turns a
-change of the request bit into a pending flush at the next clk edge, and it
-copies the request bit into the acknowledge bit while the register file is in
-reset. A register-file reset, which clears the request bit, then neither
+the core compares it with an acknowledge bit in the clk domain. The core
+turns a change of the request bit into a pending flush at the next clk edge,
+and it copies the request bit into the acknowledge bit while the register
+file is in reset. A register-file reset, which clears the request bit, then neither
 starts a flush nor loses one. The levels that the core returns (flush busy,
-miss pending) are read by the register file at its own edges.
+miss pending) are read by the register file at axi_clk edges.
 
 3.2 Resets
 ----------
@@ -221,7 +221,7 @@ a new stall.
 ==========
 
 The memories are listed in the following table. Each is single ported and is
-reached through a wrapper. The wrappers carry their own simulation model,
+reached through a wrapper. The wrappers carry a corrected simulation model,
 because the model shipped with the fakeram views ORs the written data into
 the word.
 
@@ -557,9 +557,9 @@ out\_, l2\_ (outputs)  clk       455 ps     register within 20 um of    454 ps
 l2\_ (inputs)          clk       455 ps     input straight to a         454 ps
                                             register
 axi\_                  axi_clk   1,000 ps   register near the strip     818 ps
-rst_n, axi_rst_n,      own       40%        first synchronizer flop     60%
+rst_n, axi_rst_n,      as port   40%        first synchronizer flop     60%
 scan\_ (func)
-all ports (shift)      own       40%        scan flop or chain end      60%
+all ports (shift)      as port   40%        scan flop or chain end      60%
 =====================  ========  =========  ==========================  =======
 
 An input has 544 - 27 - 20 - 27 (derate) = 470 ps for its buffer and wire and
