@@ -67,10 +67,10 @@ axi_rst_n   4 axi_clk       the AXI4-Lite master of the register port
 A core reset discards the tiles in the block without a result, and the
 scoreboard of the depth-test unit must drop them as well. It also restores the
 2 credits of the L2 link, and the L2 end must therefore forget the requests
-that it has taken. Credit returns and fills that are already on the wires when the reset
-begins must reach the block before its tag sweep ends, about 260 cycles after
-``rst_n`` rises, because the block ignores both until then. ``in_ready``
-rises at most 300 cycles after ``rst_n`` rises.
+that it has taken. Credit returns and fills that are already on the wires when
+the reset begins must reach the block before its tag sweep ends, about 260
+cycles after ``rst_n`` rises, because the block ignores both until then.
+``in_ready`` rises at most 300 cycles after ``rst_n`` rises.
 
 A register-file reset abandons an AXI4-Lite transfer in progress without a
 response. The master must be reset with it, or it waits for that response

@@ -90,14 +90,14 @@ axi_clk    1.818 ns   register file and its AXI4-Lite port
 
 Paths between the two domains are ordinary synchronous paths and have no
 synchronizer. A path from clk into the register file has one clk period,
-because it can be launched at the clk edge between two axi_clk edges. A
-signal from the register file to the core changes only at axi_clk edges and
-is seen by the core for two clk cycles. The flush request therefore crosses
-as a toggle. The register file inverts a request bit for each new flush, and
-the core compares it with an acknowledge bit in the clk domain. The core
-turns a change of the request bit into a pending flush at the next clk edge,
-and it copies the request bit into the acknowledge bit while the register
-file is in reset. A register-file reset, which clears the request bit, then neither
+because it can be launched at the clk edge between two axi_clk edges. A signal
+from the register file to the core changes only at axi_clk edges and is seen
+by the core for two clk cycles. The flush request therefore crosses as a
+toggle. The register file inverts a request bit for each new flush, and the
+core compares it with an acknowledge bit in the clk domain. The core turns a
+change of the request bit into a pending flush at the next clk edge, and it
+copies the request bit into the acknowledge bit while the register file is in
+reset. A register-file reset, which clears the request bit, then neither
 starts a flush nor loses one. The levels that the core returns (flush busy,
 miss pending) are read by the register file at axi_clk edges.
 
@@ -313,11 +313,12 @@ The tag word of a tile's set is rewritten (LRU way, dirty bit) only when the
 tile is issued. The new word is formed in the compare cycle and written in the
 next write slot, after the next tile has already read its tag word. When that
 tile reads the same set, it takes the new word from a bypass instead of the
-stale word from the SRAM. A tile that is held makes no rewrite. Otherwise a tile held behind a miss in the same set could change the victim
-of the miss ahead of it, and a tile held across a flush could mark a clean
-entry dirty and cause an evict that the interface does not allow. Only a tile
-that enters the pipe updates the LRU way and the dirty bit, as the Menkar-ZC
-interface, section 7.1, requires.
+stale word from the SRAM. A tile that is held makes no rewrite. Otherwise a
+tile held behind a miss in the same set could change the victim of the miss
+ahead of it, and a tile held across a flush could mark a clean entry dirty and
+cause an evict that the interface does not allow. Only a tile that enters the
+pipe updates the LRU way and the dirty bit, as the Menkar-ZC interface,
+section 7.1, requires.
 
 6.3 Misses
 ----------
