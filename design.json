@@ -6,6 +6,15 @@
     "rtl/reset_sync.sv",
     "rtl/tag_ram.sv",
     "rtl/entry_ram.sv",
+    "rtl/register_file.sv",
+    "rtl/ingress.sv",
+    "rtl/miss_engine.sv",
+    "rtl/plane_terms.sv",
+    "rtl/decode_lane.sv",
+    "rtl/plane_derive.sv",
+    "rtl/fit_lane.sv",
+    "rtl/fit_decide.sv",
+    "rtl/tile_pipe.sv",
     "rtl/menkar_zc.sv"
   ],
   "inc": [],

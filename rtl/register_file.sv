@@ -1,0 +1,164 @@
+// ============================================================================
+// register_file.sv : AXI4-Lite clear values, mode and flush control
+// ============================================================================
+
+module register_file (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          axi_awvalid,
+  output logic          axi_awready,
+  input  logic [7:2]    axi_awaddr,
+  input  logic          axi_wvalid,
+  output logic          axi_wready,
+  input  logic [31:0]   axi_wdata,
+  input  logic [3:0]    axi_wstrb,
+  output logic          axi_bvalid,
+  input  logic          axi_bready,
+  output logic [1:0]    axi_bresp,
+  input  logic          axi_arvalid,
+  output logic          axi_arready,
+  input  logic [7:2]    axi_araddr,
+  output logic          axi_rvalid,
+  input  logic          axi_rready,
+  output logic [31:0]   axi_rdata,
+  output logic [1:0]    axi_rresp,
+
+  output logic [383:0]  clear_values,
+  output logic [1:0]    mode,
+  output logic          flush_request,
+  input  logic          flush_busy,
+  input  logic          miss_pending
+);
+
+  localparam logic [5:0] MODE_INDEX    = 6'h10;
+  localparam logic [5:0] CONTROL_INDEX = 6'h11;
+  localparam logic [5:0] STATUS_INDEX  = 6'h12;
+
+  // ==========================================================================
+  // Write channels
+  // ==========================================================================
+
+  logic        address_held;
+  logic [5:0]  write_index;
+  logic        data_held;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic        write_now;
+
+  assign axi_awready = !rst && !address_held;
+  assign axi_wready = !rst && !data_held;
+  assign axi_bresp = 2'b00;
+  assign write_now = address_held && data_held && !axi_bvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+      axi_bvalid <= 1'b0;
+    end else begin
+      if (axi_awvalid && axi_awready) begin
+        address_held <= 1'b1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        data_held <= 1'b1;
+      end
+      if (write_now) begin
+        address_held <= 1'b0;
+        data_held <= 1'b0;
+        axi_bvalid <= 1'b1;
+      end
+      if (axi_bvalid && axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_awvalid && axi_awready) begin
+      write_index <= axi_awaddr;
+    end
+    if (axi_wvalid && axi_wready) begin
+      write_data <= axi_wdata;
+      write_strobe <= axi_wstrb;
+    end
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  logic [23:0] clear_value [16];
+
+  for (genvar index = 0; index < 16; index++) begin : clear
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        clear_value[index] <= 24'd0;
+      end else if (write_now && (write_index == 6'(index))) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          if (write_strobe[lane]) begin
+            clear_value[index][8*lane +: 8] <= write_data[8*lane +: 8];
+          end
+        end
+      end
+    end
+
+    assign clear_values[24*index +: 24] = clear_value[index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= 2'b11;
+    end else if (write_now && (write_index == MODE_INDEX) && write_strobe[0]) begin
+      mode <= write_data[1:0];
+    end
+  end
+
+  // A flush written while one is still running joins it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_request <= 1'b0;
+    end else if (write_now && (write_index == CONTROL_INDEX) && write_strobe[0] && write_data[0] && !flush_busy) begin
+      flush_request <= !flush_request;
+    end
+  end
+
+  // ==========================================================================
+  // Read channel
+  // ==========================================================================
+
+  logic [5:0]  read_index;
+  logic [31:0] read_value;
+
+  assign read_index = axi_araddr;
+  assign axi_arready = !rst && !axi_rvalid;
+  assign axi_rresp = 2'b00;
+
+  always_comb begin
+    read_value = 32'd0;
+    if (read_index < 6'd16) begin
+      read_value = {8'd0, clear_value[read_index[3:0]]};
+    end else if (read_index == MODE_INDEX) begin
+      read_value = {30'd0, mode};
+    end else if (read_index == STATUS_INDEX) begin
+      read_value = {30'd0, miss_pending, flush_busy};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_rvalid <= 1'b0;
+    end else if (axi_arvalid && axi_arready) begin
+      axi_rvalid <= 1'b1;
+    end else if (axi_rready) begin
+      axi_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_arvalid && axi_arready) begin
+      axi_rdata <= read_value;
+    end
+  end
+
+endmodule
