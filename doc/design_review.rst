@@ -26,12 +26,12 @@ finding names a testbench run or a flow check that fails without its fix.
 +-------+------------+-----------------------------------+---------------------------------+------------------------+
 | ID    | Severity   | Failing case                      | Fix                             | Covered by             |
 +=======+============+===================================+=================================+========================+
-| DR-1  | serious    | A tile's miss was found only at   | An ingress stage ahead of the   | test=misses, which     |
-|       |            | LK, after its H0 had left the     | pipe holds the halves in a skid | fails against the      |
-|       |            | input register and the registered | buffer and looks the tag up.    | reference model        |
-|       |            | in_ready had already let the next | Only a tile that hits is issued | without the ingress    |
-|       |            | tile's H0 in. The tile entered    | into IN. The latency counts     | stage; test=workload   |
-|       |            | the pipe without a resident       | from IN, and a hit with         | for the latency        |
+| DR-1  | serious    | A tile's miss was found only at   | An ingress stage ahead of the   | test=miss, which fails |
+|       |            | LK, after its H0 had left the     | pipe holds the halves in a skid | against the reference  |
+|       |            | input register and the registered | buffer and looks the tag up.    | model without the      |
+|       |            | in_ready had already let the next | Only a tile that hits is issued | ingress stage;         |
+|       |            | tile's H0 in. The tile entered    | into IN. The latency counts     | test=workload for the  |
+|       |            | the pipe without a resident       | from IN, and a hit with         | latency                |
 |       |            | entry, and its update was lost.   | back-to-back halves still meets |                        |
 |       |            |                                   | 13 cycles from the capture of   |                        |
 |       |            |                                   | its H0.                         |                        |
@@ -44,8 +44,8 @@ finding names a testbench run or a flow check that fails without its fix.
 |       |            | met the write of an older tile on |                                 |                        |
 |       |            | the single port.                  |                                 |                        |
 +-------+------------+-----------------------------------+---------------------------------+------------------------+
-| DR-3  | serious    | Addresses A, B, C, D, A at full   | Distance is counted in slots. A | test=forwarding, whose |
-|       |            | rate. The younger A read its      | one-half register behind OUT    | A, B, C, D, A sequence |
+| DR-3  | serious    | Addresses A, B, C, D, A at full   | Distance is counted in slots. A | test=forward, whose A, |
+|       |            | rate. The younger A read its      | one-half register behind OUT    | B, C, D, A sequence    |
 |       |            | entry in cycle 8 and the older A  | keeps each half for one more    | fails without the      |
 |       |            | wrote it in cycle 11, but both    | cycle as the source at four     | register behind OUT    |
 |       |            | halves of the older A had left    | slots, and the result state of  |                        |
@@ -54,8 +54,8 @@ finding names a testbench run or a flow check that fails without its fix.
 |       |            | 13. The older update was lost.    | one.                            |                        |
 +-------+------------+-----------------------------------+---------------------------------+------------------------+
 | DR-4  | serious    | A core reset alone in the middle  | The L2 end is reset with rst_n  | test=core_reset and    |
-|       |            | of a miss. The L2 end, which was  | (an integration requirement),   | test=misses (fills     |
-|       |            | not reset, returned credits that  | and the credit count restarts   | with a wrong address), |
+|       |            | of a miss. The L2 end, which was  | (an integration requirement),   | test=miss (fills with  |
+|       |            | not reset, returned credits that  | and the credit count restarts   | a wrong address),      |
 |       |            | the reset had already restored,   | at 2. Fills carry their         | which fail without the |
 |       |            | and a late fill from before the   | address, and a fill that does   | address check; the     |
 |       |            | reset was installed under the tag | not match the outstanding       | link model             |
@@ -65,7 +65,7 @@ finding names a testbench run or a flow check that fails without its fix.
 |       |            | landed between the precompute of  | once per tile at LK and the     | fails when a tile      |
 |       |            | H0 and that of H1, and one tile   | MODE bits once at issue, and    | mixes two values;      |
 |       |            | decoded two clear values. An      | both travel with the tile. Both | test=axi_reset and     |
-|       |            | asynchronous axi_rst_n also       | resets are synchronized and     | test=reset_min         |
+|       |            | asynchronous axi_rst_n also       | resets are synchronized and     | test=min_reset         |
 |       |            | changed register-file flops at an | applied as synchronous resets   |                        |
 |       |            | arbitrary time under paths timed  | in their own domains.           |                        |
 |       |            | as synchronous.                   |                                 |                        |
@@ -82,8 +82,8 @@ finding names a testbench run or a flow check that fails without its fix.
 | DR-7  | serious    | Four westbound forwarding buses   | One westbound 24-bit bus per    | global-route overflow  |
 |       | (estimate) | (96 wires) and the pipe of the    | band, with each source column   | of the routed flow run |
 |       |            | band itself needed about 90% of   | muxing its half in under a      | in the runs table;     |
-|       |            | the horizontal tracks of a 3.2 um | select registered at LK.        | test=forwarding for    |
-|       |            | band left after the global-route  |                                 | the chained bus        |
+|       |            | the horizontal tracks of a 3.2 um | select registered at LK.        | test=forward for the   |
+|       |            | band left after the global-route  |                                 | chained bus            |
 |       |            | adjustment.                       |                                 |                        |
 +-------+------------+-----------------------------------+---------------------------------+------------------------+
 | DR-8  | minor      | Chains kept within one clock      | 31 clk chains stitched by       | the scan shift         |
@@ -92,9 +92,9 @@ finding names a testbench run or a flow check that fails without its fix.
 |       |            | bands and the axi_clk registers.  |                                 | check in CI (32        |
 |       |            |                                   |                                 | chains)                |
 +-------+------------+-----------------------------------+---------------------------------+------------------------+
-| DR-9  | minor      | Candidate plane B with dx + dy =  | The anchor is carried back as   | test=fit_rules, with   |
-|       |            | 2 (mod 4) rounded its origin      | (4 s(7,7) - 7 dx - 7 dy + 1) >> | each residue of dx +   |
-|       |            | anchor up and missed its own      | 2, which reproduces the three   | dy (mod 4)             |
+| DR-9  | minor      | Candidate plane B with dx + dy =  | The anchor is carried back as   | test=fit, with each    |
+|       |            | 2 (mod 4) rounded its origin      | (4 s(7,7) - 7 dx - 7 dy + 1) >> | residue of dx + dy     |
+|       |            | anchor up and missed its own      | 2, which reproduces the three   | (mod 4)                |
 |       |            | defining samples, and a quarter   | defining samples for any        |                        |
 |       |            | of the exact two-plane tiles      | gradient.                       |                        |
 |       |            | spilled.                          |                                 |                        |
@@ -130,7 +130,7 @@ this review found are listed in the following table.
 |       |            | the H1 of a tile. The reset       | discards each H1 until the      | a reset between the    |
 |       |            | discarded the H0, and the H1 that | first H0.                       | halves, which fails    |
 |       |            | arrived after it was taken as the |                                 | without the fix;       |
-|       |            | H0 of a new tile.                 |                                 | test=reset_min         |
+|       |            | H0 of a new tile.                 |                                 | test=min_reset         |
 +-------+------------+-----------------------------------+---------------------------------+------------------------+
 
 4 Budgets that close

@@ -709,27 +709,31 @@ output beat and each L2 request with the reference model, and measures the
 latency and the tile interval as defined in the Menkar-ZC interface, section
 6.3. Its runs are listed in the following table.
 
-===================  =========================================================
-Run                  Content
-===================  =========================================================
-test=workload        sustained traffic of hits, measures throughput and
-                     latency and gives the activity for power
-test=forwarding      same-address tiles at one to six slots, idle slots
-                     between them
-test=misses          misses with clean and dirty victims, tiles held behind
-                     them, fills with a wrong address
-test=flush           flushes against traffic and between the halves of a tile
-test=gaps            gaps on the west link between halves and between tiles
-test=core_reset      core reset in mid-traffic, in mid-miss and between halves
-test=axi_reset       register-file reset in mid-transfer and in mid-traffic
-test=reset_min       both resets at their minimum length, alone and together,
-                     from a random state and in each cycle of a transfer
-                     between the clocks
-test=registers       register writes and reads against tiles in flight
-test=fit_rules       each fitting rule, each gradient residue of plane B,
-                     anchors and predictions out of range
-test=random          random traffic, opcodes, coverage and register writes
-===================  =========================================================
+==================  ==========================================================
+Run                 Content
+==================  ==========================================================
+test=workload       sustained traffic of hits, measures throughput and latency
+                    and gives the activity for power
+test=forward        same-address tiles at each distance, chains of one
+                    address, A, B, C, D, A at full rate, idle slots between
+test=miss           victim choice, held tiles whose entry the fill evicts,
+                    credits held back, slow fills, fills with a wrong address
+                    or with no request outstanding
+test=flush          flushes with the link idle, against traffic, between the
+                    halves of a tile and while a miss is served
+test=gaps           gaps on the west link between halves and between tiles
+test=core_reset     core reset in mid-traffic, in mid-miss with the stale fill
+                    after it, between the halves of a tile and during misses
+test=axi_reset      register-file reset in mid-traffic, during a write, with
+                    MODE changed and with a flush in progress
+test=min_reset      both resets at their minimum length, alone and together,
+                    in each phase of a transfer between the clocks
+test=registers      reset values, byte strobes, unmapped addresses, write
+                    order, register writes against tiles in flight
+test=fit            each fitting rule, each residue of the gradients of plane
+                    B, anchors and predictions out of range, stored states
+test=random         random traffic, opcodes, coverage and register writes
+==================  ==========================================================
 
 14.2 Reference model
 --------------------
