@@ -14,6 +14,7 @@ module miss_engine (
   output logic          lookup_enable,
 
   input  logic          flush_request,
+  input  logic          register_reset,
   output logic          flush_busy,
   output logic          miss_pending,
 
@@ -58,7 +59,7 @@ module miss_engine (
   engine_state_t state;
   logic          flushing;
   logic          flush_acknowledge;
-  logic          flush_requested;
+  logic          flush_pending;
   logic [7:0]    set;
   logic [15:0]   tag;
   logic          way;
@@ -70,13 +71,27 @@ module miss_engine (
   // Flush handshake
   // ==========================================================================
 
-  // flush_request toggles in the register-file domain for each new flush.
-  // The acknowledge copies it when the sweep ends, and on a core reset,
-  // which drops a flush that had not finished.
-  assign flush_requested = flush_request != flush_acknowledge;
-  assign flush_busy = flush_requested || flushing;
+  // flush_request toggles in the register-file domain for each new flush and
+  // holds for two clk cycles. The acknowledge follows it one cycle behind, so
+  // a toggle is seen exactly once. The toggle made by a register-file reset,
+  // which clears the request, is ignored.
+  always_ff @(posedge clk) begin
+    flush_acknowledge <= flush_request;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_pending <= 1'b0;
+    end else if ((flush_request != flush_acknowledge) && !register_reset) begin
+      flush_pending <= 1'b1;
+    end else if ((state == IDLE) && flush_pending) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  assign flush_busy = flush_pending || flushing;
   assign miss_pending = !flushing && (state != IDLE) && (state != SWEEP);
-  assign lookup_enable = (state == IDLE) && !flush_requested;
+  assign lookup_enable = (state == IDLE) && !flush_pending;
 
   // ==========================================================================
   // Victim and request decode
@@ -120,12 +135,11 @@ module miss_engine (
     if (rst) begin
       state <= SWEEP;
       flushing <= 1'b0;
-      flush_acknowledge <= flush_request;
       set <= 8'd0;
     end else begin
       case (state)
         IDLE: begin
-          if (flush_requested) begin
+          if (flush_pending) begin
             state <= DRAIN;
             flushing <= 1'b1;
           end else if (miss) begin
@@ -198,7 +212,6 @@ module miss_engine (
           if (set == 8'd255) begin
             state <= IDLE;
             flushing <= 1'b0;
-            flush_acknowledge <= flush_request;
           end else begin
             state <= TAG_READ;
           end
@@ -231,10 +244,11 @@ module miss_engine (
   // Credits
   // ==========================================================================
 
+  // Credits returned before the reset can still arrive during the sweep
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 2'd2;
-    end else begin
+    end else if (state != SWEEP) begin
       credits <= credits + {1'b0, l2_req_credit} - {1'b0, sending};
     end
   end

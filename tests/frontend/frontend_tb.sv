@@ -475,8 +475,10 @@ module frontend_tb;
           fill_delay--;
         end
       end else if ($urandom_range(0, 200) == 0) begin
+        // Stray fills use tags that no tile uses, since a fill that arrives
+        // just after a request for its address is a valid fill
         l2_fill_valid <= 1'b1;
-        l2_fill_addr <= pick_address();
+        l2_fill_addr <= {4'hf, pick_address()[19:0]};
         l2_fill_data <= {256{1'b1}};
       end
     end
@@ -792,6 +794,11 @@ module frontend_tb;
         @(posedge axi_clk);
         if (!axi_awready || !axi_arready || !axi_wready) begin
           fail("register port not ready 3 cycles after its reset");
+        end
+        // The cleared request bit must not look like a new flush
+        axi_read(8'h48, data);
+        if (data[0]) begin
+          fail("register-file reset started a flush");
         end
       end
     join
