@@ -124,7 +124,9 @@ The block starts with 2 credits after a core reset, and each request takes
 one. It never sends a request without a credit. The L2 never returns more
 credits than it has taken. A fill whose address is not that of the
 outstanding fill request, or that arrives with no request outstanding, is
-dropped. The L2 end of the link is reset with ``rst_n``.
+dropped. The L2 serves requests in order, so a fill request that follows an
+evict of the same address returns the evicted entry. The L2 end of the link is
+reset with ``rst_n``.
 
 2.5 North register port
 -----------------------
@@ -160,7 +162,9 @@ Offset   Name                Type  Reset      Fields
 
 STATUS.flush busy reads 1 from the first read accepted after the write
 response of a flush until the flush has evicted every dirty entry and
-invalidated every tag. STATUS.miss pending is 1 while a miss is being served.
+invalidated every tag. A flush written while one is in progress is merged
+into it. A flush written while a miss is served starts after the fill has been
+installed. STATUS.miss pending is 1 while a miss is being served.
 
 4 Entry format
 ==============
@@ -276,11 +280,14 @@ after a core reset the block discards every H1 until the first H0.
 6.2 Stalls
 ----------
 
-``in_ready`` is low at an H0 edge when the block cannot take a new tile into
-its pipe two edges later. This happens while a miss is served, during a flush,
+``in_ready`` is registered, so it is decided one cycle ahead. It is low at an
+H0 edge when the block knows by then that it cannot take a new tile into its
+pipe two edges later. This happens while a miss is served, during a flush,
 during the tag invalidation after a core reset, and while the tile ahead is
-still waiting for its H1. It is high again at the H0 edge at which the first
-held tile enters the pipe, so held tiles lose no slot.
+still waiting for its H1. A miss is known only after the H0 edge that follows
+the missing tile's H1, so the H0 accepted at that edge is held with the
+missing tile. ``in_ready`` is high again at the first H0 edge from which a new
+tile can enter the pipe two edges later, so held tiles lose no slot.
 
 6.3 Latency and throughput
 --------------------------
@@ -292,8 +299,11 @@ measures it for every tile as follows.
 
 - ``E0`` is the edge that accepted the tile's H0 and ``E1`` the edge that
   accepted its H1.
-- ``W`` is the last H0 edge before the result at which ``in_ready`` was low.
-  The kind of an edge follows from the edge of any accepted H0.
+- ``W`` is the last H0 edge before ``R`` at which ``in_ready`` was low, taken
+  only from a run of consecutive low H0 edges whose first edge is at most 4
+  edges after ``max(E0, E1 - 1)``. A stall that begins later is caused by a
+  younger tile and does not count. The kind of an edge follows from the edge
+  of any accepted H0. Without such a run, ``W`` is not used.
 - ``R`` is the edge that loaded the H0 beat into the output register, one edge
   before the testbench samples it.
 - The latency is ``R - max(E0, E1 - 1, W)``, and is at most 13 for every tile.
@@ -344,9 +354,13 @@ reset. Its minimum length is 4 cycles of ``clk``. A core reset discards every
 tile in the block without a result, drops every cache entry without an evict,
 restores the 2 credits and the slot phase, and then invalidates the 256 tag
 words, during which ``in_ready`` stays low. ``in_ready`` is high at an H0 edge
-at most 300 cycles after ``rst_n`` rises. ``out_valid`` and ``l2_req_valid``
-are low from the second edge after ``rst_n`` falls until the first tile or
-request after the reset. The register file keeps its contents.
+at most 300 cycles after ``rst_n`` rises. ``in_ready``, ``out_valid`` and
+``l2_req_valid`` are low from the third edge after ``rst_n`` falls until the
+end of the tag invalidation, the first tile and the first request after the
+reset. ``l2_req_credit`` and ``l2_fill_valid`` are ignored from that edge
+until the tag invalidation ends. A flush in progress is abandoned and STATUS
+flush busy reads 0 once the core reset has acted. The register file keeps its
+contents.
 
 8.2 Register-file reset
 -----------------------
