@@ -109,6 +109,9 @@ module miss_engine (
   logic        credit_free;
   logic        sending;
   logic        fill_match;
+  logic        fill_valid_q;
+  logic [23:0] fill_addr_q;
+  logic        credit_q;
   logic [15:0] evict_tag;
 
   assign valid_0 = word[0];
@@ -125,7 +128,22 @@ module miss_engine (
 
   assign credit_free = credits != 2'd0;
   assign sending = credit_free && ((state == EVICT_SEND) || (state == FILL_SEND));
-  assign fill_match = l2_fill_valid && (l2_fill_addr == {tag, set});
+  assign fill_match = fill_valid_q && (fill_addr_q == {tag, set});
+
+  // Link inputs go straight to registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid_q <= 1'b0;
+      credit_q <= 1'b0;
+    end else begin
+      fill_valid_q <= l2_fill_valid;
+      credit_q <= l2_req_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_addr_q <= l2_fill_addr;
+  end
 
   // ==========================================================================
   // Sequencer
@@ -249,7 +267,7 @@ module miss_engine (
     if (rst) begin
       credits <= 2'd2;
     end else if (state != SWEEP) begin
-      credits <= credits + {1'b0, l2_req_credit} - {1'b0, sending};
+      credits <= credits + {1'b0, credit_q} - {1'b0, sending};
     end
   end
 
@@ -273,11 +291,13 @@ module miss_engine (
   end
 
   // One register holds the evicted entry, the zero word of a fill request and
-  // the fill, since the three never overlap.
+  // the fill, since the three never overlap. While a fill is awaited the data
+  // pins are loaded in every cycle, and loading stops in the cycle after the
+  // matching fill, when its address has been compared.
   logic link_load;
   logic link_clock;
 
-  assign link_load = (state == EVICT_CAPTURE) || ((state == FILL_SEND) && credit_free) || ((state == FILL_WAIT) && l2_fill_valid);
+  assign link_load = (state == EVICT_CAPTURE) || ((state == FILL_SEND) && credit_free) || ((state == FILL_WAIT) && !fill_match);
 
   clock_gate link_gate (
     .clk         (clk),

@@ -278,12 +278,12 @@ module frontend_tb;
   bit     driver_off = 1'b0;
 
   always @(posedge clk) begin
-    if (driver_off) begin
-      // link driven by the sequence
-    end else begin
     if (h0_parity_known && (edge_count % 2 == h0_parity) && !in_ready) begin
       last_low_h0.push_back(edge_count);
     end
+    if (driver_off) begin
+      // link driven by the sequence
+    end else begin
 
     if (in_valid && in_ready) begin
       if (!in_half) begin
@@ -621,6 +621,55 @@ module frontend_tb;
     end
   endtask
 
+  // Offers one half from the falling edge and returns the edge that took it
+  task automatic offer_half(input tile_t tile, input bit half, output longint taken);
+    @(negedge clk);
+    in_valid = 1'b1;
+    in_half = half;
+    in_op = (tile.kind == CLEAR);
+    in_clear_index = tile.index;
+    in_addr = tile.address;
+    in_cover = 32'd0;
+    in_depth = {24{$urandom()}};
+    while (!in_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    taken = edge_count - 1;
+    in_valid = 1'b0;
+    if (!half) begin
+      h0_parity_known = 1'b1;
+      h0_parity = taken % 2;
+    end
+  endtask
+
+  task automatic split_across_flush(input logic [23:0] address);
+    tile_t       tile;
+    logic [31:0] data;
+    int          start_fills;
+    wait_idle();
+    start_fills = fills;
+    driver_off = 1'b1;
+    tile.kind = PEEK;
+    tile.address = address;
+    tile.index = 4'd0;
+    tile.value = 24'd0;
+    offer_half(tile, 1'b0, tile.edge_h0);
+    axi_write(8'h44, 32'd1, 4'b0001);
+    repeat (100) @(posedge clk);
+    offer_half(tile, 1'b1, tile.edge_h1);
+    expected.push_back(tile);
+    do begin
+      repeat (20) @(posedge axi_clk);
+      axi_read(8'h48, data);
+    end while (data[0]);
+    driver_off = 1'b0;
+    wait_idle();
+    if (fills != start_fills + 1) begin
+      fail("tile held across a flush was not fetched again");
+    end
+  endtask
+
   task automatic check_clean();
     foreach (dirty[address]) begin
       if (dirty[address]) begin
@@ -718,6 +767,11 @@ module frontend_tb;
     wait_idle();
     flush_and_wait();
     check_clean();
+
+    // Flush between the halves of a tile
+    $display("phase: Flush between the halves of a tile at edge %0d", edge_count);
+    send(FULL, {16'h0002, 8'h01});
+    split_across_flush({16'h0002, 8'h01});
 
     // Compression disabled, sampled at issue
     $display("phase: %s at edge %0d", "Compression disabled, sampled at issue", edge_count);
