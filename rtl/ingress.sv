@@ -101,13 +101,25 @@ module ingress (
   // ==========================================================================
 
   // in_ready is registered, so the value for an H0 edge is decided in the
-  // even cycle two edges before it. A single held tile is assumed to issue in
-  // the odd cycle between, and a tile that misses there is the one extra tile
-  // the buffer absorbs.
+  // even cycle two edges before it, while the head tile's tag is still being
+  // read. Only a head accepted at the edge just passed is assumed to hit, and
+  // the tile behind it, if that lookup misses, is the extra tile the buffer
+  // absorbs. A head that has already waited may miss again on its repeated
+  // lookup, so in_ready stays low until it issues and a stall is never broken
+  // by a single high H0 edge.
   logic ready_for_h0;
   logic ready_for_h1;
+  logic head_fresh;
 
-  assign ready_for_h0 = lookup_enable && !(occupied[0] && occupied[1]) && !(expecting_h1 && !h1_accept);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_fresh <= 1'b0;
+    end else if (write_slot) begin
+      head_fresh <= h0_accept;
+    end
+  end
+
+  assign ready_for_h0 = lookup_enable && !(expecting_h1 && !h1_accept) && ((occupied == 2'b00) || (head_fresh && (occupied != 2'b11)));
   assign ready_for_h1 = expecting_h1 || h0_accept;
 
   always_ff @(posedge clk) begin

@@ -263,7 +263,8 @@ module frontend_tb;
   tile_t  active;
   bit     h0_parity_known = 1'b0;
   longint h0_parity = 0;
-  longint last_low_h0 [$];
+  longint run_first [$];
+  longint run_last [$];
 
   task automatic present(input tile_t tile, input bit half);
     in_valid <= 1'b1;
@@ -276,10 +277,17 @@ module frontend_tb;
   endtask
 
   bit     driver_off = 1'b0;
+  bit     steady = 1'b0;
 
   always @(posedge clk) begin
+    // Runs of consecutive low H0 edges
     if (h0_parity_known && (edge_count % 2 == h0_parity) && !in_ready) begin
-      last_low_h0.push_back(edge_count);
+      if (run_last.size() > 0 && run_last[$] == edge_count - 2) begin
+        run_last[$] = edge_count;
+      end else begin
+        run_first.push_back(edge_count);
+        run_last.push_back(edge_count);
+      end
     end
     if (driver_off) begin
       // link driven by the sequence
@@ -298,7 +306,7 @@ module frontend_tb;
         driving = 1'b0;
       end
       in_valid <= 1'b0;
-      gap = ($urandom_range(0, 9) == 0) ? $urandom_range(1, 3) : 0;
+      gap = (!steady && $urandom_range(0, 9) == 0) ? $urandom_range(1, 3) : 0;
     end
 
     if (!in_valid || (in_valid && in_ready)) begin
@@ -333,6 +341,9 @@ module frontend_tb;
   tile_t  result;
   bit     result_open = 1'b0;
   int     latency_max = 0;
+  int     results_window = 0;
+  longint window_first = 0;
+  longint window_last = 0;
 
   always @(posedge clk) begin
     if (out_valid && check_outputs) begin
@@ -346,16 +357,25 @@ module frontend_tb;
           result = expected.pop_front();
           account(result);
           result_open = 1'b1;
-          wait_point = -1;
-          while (last_low_h0.size() >= 2 && last_low_h0[1] < edge_count - 1) begin
-            void'(last_low_h0.pop_front());
-          end
-          if (last_low_h0.size() > 0 && last_low_h0[0] < edge_count - 1) begin
-            wait_point = last_low_h0[0];
-          end
+          // W counts only stalls that begin within 4 edges of the tile
+          // being ready, since a later stall belongs to a younger tile.
           ready_point = result.edge_h0;
           if (result.edge_h1 - 1 > ready_point) begin
             ready_point = result.edge_h1 - 1;
+          end
+          while (run_first.size() > 0 && run_last[0] < ready_point - 4000) begin
+            void'(run_first.pop_front());
+            void'(run_last.pop_front());
+          end
+          wait_point = -1;
+          foreach (run_first[index]) begin
+            if (run_first[index] <= ready_point + 4 && run_first[index] < edge_count - 1) begin
+              if (run_last[index] < edge_count - 1) begin
+                wait_point = run_last[index];
+              end else begin
+                wait_point = run_first[index] + 2 * ((edge_count - 2 - run_first[index]) / 2);
+              end
+            end
           end
           if (wait_point > ready_point) begin
             ready_point = wait_point;
@@ -393,6 +413,12 @@ module frontend_tb;
         if (out_half) begin
           result_open = 1'b0;
           results++;
+        end else begin
+          if (results_window == 0) begin
+            window_first = edge_count;
+          end
+          window_last = edge_count;
+          results_window++;
         end
       end
     end
@@ -739,6 +765,22 @@ module frontend_tb;
       fail("resident tiles fetched again");
     end
 
+    // Sustained hits, one tile every 2 cycles
+    steady = 1'b1;
+    for (int index = 0; index < 64; index++) begin
+      send((index % 3 == 0) ? PEEK : FULL, {16'h0001, 8'(index % 8)});
+    end
+    wait_idle();
+    results_window = 0;
+    for (int index = 0; index < 64; index++) begin
+      send((index % 3 == 0) ? PEEK : FULL, {16'h0001, 8'(index % 8)});
+    end
+    wait_idle();
+    steady = 1'b0;
+    if (window_last - window_first != 2 * 63) begin
+      fail($sformatf("64 resident tiles took %0d edges", window_last - window_first));
+    end
+
     // Conflicts, forwarding, misses with held tiles
     $display("phase: %s at edge %0d", "Conflicts, forwarding, misses with held tiles", edge_count);
     random_traffic(TILES, 30);
@@ -805,7 +847,8 @@ module frontend_tb;
     driving = 1'b0;
     in_valid <= 1'b0;
     h0_parity_known = 1'b0;
-    last_low_h0.delete();
+    run_first.delete();
+    run_last.delete();
     current.delete();
     dirty.delete();
     repeat (3) @(posedge clk);
