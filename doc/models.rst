@@ -111,9 +111,11 @@ and of tiles past their last use are undefined.
 - Evictions. An evict carries the latest version, and a way dropped without an
   evict was never written.
 - Ports. The tag SRAM and the entry SRAM see at most one operation per cycle.
-- West link. A half is accepted only at an edge of its kind, the skid buffer
-  never overflows, and a tile enters IN at most 2 edges after
-  ``max(E0, E1 - 1, W)``, which is the interface's 13-cycle bound.
+- West link. A half is accepted only at an edge of its kind and the skid
+  buffer never overflows. A tile enters IN at most 2 edges after
+  ``max(E0, E1 - 1, W)``, with ``W`` taken only from a run of low H0 edges
+  that starts at most 4 edges after ``max(E0, E1 - 1)``. This is the 13-cycle
+  bound of the interface specification, section 6.3.
 
 3.3 Left out
 ------------
@@ -143,8 +145,9 @@ readings below.
   not from the word read by the missing tile's lookup.
 - Replayed lookups run oldest first, one per read slot.
 - ``in_ready`` at an H0 edge is set before the held tile's compare is known.
-  It assumes a hit, and a miss leaves the new tile in the skid buffer, which
-  is why it holds two tiles.
+  For a first lookup it assumes a hit, and a miss leaves the new tile in the
+  skid buffer, which is why it holds two tiles. For a replayed lookup it
+  waits for the compare (M-6).
 - After a core reset, an evict that was on the link may or may not reach the
   L2 copy, so the testbench takes the post-reset contents from its own L2.
 
@@ -158,10 +161,10 @@ Each model as written gives no error. The figures from ``make model`` on
 Model  States     Rules       Check      Notes
 =====  =========  ==========  =========  ==================================
 link   2,115      5,214       < 1 s      liveness included
-pipe   1,260,192  3,571,697   22 s       compile of the verifier about 50 s
+pipe   1,613,686  4,437,556   32 s       compile of the verifier about 50 s
 =====  =========  ==========  =========  ==================================
 
-``make model`` takes about 80 s in all. A probe run on the pipe model reached
+``make model`` takes about 2 minutes in all. A probe run on the pipe model reached
 forwarding at each distance from 1 to 5, a flush between the halves of a tile
 and a tile held across a flush.
 
@@ -196,14 +199,21 @@ M-5   pipe   T1 misses and T2 is held behind it. After   ``in_ready`` is high at
              and a third H0 overflows the skid buffer.   the pipe at that edge is held.
              With room for three tiles, the third tile   (``READY_ONE_HELD``)
              either takes the tag port from T2's replay
-             or enters 4 edges after its H0.
+             or enters 4 edges after its H0. This
+             needs M-6 off as well, since M-6 alone
+             keeps a second tile out.
+M-6   pipe   A misses and C is held behind it. After A   ``in_ready`` is low at an H0 edge
+             enters, ``in_ready`` rises while C's        while the one held tile waits for a
+             replayed lookup is compared, and C misses.  replayed lookup, and rises only once
+             Its stall starts more than 4 edges after    that lookup has hit. A new tile then
+             its H1, so the latency formula charges C    loses one slot after each miss.
+             with the whole miss.                        (``READY_NO_REPLAY_GUESS``)
 ====  =====  ==========================================  ======================================
 
-M-5 contradicts the interface specification, section 6.2, which has
-``in_ready`` high again at the H0 edge at which the first held tile enters the
-pipe. Its first sentence, that ``in_ready`` is low when the block cannot take
-a new tile two edges later, already gives the rule. M-2 extends the
-integration rule on the L2 end in the interface specification, section 2.4.
+The interface specification gives M-1 (section 8.1), M-3 (section 2.4) and
+M-5 (section 6.2). M-2 extends the integration rule on the L2 end in
+section 2.4. M-6 follows from the latency formula of section 6.3 and is a
+rule on the block alone.
 Before the port priority of section 4 was chosen, the first run of the pipe
 model also found a flush sweep read in the read slot of a newly captured H0
 (``tests/cases/model_pipe_flush_with_lookup.txt``).

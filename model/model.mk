@@ -10,13 +10,15 @@ MODEL_CC    ?= cc
 RUMUR_FLAGS := --quiet --threads 2 --deadlock-detection stuck
 
 # Each rule of the specification that a model found, with the first failure
-# that the model gives once the rule is turned off.
+# that the model gives once the rule is turned off. Rules joined by + are
+# turned off together.
 MODEL_FAULTS := \
   link,IGNORE_IN_SWEEP,credit.returned.above.the.initial.count \
   link,DRAIN_IN_SWEEP,credit.returned.above.the.initial.count \
   link,L2_IN_ORDER,fill.installs.a.value.other.than.the.latest \
   pipe,MASKED_TAG_WRITE,dirty.entry.dropped.without.an.evict \
-  pipe,READY_ONE_HELD,skid.buffer.overflow
+  pipe,READY_ONE_HELD+READY_NO_REPLAY_GUESS,skid.buffer.overflow \
+  pipe,READY_NO_REPLAY_GUESS,tile.enters.the.pipe.more.than.13.cycles
 
 .PHONY: model
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
@@ -50,8 +52,11 @@ $(MODEL_BUILD)/faults.pass: $(MODELS:%=$(MODEL_DIR)/%.m)
 	@set -e; for fault in $(MODEL_FAULTS); do \
 	  model=$${fault%%,*}; rest=$${fault#*,}; rule=$${rest%%,*}; message=$${rest#*,}; \
 	  name=$(MODEL_BUILD)/$$model-without-$$rule; \
-	  sed "s/^\(  $$rule *: \)true;/\1false;/" $(MODEL_DIR)/$$model.m > $$name.m; \
-	  grep -q "^  $$rule *: false;" $$name.m; \
+	  cp $(MODEL_DIR)/$$model.m $$name.m; \
+	  for constant in $$(echo $$rule | tr + ' '); do \
+	    sed -i "s/^\(  $$constant *: \)true;/\1false;/" $$name.m; \
+	    grep -q "^  $$constant *: false;" $$name.m; \
+	  done; \
 	  $(RUMUR) $(RUMUR_FLAGS) --output $$name.c $$name.m; \
 	  $(MODEL_CC) -O2 -mcx16 -o $$name.bin $$name.c -lpthread; \
 	  if timeout 300 $$name.bin > $$name.log; then \

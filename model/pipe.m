@@ -22,6 +22,11 @@ const
   -- one that enters the pipe at that edge.
   READY_ONE_HELD   : true;
 
+  -- in_ready does not assume that a replayed lookup hits. A replay that
+  -- misses would start a stall more than 4 edges after the tile's H1, which
+  -- the latency formula does not count as W.
+  READY_NO_REPLAY_GUESS : true;
+
 type
   Address : scalarset(ADDRESSES);
   Offer   : enum { OfferNothing, OfferH0, OfferH1 };
@@ -29,6 +34,7 @@ type
   Age     : 0..OLDEST;
   Select  : 0..5;
   Lead    : 0..3;
+  Since   : 0..5;
   Lookup  : enum { Unread, Reading, Hit, Miss };
   MissState  : enum { MissIdle, MissDrain, MissRead, MissWait, MissInstall };
   FlushState : enum { FlushIdle, FlushDrain, FlushRead, FlushWrite };
@@ -56,8 +62,11 @@ type
     addr   : Address;
     second : boolean;
     lookup : Lookup;
+    replay : boolean;
     way    : Way;
-    lead   : Lead;
+    lead   : Lead;      -- edges since max(E0, E1 - 1, W)
+    since  : Since;     -- edges since max(E0, E1 - 1)
+    stall  : boolean;   -- in a run of low H0 edges that counts as W
     word   : TagWord;
   end;
 
@@ -69,6 +78,7 @@ var
   -- clock and west link
   phase       : 0..1;   -- kind of the last edge, 0 for an H0 edge
   ready       : boolean;
+  last_low    : boolean;   -- in_ready was low at the last H0 edge
   offer_valid : boolean;
   offer_half  : 0..1;
   offer_addr  : Address;
@@ -148,6 +158,7 @@ begin
   for i : 0..HELD-1 do
     if i < held_count then
       held[i].lookup := Unread;
+      held[i].replay := true;
       undefine held[i].way;
       undefine held[i].word;
     end;
@@ -174,6 +185,7 @@ startstate "tag invalidation done"
 begin
   phase := 1;
   ready := true;
+  last_low := false;
   offer_valid := false;
   undefine offer_half;
   undefine offer_addr;
@@ -370,16 +382,30 @@ procedure clock_edge(choice : Offer; a : Address; fill : boolean; flush_write : 
       end;
     end;
 
-    -- latency reference of held tiles
+    -- Latency reference of held tiles. W counts only from a run of low H0
+    -- edges that starts at most 4 edges after max(E0, E1 - 1).
     for i : 0..HELD-1 do
       if i < held_count then
         if held[i].lead < 3 then
           held[i].lead := held[i].lead + 1;
         end;
-        if edge = 0 & !was_ready then
-          held[i].lead := 0;
+        if held[i].since < 5 then
+          held[i].since := held[i].since + 1;
+        end;
+        if edge = 0 then
+          if was_ready then
+            held[i].stall := false;
+          elsif !last_low then
+            held[i].stall := held[i].since <= 4;
+          end;
+          if held[i].stall then
+            held[i].lead := 0;
+          end;
         end;
       end;
+    end;
+    if edge = 0 then
+      last_low := !was_ready;
     end;
 
     -- issue from the skid buffer into IN
@@ -477,13 +503,20 @@ procedure clock_edge(choice : Offer; a : Address; fill : boolean; flush_write : 
         held[held_count].addr := offer_addr;
         held[held_count].second := false;
         held[held_count].lookup := Reading;
+        held[held_count].replay := false;
         held[held_count].lead := 0;
+        held[held_count].since := 0;
+        held[held_count].stall := false;
         held_count := held_count + 1;
       else
         assert held_count > 0 & !held[held_count - 1].second "H1 without its H0";
         held[held_count - 1].second := true;
         if held[held_count - 1].lead > 1 then
           held[held_count - 1].lead := 1;
+        end;
+        held[held_count - 1].since := 1;
+        if last_low then
+          held[held_count - 1].stall := true;
         end;
       end;
     end;
@@ -526,7 +559,9 @@ procedure clock_edge(choice : Offer; a : Address; fill : boolean; flush_write : 
       ready := old_miss = MissIdle & !old_flush
         & (held_count = 0
            | (held[0].second & held[held_count - 1].second
-              & (old_held[0].lookup = Reading | old_held[0].lookup = Hit)
+              & (old_held[0].lookup = Hit
+                 | (old_held[0].lookup = Reading
+                    & (!old_held[0].replay | !READY_NO_REPLAY_GUESS)))
               & (held_count = 1 | !READY_ONE_HELD)));
     end;
 
