@@ -126,7 +126,8 @@ credits than it has taken. A fill whose address is not that of the
 outstanding fill request, or that arrives with no request outstanding, is
 dropped. The L2 serves requests in order, so a fill request that follows an
 evict of the same address returns the evicted entry. The L2 end of the link is
-reset with ``rst_n``.
+reset with ``rst_n``, so no fill or credit of a request sent before a core
+reset reaches the block after the tag invalidation that follows it.
 
 2.5 North register port
 -----------------------
