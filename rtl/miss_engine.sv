@@ -130,14 +130,15 @@ module miss_engine (
   assign sending = credit_free && ((state == EVICT_SEND) || (state == FILL_SEND));
   assign fill_match = fill_valid_q && (fill_addr_q == {tag, set});
 
-  // Link inputs go straight to registers
+  // Link inputs go straight to registers. Credits and fills that were on
+  // the link before a core reset can arrive during the sweep and are dropped.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_valid_q <= 1'b0;
       credit_q <= 1'b0;
     end else begin
       fill_valid_q <= l2_fill_valid;
-      credit_q <= l2_req_credit;
+      credit_q <= l2_req_credit && (state != SWEEP);
     end
   end
 
@@ -262,11 +263,10 @@ module miss_engine (
   // Credits
   // ==========================================================================
 
-  // Credits returned before the reset can still arrive during the sweep
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 2'd2;
-    end else if (state != SWEEP) begin
+    end else begin
       credits <= credits + {1'b0, credit_q} - {1'b0, sending};
     end
   end
@@ -278,14 +278,17 @@ module miss_engine (
   always_ff @(posedge clk) begin
     if (rst) begin
       l2_req_valid <= 1'b0;
+      l2_req_evict <= 1'b0;
     end else begin
       l2_req_valid <= sending;
+      if (sending) begin
+        l2_req_evict <= state == EVICT_SEND;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (sending) begin
-      l2_req_evict <= state == EVICT_SEND;
       l2_req_addr <= (state == EVICT_SEND) ? {evict_tag, set} : {tag, set};
     end
   end
