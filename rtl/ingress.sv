@@ -100,13 +100,11 @@ module ingress (
   // West link ready
   // ==========================================================================
 
-  // in_ready is registered, so the value for an H0 edge is decided in the
-  // even cycle two edges before it, while the head tile's tag is still being
-  // read. Only a head accepted at the edge just passed is assumed to hit, and
-  // the tile behind it, if that lookup misses, is the extra tile the buffer
-  // absorbs. A head that has already waited may miss again on its repeated
-  // lookup, so in_ready stays low until it issues and a stall is never broken
-  // by a single high H0 edge.
+  // in_ready for an H0 edge is decided in the read slot two edges before it,
+  // while the head's tag is still being read. Only a head accepted at the
+  // edge just passed is assumed to hit. A head that has waited may miss again
+  // on its repeated lookup, so in_ready stays low until it issues and a stall
+  // never splits into two runs.
   logic ready_for_h0;
   logic ready_for_h1;
   logic head_fresh;
@@ -258,8 +256,10 @@ module ingress (
     end
   end
 
+  // Loaded in every compare cycle, so that only the pending bit waits for the
+  // compare result
   always_ff @(posedge clk) begin
-    if (write_slot && issue_valid) begin
+    if (write_slot) begin
       tag_write_set <= head_set;
       tag_write_word <= updated_word;
     end

@@ -157,15 +157,17 @@ module miss_engine (
       set <= 8'd0;
     end else begin
       case (state)
+        // The head's address and tag word are taken in every idle cycle, so
+        // that the late miss decision drives only the state bits.
         IDLE: begin
+          set <= miss_addr[7:0];
+          tag <= miss_addr[23:8];
+          word <= miss_tag_word;
           if (flush_pending) begin
             state <= DRAIN;
             flushing <= 1'b1;
           end else if (miss) begin
             state <= DRAIN;
-            set <= miss_addr[7:0];
-            tag <= miss_addr[23:8];
-            word <= miss_tag_word;
           end
         end
 
