@@ -11,7 +11,7 @@ module plane_derive (
   input  logic [23:0] s77,
   output logic [75:0] plane_a,
   output logic [75:0] plane_b,
-  output logic        b_valid
+  output logic [3:0]  anchor_b_high
 );
 
   logic [25:0] dx_a;
@@ -19,6 +19,8 @@ module plane_derive (
   logic [25:0] dx_b;
   logic [25:0] dy_b;
 
+  // B's anchor is in range when bits 29:26 of the sum are zero. That test is
+  // left to the next stage.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [29:0] anchor_b_sum;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -36,9 +38,8 @@ module plane_derive (
                       - {3'b000, s77, 3'b000} - {5'd0, s77, 1'b0}
                       + 30'd1;
 
-  assign b_valid = anchor_b_sum[29:26] == 4'd0;
-
-  assign plane_a = {dy_a, dx_a, s00};
-  assign plane_b = {dy_b, dx_b, anchor_b_sum[25:2]};
+  assign plane_a       = {dy_a, dx_a, s00};
+  assign plane_b       = {dy_b, dx_b, anchor_b_sum[25:2]};
+  assign anchor_b_high = anchor_b_sum[29:26];
 
 endmodule

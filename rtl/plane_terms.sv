@@ -9,19 +9,24 @@ module plane_terms #(
   input  logic [WIDTH-1:0]      base,
   input  logic [WIDTH-1:0]      dx,
   input  logic [WIDTH-1:0]      dy,
+  input  logic [3:0][WIDTH-1:0] first_row,
   output logic [3:0][WIDTH-1:0] row,
   output logic [3:0][WIDTH-1:0] column
 );
 
-  // Rows of the half: base is 4 anchor + 2, row y = 4 half + r
-  logic [WIDTH-1:0] half_offset;
+  // Rows 0 to 3 of H0, from base = 4 anchor + 2. Each row is one sum, with no
+  // partial sum shared between rows, so that each maps to one adder.
+  logic [3:0][WIDTH-1:0] row_h0;
 
-  assign half_offset = half ? {dy[WIDTH-3:0], 2'b00} : '0;
+  assign row_h0[0] = base;
+  assign row_h0[1] = base + dy;
+  assign row_h0[2] = base + {dy[WIDTH-2:0], 1'b0};
+  assign row_h0[3] = dy + {dy[WIDTH-2:0], 1'b0} + base;
 
-  assign row[0] = base + half_offset;
-  assign row[1] = base + half_offset + dy;
-  assign row[2] = base + half_offset + {dy[WIDTH-2:0], 1'b0};
-  assign row[3] = base + half_offset + {dy[WIDTH-2:0], 1'b0} + dy;
+  // Rows 4 to 7 of H1 are the registered H0 rows plus 4 dy.
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    assign row[r] = half ? first_row[r] + {dy[WIDTH-3:0], 2'b00} : row_h0[r];
+  end
 
   // Odd column multiples 1, 3, 5 and 7 dx; the even ones are shifts
   assign column[0] = dx;

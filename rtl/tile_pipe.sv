@@ -56,8 +56,9 @@ module tile_pipe (
   // ==========================================================================
 
   // A tile fills two consecutive cycles of every stage, H0 then H1. Each
-  // stage has a half group, loaded with both halves, and a tile group, loaded
-  // with H0 alone and read while either half is in the stage.
+  // stage has a half group, loaded with both halves. Fields of the whole tile
+  // are loaded with H0 alone and held for two cycles, so they are registered
+  // only every other stage, where a stage needs them.
   logic in_valid_q;
   logic lk_valid_q;
   logic pc_valid_q;
@@ -145,11 +146,9 @@ module tile_pipe (
   logic hold_clk;
 
   logic in_tile_clk;
-  logic lk_tile_clk;
   logic pc_tile_clk;
   logic dec_tile_clk;
   logic mrg_tile_clk;
-  logic pair_tile_clk;
   logic pd_tile_clk;
   logic fpc_tile_clk;
   logic evl_tile_clk;
@@ -174,11 +173,9 @@ module tile_pipe (
 
   // tile groups
   clock_gate u_in_tile_gate     (.clk(clk), .enable(issue_valid),                     .test_enable(scan_en), .gated_clk(in_tile_clk));
-  clock_gate u_lk_tile_gate     (.clk(clk), .enable(in_valid_q & ~in_half_q),         .test_enable(scan_en), .gated_clk(lk_tile_clk));
   clock_gate u_pc_tile_gate     (.clk(clk), .enable(lk_valid_q & ~lk_half_q),         .test_enable(scan_en), .gated_clk(pc_tile_clk));
   clock_gate u_dec_tile_gate    (.clk(clk), .enable(pc_valid_q & ~pc_half_q),         .test_enable(scan_en), .gated_clk(dec_tile_clk));
   clock_gate u_mrg_tile_gate    (.clk(clk), .enable(dec_valid_q & ~dec_half_q),       .test_enable(scan_en), .gated_clk(mrg_tile_clk));
-  clock_gate u_pair_tile_gate   (.clk(clk), .enable(mrg_valid_q & ~mrg_half_q),       .test_enable(scan_en), .gated_clk(pair_tile_clk));
   clock_gate u_pd_tile_gate     (.clk(clk), .enable(pair_valid_q & ~pair_half_q),     .test_enable(scan_en), .gated_clk(pd_tile_clk));
   clock_gate u_fpc_tile_gate    (.clk(clk), .enable(pd_valid_q & ~pd_half_q),         .test_enable(scan_en), .gated_clk(fpc_tile_clk));
   clock_gate u_evl_tile_gate    (.clk(clk), .enable(fpc_valid_q & ~fpc_half_q),       .test_enable(scan_en), .gated_clk(evl_tile_clk));
@@ -216,9 +213,18 @@ module tile_pipe (
   // LK: entry select, clear value, forwarding match
   // ==========================================================================
 
+  // An older tile of the same entry d slots ahead is found at LK and serves
+  // this tile as follows, in the stages of this tile's H0.
+  //
+  //   d   found in   samples at MRG from   result state taken between
+  //   1   DEC        PD                    GATHER to FIT
+  //   2   PAIR       EVL                   FPC to EVL
+  //   3   FPC        FIT                   PAIR to PD
+  //   4   GATHER     HOLD                  DEC to MRG
+  //   5   OUT        new entry at LK       new entry at LK
+
   logic [767:0] lk_depth_q;
   logic [31:0]  lk_cover_q;
-  tile_t        lk_tile_q;
 
   // A clear ignores coverage, so it is dropped here for both halves.
   always_ff @(posedge lk_clk) begin
@@ -227,29 +233,26 @@ module tile_pipe (
     lk_cover_q <= in_cover_q & {32{~in_tile_q.op}};
   end
 
-  always_ff @(posedge lk_tile_clk) begin
-    lk_tile_q <= in_tile_q;
-  end
-
-  // Older tiles of the same entry, one to five slots ahead
-  tile_t       dec_tile_q;
-  tile_t       pair_tile_q;
-  tile_t       fpc_tile_q;
-  tile_t       gather_tile_q;
+  // Older tiles of the same entry, one to five slots ahead, have their H0 in
+  // DEC, PAIR, FPC, GATHER and OUT.
+  tile_t       pc_tile_q;
+  tile_t       mrg_tile_q;
+  tile_t       pd_tile_q;
+  tile_t       evl_tile_q;
   logic [23:0] out_addr_q;
   logic        out_way_q;
   logic [5:1]  lk_match;
 
   assign lk_match[1] = dec_valid_q & ~dec_half_q
-                     & (dec_tile_q.addr[7:0] == lk_tile_q.addr[7:0]) & (dec_tile_q.way == lk_tile_q.way);
+                     & (pc_tile_q.addr[7:0] == in_tile_q.addr[7:0]) & (pc_tile_q.way == in_tile_q.way);
   assign lk_match[2] = pair_valid_q & ~pair_half_q
-                     & (pair_tile_q.addr[7:0] == lk_tile_q.addr[7:0]) & (pair_tile_q.way == lk_tile_q.way);
+                     & (mrg_tile_q.addr[7:0] == in_tile_q.addr[7:0]) & (mrg_tile_q.way == in_tile_q.way);
   assign lk_match[3] = fpc_valid_q & ~fpc_half_q
-                     & (fpc_tile_q.addr[7:0] == lk_tile_q.addr[7:0]) & (fpc_tile_q.way == lk_tile_q.way);
+                     & (pd_tile_q.addr[7:0] == in_tile_q.addr[7:0]) & (pd_tile_q.way == in_tile_q.way);
   assign lk_match[4] = gather_valid_q & ~gather_half_q
-                     & (gather_tile_q.addr[7:0] == lk_tile_q.addr[7:0]) & (gather_tile_q.way == lk_tile_q.way);
+                     & (evl_tile_q.addr[7:0] == in_tile_q.addr[7:0]) & (evl_tile_q.way == in_tile_q.way);
   assign lk_match[5] = out_valid_q & ~out_half_q
-                     & (out_addr_q[7:0] == lk_tile_q.addr[7:0]) & (out_way_q == lk_tile_q.way);
+                     & (out_addr_q[7:0] == in_tile_q.addr[7:0]) & (out_way_q == in_tile_q.way);
 
   // The tile five slots ahead is writing its entry in this cycle, after this
   // tile read the SRAM, so its new entry replaces the word read.
@@ -264,7 +267,7 @@ module tile_pipe (
 
   assign lk_entry_word  = entry_read_data;
   assign lk_entry       = lk_match[5] ? out_entry : lk_entry_word[221:0];
-  assign lk_clear_index = lk_tile_q.op ? lk_tile_q.clear_index : lk_entry[5:2];
+  assign lk_clear_index = in_tile_q.op ? in_tile_q.clear_index : lk_entry[5:2];
   assign lk_clear_value = clear_values[24*lk_clear_index +: 24];
 
   // ==========================================================================
@@ -273,7 +276,6 @@ module tile_pipe (
 
   logic [767:0] pc_depth_q;
   logic [31:0]  pc_cover_q;
-  tile_t        pc_tile_q;
   logic [4:1]   pc_forward_q;
   logic         pc_prev_spill_q;
   logic [1:0]   pc_state_q;
@@ -291,10 +293,10 @@ module tile_pipe (
   // A clear decodes as state 0 with its own clear index and takes nothing by
   // forwarding.
   always_ff @(posedge pc_tile_clk) begin
-    pc_tile_q       <= lk_tile_q;
-    pc_forward_q    <= lk_match[4:1] & {4{~lk_tile_q.op}};
+    pc_tile_q       <= in_tile_q;
+    pc_forward_q    <= lk_match[4:1] & {4{~in_tile_q.op}};
     pc_prev_spill_q <= lk_entry[1:0] == 2'd3;
-    pc_state_q      <= lk_entry[1:0] & {2{~lk_tile_q.op}};
+    pc_state_q      <= lk_entry[1:0] & {2{~in_tile_q.op}};
     pc_clear_q      <= lk_clear_value;
     pc_plane0_q     <= lk_entry[81:6];
     pc_plane1_q     <= lk_entry[157:82];
@@ -302,24 +304,27 @@ module tile_pipe (
   end
 
   logic [1:0][3:0][25:0] pc_row;
+  logic [1:0][3:0][25:0] dec_row_q;
   logic [1:0][3:0][25:0] pc_column;
 
   plane_terms #(.WIDTH(26)) u_decode_terms_0 (
-    .half   (pc_half_q),
-    .base   ({pc_plane0_q[23:0], 2'b10}),
-    .dx     (pc_plane0_q[49:24]),
-    .dy     (pc_plane0_q[75:50]),
-    .row    (pc_row[0]),
-    .column (pc_column[0])
+    .half      (pc_half_q),
+    .base      ({pc_plane0_q[23:0], 2'b10}),
+    .dx        (pc_plane0_q[49:24]),
+    .dy        (pc_plane0_q[75:50]),
+    .first_row (dec_row_q[0]),
+    .row       (pc_row[0]),
+    .column    (pc_column[0])
   );
 
   plane_terms #(.WIDTH(26)) u_decode_terms_1 (
-    .half   (pc_half_q),
-    .base   ({pc_plane1_q[23:0], 2'b10}),
-    .dx     (pc_plane1_q[49:24]),
-    .dy     (pc_plane1_q[75:50]),
-    .row    (pc_row[1]),
-    .column (pc_column[1])
+    .half      (pc_half_q),
+    .base      ({pc_plane1_q[23:0], 2'b10}),
+    .dx        (pc_plane1_q[49:24]),
+    .dy        (pc_plane1_q[75:50]),
+    .first_row (dec_row_q[1]),
+    .row       (pc_row[1]),
+    .column    (pc_column[1])
   );
 
   // ==========================================================================
@@ -329,10 +334,7 @@ module tile_pipe (
   logic [767:0]          dec_depth_q;
   logic [31:0]           dec_cover_q;
   logic [31:0]           dec_select_q;
-  logic [1:0][3:0][25:0] dec_row_q;
   logic [1:0][3:0][25:0] dec_column_q;
-  logic [4:1]            dec_forward_q;
-  logic                  dec_prev_spill_q;
   logic                  dec_use_plane_q;
   logic [23:0]           dec_fill_q;
 
@@ -346,11 +348,8 @@ module tile_pipe (
   end
 
   always_ff @(posedge dec_tile_clk) begin
-    dec_tile_q       <= pc_tile_q;
-    dec_forward_q    <= pc_forward_q;
-    dec_prev_spill_q <= pc_prev_spill_q;
-    dec_use_plane_q  <= pc_state_q[0] ^ pc_state_q[1];
-    dec_fill_q       <= pc_clear_q & {24{pc_state_q == 2'd0}};
+    dec_use_plane_q <= pc_state_q[0] ^ pc_state_q[1];
+    dec_fill_q      <= pc_clear_q & {24{pc_state_q == 2'd0}};
   end
 
   logic [1:0][7:0][25:0] dec_column;
@@ -388,7 +387,6 @@ module tile_pipe (
 
   logic [767:0] mrg_depth_q;
   logic [31:0]  mrg_cover_q;
-  tile_t        mrg_tile_q;
   logic [4:1]   mrg_forward_q;
   logic         mrg_prev_spill_q;
   logic         out_spill_q;
@@ -402,9 +400,9 @@ module tile_pipe (
   // The result state of the tile four slots ahead is in the output register
   // while this tile's H0 leaves DEC, and so on for three, two and one slots.
   always_ff @(posedge mrg_tile_clk) begin
-    mrg_tile_q       <= dec_tile_q;
-    mrg_forward_q    <= dec_forward_q;
-    mrg_prev_spill_q <= dec_forward_q[4] ? out_spill_q : dec_prev_spill_q;
+    mrg_tile_q       <= pc_tile_q;
+    mrg_forward_q    <= pc_forward_q;
+    mrg_prev_spill_q <= pc_forward_q[4] ? out_spill_q : pc_prev_spill_q;
   end
 
   // One westbound bus per sample. Each source column puts its half on the bus
@@ -434,8 +432,6 @@ module tile_pipe (
 
   logic [767:0] pair_depth_q;
   logic [31:0]  pair_cover_q;
-  logic [3:1]   pair_forward_q;
-  logic         pair_prev_spill_q;
 
   always_ff @(posedge pair_clk) begin
     pair_half_q  <= mrg_half_q;
@@ -443,18 +439,11 @@ module tile_pipe (
     pair_cover_q <= mrg_cover_q;
   end
 
-  always_ff @(posedge pair_tile_clk) begin
-    pair_tile_q       <= mrg_tile_q;
-    pair_forward_q    <= mrg_forward_q[3:1];
-    pair_prev_spill_q <= mrg_prev_spill_q;
-  end
-
   // ==========================================================================
   // PD: plane derivation, H0 in PD and H1 in PAIR
   // ==========================================================================
 
   logic [31:0] pd_cover_q;
-  tile_t       pd_tile_q;
   logic [2:1]  pd_forward_q;
   logic        pd_prev_spill_q;
 
@@ -465,26 +454,26 @@ module tile_pipe (
   end
 
   always_ff @(posedge pd_tile_clk) begin
-    pd_tile_q       <= pair_tile_q;
-    pd_forward_q    <= pair_forward_q[2:1];
-    pd_prev_spill_q <= pair_forward_q[3] ? out_spill_q : pair_prev_spill_q;
+    pd_tile_q       <= mrg_tile_q;
+    pd_forward_q    <= mrg_forward_q[2:1];
+    pd_prev_spill_q <= mrg_forward_q[3] ? out_spill_q : mrg_prev_spill_q;
   end
 
   logic [75:0] pd_plane_a;
   logic [75:0] pd_plane_b;
-  logic        pd_b_valid;
+  logic [3:0]  pd_anchor_b_high;
 
   // s(x,y) of H0 is sample 8y + x of PD, of H1 sample 8(y - 4) + x of PAIR
   plane_derive u_plane_derive (
-    .s00     (pd_depth_q[24*0 +: 24]),
-    .s40     (pd_depth_q[24*4 +: 24]),
-    .s73     (pd_depth_q[24*31 +: 24]),
-    .s04     (pair_depth_q[24*0 +: 24]),
-    .s37     (pair_depth_q[24*27 +: 24]),
-    .s77     (pair_depth_q[24*31 +: 24]),
-    .plane_a (pd_plane_a),
-    .plane_b (pd_plane_b),
-    .b_valid (pd_b_valid)
+    .s00           (pd_depth_q[24*0 +: 24]),
+    .s40           (pd_depth_q[24*4 +: 24]),
+    .s73           (pd_depth_q[24*31 +: 24]),
+    .s04           (pair_depth_q[24*0 +: 24]),
+    .s37           (pair_depth_q[24*27 +: 24]),
+    .s77           (pair_depth_q[24*31 +: 24]),
+    .plane_a       (pd_plane_a),
+    .plane_b       (pd_plane_b),
+    .anchor_b_high (pd_anchor_b_high)
   );
 
   // ==========================================================================
@@ -493,11 +482,9 @@ module tile_pipe (
 
   logic [767:0] fpc_depth_q;
   logic [31:0]  fpc_cover_q;
-  logic [2:1]   fpc_forward_q;
-  logic         fpc_prev_spill_q;
   logic [75:0]  fpc_plane_a_q;
   logic [75:0]  fpc_plane_b_q;
-  logic         fpc_b_valid_q;
+  logic [3:0]   fpc_anchor_b_high_q;
 
   always_ff @(posedge fpc_clk) begin
     fpc_half_q  <= pd_half_q;
@@ -506,33 +493,33 @@ module tile_pipe (
   end
 
   always_ff @(posedge fpc_tile_clk) begin
-    fpc_tile_q       <= pd_tile_q;
-    fpc_forward_q    <= pd_forward_q;
-    fpc_prev_spill_q <= pd_prev_spill_q;
-    fpc_plane_a_q    <= pd_plane_a;
-    fpc_plane_b_q    <= pd_plane_b;
-    fpc_b_valid_q    <= pd_b_valid;
+    fpc_plane_a_q       <= pd_plane_a;
+    fpc_plane_b_q       <= pd_plane_b;
+    fpc_anchor_b_high_q <= pd_anchor_b_high;
   end
 
   logic [1:0][3:0][29:0] fpc_row;
+  logic [1:0][3:0][29:0] evl_row_q;
   logic [1:0][3:0][29:0] fpc_column;
 
   plane_terms #(.WIDTH(30)) u_fit_terms_a (
-    .half   (fpc_half_q),
-    .base   ({4'd0, fpc_plane_a_q[23:0], 2'b10}),
-    .dx     ({{4{fpc_plane_a_q[49]}}, fpc_plane_a_q[49:24]}),
-    .dy     ({{4{fpc_plane_a_q[75]}}, fpc_plane_a_q[75:50]}),
-    .row    (fpc_row[0]),
-    .column (fpc_column[0])
+    .half      (fpc_half_q),
+    .base      ({4'd0, fpc_plane_a_q[23:0], 2'b10}),
+    .dx        ({{4{fpc_plane_a_q[49]}}, fpc_plane_a_q[49:24]}),
+    .dy        ({{4{fpc_plane_a_q[75]}}, fpc_plane_a_q[75:50]}),
+    .first_row (evl_row_q[0]),
+    .row       (fpc_row[0]),
+    .column    (fpc_column[0])
   );
 
   plane_terms #(.WIDTH(30)) u_fit_terms_b (
-    .half   (fpc_half_q),
-    .base   ({4'd0, fpc_plane_b_q[23:0], 2'b10}),
-    .dx     ({{4{fpc_plane_b_q[49]}}, fpc_plane_b_q[49:24]}),
-    .dy     ({{4{fpc_plane_b_q[75]}}, fpc_plane_b_q[75:50]}),
-    .row    (fpc_row[1]),
-    .column (fpc_column[1])
+    .half      (fpc_half_q),
+    .base      ({4'd0, fpc_plane_b_q[23:0], 2'b10}),
+    .dx        ({{4{fpc_plane_b_q[49]}}, fpc_plane_b_q[49:24]}),
+    .dy        ({{4{fpc_plane_b_q[75]}}, fpc_plane_b_q[75:50]}),
+    .first_row (evl_row_q[1]),
+    .row       (fpc_row[1]),
+    .column    (fpc_column[1])
   );
 
   // ==========================================================================
@@ -540,10 +527,8 @@ module tile_pipe (
   // ==========================================================================
 
   logic [31:0]           evl_cover_q;
-  tile_t                 evl_tile_q;
   logic                  evl_forward_q;
   logic                  evl_prev_spill_q;
-  logic [1:0][3:0][29:0] evl_row_q;
   logic [1:0][3:0][29:0] evl_column_q;
 
   always_ff @(posedge evl_clk) begin
@@ -555,9 +540,9 @@ module tile_pipe (
   end
 
   always_ff @(posedge evl_tile_clk) begin
-    evl_tile_q       <= fpc_tile_q;
-    evl_forward_q    <= fpc_forward_q[1];
-    evl_prev_spill_q <= fpc_forward_q[2] ? out_spill_q : fpc_prev_spill_q;
+    evl_tile_q       <= pd_tile_q;
+    evl_forward_q    <= pd_forward_q[1];
+    evl_prev_spill_q <= pd_forward_q[2] ? out_spill_q : pd_prev_spill_q;
   end
 
   logic [1:0][7:0][29:0] evl_column;
@@ -595,8 +580,6 @@ module tile_pipe (
   logic [31:0]  gather_cover_q;
   logic [31:0]  gather_match_a_q;
   logic [31:0]  gather_match_b_q;
-  logic         gather_forward_q;
-  logic         gather_prev_spill_q;
   logic [75:0]  gather_plane_a_q;
   logic [75:0]  gather_plane_b_q;
   logic         gather_b_valid_q;
@@ -612,12 +595,9 @@ module tile_pipe (
   // The candidate planes skip EVL: FPC holds them until this tile's H0 leaves
   // EVL, and GATHER holds them through FIT.
   always_ff @(posedge gather_tile_clk) begin
-    gather_tile_q       <= evl_tile_q;
-    gather_forward_q    <= evl_forward_q;
-    gather_prev_spill_q <= evl_prev_spill_q;
-    gather_plane_a_q    <= fpc_plane_a_q;
-    gather_plane_b_q    <= fpc_plane_b_q;
-    gather_b_valid_q    <= fpc_b_valid_q;
+    gather_plane_a_q <= fpc_plane_a_q;
+    gather_plane_b_q <= fpc_plane_b_q;
+    gather_b_valid_q <= fpc_anchor_b_high_q == 4'd0;
   end
 
   // ==========================================================================
@@ -639,8 +619,8 @@ module tile_pipe (
   end
 
   always_ff @(posedge fit_tile_clk) begin
-    fit_tile_q       <= gather_tile_q;
-    fit_prev_spill_q <= gather_forward_q ? out_spill_q : gather_prev_spill_q;
+    fit_tile_q       <= evl_tile_q;
+    fit_prev_spill_q <= evl_forward_q ? out_spill_q : evl_prev_spill_q;
   end
 
   logic [1:0]  fit_state;

@@ -89,6 +89,7 @@ module tile_pipe_tb;
   logic [23:0]  clear_table [16];
 
   int rule_count [7];
+  int b_out_of_range;
 
   function automatic longint predict(longint anchor, longint dx, longint dy, int k);
     return (4 * anchor + (k % 8) * dx + (k / 8) * dy + 2) >>> 2;
@@ -162,6 +163,9 @@ module tile_pipe_tb;
     b_dx = longint'(s[63]) - longint'(s[59]);
     b_dy = longint'(s[63]) - longint'(s[31]);
     b_anchor = (4 * longint'(s[63]) - 7 * b_dx - 7 * b_dy + 1) >>> 2;
+    if (!tile.op && (b_anchor < 0 || b_anchor > 64'd16777215)) begin
+      b_out_of_range++;
+    end
     for (int k = 0; k < 64; k++) begin
       p = predict(a_anchor, a_dx, a_dy, k);
       match_a[k] = p >= 0 && p < 64'd16777216 && p == longint'(s[k]);
@@ -469,11 +473,11 @@ module tile_pipe_tb;
       last_issue_slot[n] = -100;
     end
 
-    // random entries of every state
+    // random entries of every state, with the reserved bits set
     for (int w = 0; w < 2; w++) begin
       for (int s = 0; s < 256; s++) begin
         model_entry[w][s] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-        entry_memory[w][s] = {34'd0, model_entry[w][s]};
+        entry_memory[w][s] = {34'h3_FFFF_FFFF, model_entry[w][s]};
       end
     end
 
@@ -535,6 +539,7 @@ module tile_pipe_tb;
     end
     $display("rules: clear %0d, disabled %0d, kept spilled %0d, A %0d, B %0d, two planes %0d, spill %0d",
              rule_count[0], rule_count[1], rule_count[2], rule_count[3], rule_count[4], rule_count[5], rule_count[6]);
+    $display("B anchor out of range: %0d", b_out_of_range);
     $display("same-address distances: 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d", distance_count[1], distance_count[2], distance_count[3], distance_count[4], distance_count[5]);
     $display("tiles out %0d", tiles_out);
     if (errors == 0) begin
