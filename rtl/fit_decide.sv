@@ -12,7 +12,6 @@ module fit_decide (
   input  logic        prev_spill,
   input  logic [75:0] plane_a,
   input  logic [75:0] plane_b,
-  input  logic        b_valid,
   output logic [1:0]  state,
   output logic [3:0]  new_clear_index,
   output logic [75:0] plane0,
@@ -31,11 +30,17 @@ module fit_decide (
 
   assign full       = &covered;
   assign all_a      = &match_a;
-  assign all_either = b_valid & (&(match_a | match_b));
+  assign all_either = &(match_a | match_b);
 
   // Rules in order. The rule for B alone is left out because it can never
   // apply: when every sample matches B, the three samples that define A lie
   // on B, so A equals B and the rule for A has already applied.
+  //
+  // B's anchor is not range checked. When it lies outside 0 to 2^24 - 1, the
+  // 24-bit anchor predicts B's three defining samples out of range, so they
+  // do not match B. They cannot all match A either, since A would then equal
+  // B and have an anchor in range. Two planes are therefore never chosen with
+  // such a B, as the range check requires.
   assign partial  = ~clear & prev_spill & ~full;
   assign compress = ~clear & mode[0] & ~partial;
   assign one_a    = compress & all_a;

@@ -10,8 +10,7 @@ module plane_derive (
   input  logic [23:0] s37,
   input  logic [23:0] s77,
   output logic [75:0] plane_a,
-  output logic [75:0] plane_b,
-  output logic [3:0]  anchor_b_high
+  output logic [75:0] plane_b
 );
 
   logic [25:0] dx_a;
@@ -19,10 +18,8 @@ module plane_derive (
   logic [25:0] dx_b;
   logic [25:0] dy_b;
 
-  // B's anchor is in range when bits 29:26 of the sum are zero. That test is
-  // left to the next stage.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [29:0] anchor_b_sum;
+  logic [25:0] anchor_b_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Gradients in quarter units
@@ -32,14 +29,15 @@ module plane_derive (
   assign dy_b = {2'b00, s77} - {2'b00, s73};
 
   // 4 s77 - 7 dx - 7 dy + 1 equals 7 s37 + 7 s73 - 10 s77 + 1. It is summed
-  // from the samples directly so that it does not wait for the gradients.
-  assign anchor_b_sum = {3'b000, s37, 3'b000} - {6'd0, s37}
-                      + {3'b000, s73, 3'b000} - {6'd0, s73}
-                      - {3'b000, s77, 3'b000} - {5'd0, s77, 1'b0}
-                      + 30'd1;
+  // from the samples directly so that it does not wait for the gradients, and
+  // only modulo 2^26, because B's anchor is kept to 24 bits without a range
+  // check (see fit_decide).
+  assign anchor_b_sum = {s37[22:0], 3'b000} - {2'b00, s37}
+                      + {s73[22:0], 3'b000} - {2'b00, s73}
+                      - {s77[22:0], 3'b000} - {1'b0, s77, 1'b0}
+                      + 26'd1;
 
-  assign plane_a       = {dy_a, dx_a, s00};
-  assign plane_b       = {dy_b, dx_b, anchor_b_sum[25:2]};
-  assign anchor_b_high = anchor_b_sum[29:26];
+  assign plane_a = {dy_a, dx_a, s00};
+  assign plane_b = {dy_b, dx_b, anchor_b_sum[25:2]};
 
 endmodule

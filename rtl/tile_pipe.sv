@@ -234,7 +234,8 @@ module tile_pipe (
   end
 
   // Older tiles of the same entry, one to five slots ahead, have their H0 in
-  // DEC, PAIR, FPC, GATHER and OUT.
+  // DEC, PAIR, FPC, GATHER and OUT. Their tile fields are in the PC, MRG, PD
+  // and EVL registers, which hold them through the following stage.
   tile_t       pc_tile_q;
   tile_t       mrg_tile_q;
   tile_t       pd_tile_q;
@@ -461,19 +462,17 @@ module tile_pipe (
 
   logic [75:0] pd_plane_a;
   logic [75:0] pd_plane_b;
-  logic [3:0]  pd_anchor_b_high;
 
   // s(x,y) of H0 is sample 8y + x of PD, of H1 sample 8(y - 4) + x of PAIR
   plane_derive u_plane_derive (
-    .s00           (pd_depth_q[24*0 +: 24]),
-    .s40           (pd_depth_q[24*4 +: 24]),
-    .s73           (pd_depth_q[24*31 +: 24]),
-    .s04           (pair_depth_q[24*0 +: 24]),
-    .s37           (pair_depth_q[24*27 +: 24]),
-    .s77           (pair_depth_q[24*31 +: 24]),
-    .plane_a       (pd_plane_a),
-    .plane_b       (pd_plane_b),
-    .anchor_b_high (pd_anchor_b_high)
+    .s00     (pd_depth_q[24*0 +: 24]),
+    .s40     (pd_depth_q[24*4 +: 24]),
+    .s73     (pd_depth_q[24*31 +: 24]),
+    .s04     (pair_depth_q[24*0 +: 24]),
+    .s37     (pair_depth_q[24*27 +: 24]),
+    .s77     (pair_depth_q[24*31 +: 24]),
+    .plane_a (pd_plane_a),
+    .plane_b (pd_plane_b)
   );
 
   // ==========================================================================
@@ -484,7 +483,6 @@ module tile_pipe (
   logic [31:0]  fpc_cover_q;
   logic [75:0]  fpc_plane_a_q;
   logic [75:0]  fpc_plane_b_q;
-  logic [3:0]   fpc_anchor_b_high_q;
 
   always_ff @(posedge fpc_clk) begin
     fpc_half_q  <= pd_half_q;
@@ -493,9 +491,8 @@ module tile_pipe (
   end
 
   always_ff @(posedge fpc_tile_clk) begin
-    fpc_plane_a_q       <= pd_plane_a;
-    fpc_plane_b_q       <= pd_plane_b;
-    fpc_anchor_b_high_q <= pd_anchor_b_high;
+    fpc_plane_a_q <= pd_plane_a;
+    fpc_plane_b_q <= pd_plane_b;
   end
 
   logic [1:0][3:0][29:0] fpc_row;
@@ -582,7 +579,6 @@ module tile_pipe (
   logic [31:0]  gather_match_b_q;
   logic [75:0]  gather_plane_a_q;
   logic [75:0]  gather_plane_b_q;
-  logic         gather_b_valid_q;
 
   always_ff @(posedge gather_clk) begin
     gather_half_q    <= evl_half_q;
@@ -597,7 +593,6 @@ module tile_pipe (
   always_ff @(posedge gather_tile_clk) begin
     gather_plane_a_q <= fpc_plane_a_q;
     gather_plane_b_q <= fpc_plane_b_q;
-    gather_b_valid_q <= fpc_anchor_b_high_q == 4'd0;
   end
 
   // ==========================================================================
@@ -641,7 +636,6 @@ module tile_pipe (
     .prev_spill      (fit_prev_spill_q),
     .plane_a         (gather_plane_a_q),
     .plane_b         (gather_plane_b_q),
-    .b_valid         (gather_b_valid_q),
     .state           (fit_state),
     .new_clear_index (fit_clear_index),
     .plane0          (fit_plane0),
