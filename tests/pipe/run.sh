@@ -35,8 +35,8 @@ case $step in
 
   timing)
     # Logic-only estimate at SS on LVT cells: Kogge-Stone carries as in the
-    # flow, fanout buffered, no wires, ideal clock. ABC maps for a delay of
-    # ABC_TARGET_PS, below the period to leave room for wires.
+    # flow, fanout buffered, no wires, ideal clock. ABC is given a delay
+    # target of ABC_TARGET_PS, below the period to leave room for wires.
     target=${ABC_TARGET_PS:-700}
     mkdir -p "$out/lib"
     for name in SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122; do
@@ -94,6 +94,8 @@ TCL
     grep -q '^BENCH PASS' "$out/lane.log"
     ;;
 
+  # The unit benches use the behavioural clock gate of tests/pipe, since the
+  # wrapper in rtl holds a kit cell that Verilator has no model of.
   sim)
     verilator --binary --timing -j 2 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
       --top-module tile_pipe_tb -Mdir "$out/obj" \
