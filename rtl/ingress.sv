@@ -101,13 +101,16 @@ module ingress (
   // ==========================================================================
 
   // in_ready for an H0 edge is decided in the read slot two edges before it,
-  // while the head's tag is still being read. Only a head accepted at the
-  // edge just passed is assumed to hit. A head that has waited may miss again
-  // on its repeated lookup, so in_ready stays low until it issues and a stall
-  // never splits into two runs.
+  // while the head's tag is still being read. The head is assumed to hit only
+  // when it was accepted at the edge just passed, or when its last lookup hit
+  // and no miss or flush has run since. A head held behind a miss or a flush
+  // may miss again on its repeated lookup, so in_ready stays low until it
+  // issues and a stall never splits into two runs.
   logic ready_for_h0;
   logic ready_for_h1;
   logic head_fresh;
+  logic head_hit;
+  logic hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,7 +120,17 @@ module ingress (
     end
   end
 
-  assign ready_for_h0 = lookup_enable && !(expecting_h1 && !h1_accept) && ((occupied == 2'b00) || (head_fresh && (occupied != 2'b11)));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_hit <= 1'b0;
+    end else if (write_slot) begin
+      head_hit <= lookup_valid && lookup_enable && hit && !issue_valid;
+    end else begin
+      head_hit <= head_hit && lookup_enable;
+    end
+  end
+
+  assign ready_for_h0 = lookup_enable && !(expecting_h1 && !h1_accept) && ((occupied == 2'b00) || ((head_fresh || head_hit) && (occupied != 2'b11)));
   assign ready_for_h1 = expecting_h1 || h0_accept;
 
   always_ff @(posedge clk) begin
@@ -214,7 +227,6 @@ module ingress (
   // bit 36 the least recently used way
   logic        hit_way_0;
   logic        hit_way_1;
-  logic        hit;
   logic        tag_write_pending;
   logic [7:0]  tag_write_set;
   logic [36:0] tag_write_word;
