@@ -39,7 +39,7 @@ do-place:
 check-floorplan: place
 	$(PLACE_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must fail every target that the altered copy of the placed
+# The checks must fail every target that the altered copy of the placed
 # design and the altered layer setting miss.
 check-floorplan-bad: place
 	$(PLACE_OPENROAD) tests/cases/floorplan_bad/make_bad.tcl 2>&1 | tee $(LOGS)/floorplan_bad_make.log
@@ -48,6 +48,9 @@ check-floorplan-bad: place
 	  CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
 	  $(PLACE_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_bad_check.log
 	tests/cases/floorplan_bad/expect.sh $(LOGS)/floorplan_bad_check.log
+	! SLICE_CHECK_DB=$(abspath $(FLOW_DIR))/bad/4_place.odb \
+	  $(PLACE_OPENROAD) flow/slices.tcl 2>&1 | tee $(LOGS)/floorplan_bad_slices.log
+	grep -q "outside its band: pipe.in_depth_q" $(LOGS)/floorplan_bad_slices.log
 
 # Slice registers inside their bands, on this or any later database
 SLICE_DB ?= $(FLOW_DIR)/4_place.odb

@@ -381,6 +381,7 @@ foreach inst [$block getInsts] {
 }
 
 set lengths {}
+set chain_clocks {}
 set chain_faults {}
 set stitched 0
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -400,6 +401,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set ended [lindex $loads 0 1]
   }
   lappend lengths [llength $flops]
+  lappend chain_clocks [lindex [dict keys $domains] 0]
   incr stitched [llength $flops]
 
   if {$ended ne "scan_out\[$index\]"} {
@@ -416,20 +418,28 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
 }
 
-set mean [expr {double($stitched) / $chain_count}]
-set index 0
-foreach length $lengths {
-  if {abs($length - $mean) > $chain_spread * $mean} {
-    lappend chain_faults [format "chain %d has %d flops against a mean of %.0f" $index $length $mean]
+# Shift time follows the longest chain, which must stay near the ideal of
+# an even share, and the chains of one clock differ by a flop or two at most.
+set ideal [expr {double($stitched) / $chain_count}]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest > (1 + $chain_spread) * $ideal} {
+  lappend chain_faults [format "longest chain of %d flops against an even share of %.0f" $longest $ideal]
+}
+set by_clock [dict create]
+foreach length $lengths clock $chain_clocks {
+  dict lappend by_clock $clock $length
+}
+dict for {clock clock_lengths} $by_clock {
+  if {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] > 2} {
+    lappend chain_faults "$clock chains range from [tcl::mathfunc::min {*}$clock_lengths] to [tcl::mathfunc::max {*}$clock_lengths] flops"
   }
-  incr index
 }
 if {$stitched != $scan_flops} {
   lappend chain_faults "$stitched of $scan_flops scan flops on a chain"
 }
 result scan_chains [expr {[llength $chain_faults] == 0}] \
   "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]" \
-  [format "%d, one clock each, within %.0f%% of the mean" $chain_count [expr {100 * $chain_spread}]]
+  [format "%d, one clock each, longest within %.0f%% of an even share" $chain_count [expr {100 * $chain_spread}]]
 foreach fault [lrange $chain_faults 0 9] {
   puts "      $fault"
 }

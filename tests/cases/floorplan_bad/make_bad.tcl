@@ -70,6 +70,14 @@ $si_31 connect $net_0
 file copy -force $flow_dir/scan_chains.txt $bad_dir/scan_chains.txt
 
 # ----------------------------------------------------------------------------
+# Slice register moved two bands south
+# ----------------------------------------------------------------------------
+
+set slice [$block findInst {pipe.in_depth_q\[0\]$_DFF_P_}]
+$slice setPlacementStatus PLACED
+$slice setLocation [[$slice getBBox] xMin] [expr {[[$slice getBBox] yMin] - 26 * 270}]
+
+# ----------------------------------------------------------------------------
 # Cell area raised by 5% of the core
 # ----------------------------------------------------------------------------
 
