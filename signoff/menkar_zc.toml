@@ -5,9 +5,14 @@
 include = "signoff/menkar_zc.limits.toml"
 design  = "design.json"
 
+# The database may be named on the command line (-D database=...) to judge
+# an earlier stage.
+[vars]
+database = "build/flow/final.odb"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/final.odb"
+synth = "build/flow/1_synth.v"
+odb   = "$database"
 gds   = "build/flow/final.gds"
 
 [[macro]]

@@ -1,0 +1,129 @@
+# ============================================================================
+# Makefile : tests, flow stages and checks of menkar_zc
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_DIR    ?= build/flow
+STAMPS      := $(FLOW_DIR)/stamps
+LOGS        := $(FLOW_DIR)/logs
+THREADS     ?= 8
+CONFIG      := signoff/menkar_zc.toml
+SIGNOFF     := signoff run $(CONFIG) -j $(THREADS)
+SIGNOFF_OUT ?=
+
+RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD := FLOW_DIR=$(abspath $(FLOW_DIR)) openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# The platform sets its own list of cells that synthesis must not use, so the
+# full list goes on the ORFS command line. DFFHQx4 is added because it has no
+# scan twin, which leaves every flop as DFFHQN for the scan swap.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(abspath $(FLOW_DIR)) \
+        DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+        NUM_CORES=$(THREADS)
+
+signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the hash of its inputs and settings differs
+# from the one stored after its last good run, or an output is missing.
+# $(1) stage, $(2) input files, $(3) settings, $(4) outputs
+define stage
+	@mkdir -p $(STAMPS) $(LOGS)
+	@hash=$$({ cat $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] && ls $(4) >/dev/null 2>&1; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(MAKE) --no-print-directory do-$(1); \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+.PHONY: help test
+help:
+	@echo "make test | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
+
+test:
+	$(SIGNOFF) --only lock,design,bench $(call signoff_out,test)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth do-synth
+synth:
+	$(call stage,synth,$(RTL) flow/config.mk constraints/func.sdc,$(RTL) $(DONT_USE_CELLS),$(FLOW_DIR)/1_synth.v)
+
+do-synth:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs/asap7 $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+	TMPDIR=/tmp $(ORFS) synth
+	cp $(FLOW_DIR)/results/asap7/menkar_zc/base/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(FLOW_DIR)/reports/asap7/menkar_zc/base/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan do-floorplan pdn do-pdn
+floorplan: synth
+	$(call stage,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/common.tcl constraints/func.sdc,,$(FLOW_DIR)/2_floorplan.odb)
+
+do-floorplan:
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+pdn: floorplan
+	$(call stage,pdn,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/common.tcl,,$(FLOW_DIR)/3_pdn.odb)
+
+do-pdn:
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+# ----------------------------------------------------------------------------
+# Scan, placement and the floorplan check
+# ----------------------------------------------------------------------------
+
+-include flow/place.mk
+
+PLACED_ODB ?= $(FLOW_DIR)/4_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks before routing
+# ----------------------------------------------------------------------------
+
+# Constraints and taps in every mode and corner, then the macros and the
+# supply nets of the same database.
+.PHONY: early
+early:
+	$(SIGNOFF) --early $(PLACED_ODB) $(call signoff_out,early)
+	$(SIGNOFF) --only macros,grid -D database=$(PLACED_ODB) $(call signoff_out,layout)
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: ci signoff
+ci:
+	@for target in test synth floorplan pdn place early check-floorplan; do \
+	  start=$$SECONDS; \
+	  $(MAKE) --no-print-directory $$target; \
+	  echo "ci: $$target took $$((SECONDS - start)) s"; \
+	done
+
+signoff:
+	$(SIGNOFF) $(call signoff_out,full)
+
+-include model/model.mk
