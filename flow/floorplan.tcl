@@ -17,8 +17,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Height to width is 4:3 with west and east as the long edges.
-set die_width  157.05
-set die_height 209.40
+set die_width  167.70
+set die_height 223.60
 
 # Core edges snap to the row and track grid: rows start on a multiple of the
 # row height, and the top edge also lies on the M4 pitch so that the SRAM pins
@@ -46,7 +46,7 @@ set_kit_parasitics
 # channel, entry_ram_2 and entry_ram_3 likewise, then the L2 link and output
 # control. fakeram pins lie on the west side of the master, so MY turns them
 # east.
-set lookup_width  18.036
+set lookup_width  21.6
 set pin_channel   10.8
 set group_gap     1.08
 

@@ -27,7 +27,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pair is half the pitch less the width.
 #
 #   layer  width  pitch
-#   M5     0.120  10.80
+#   M5     0.120   5.40
 #   M6     0.288  10.80
 #   M7     0.544  21.60
 #   M8     1.600  21.60
@@ -37,7 +37,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 10.80 -spacing 5.280 -offset 2.700
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.40  -spacing 2.580 -offset 1.350
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.80 -spacing 5.112 -offset 2.700
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.60 -spacing 10.256 -offset 5.400
 add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.60 -spacing 9.200 -offset 5.400
