@@ -3,14 +3,16 @@
 # ============================================================================
 # Sourced by place.tcl after global placement, on the open database.
 
-set chain_count    32
-set chain_file     $flow_dir/scan_chains.txt
-set buffer_master  BUFx2_ASAP7_75t_L
-set stripe_height  [expr {14 * 270}]
-
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
+
+set chain_count    32
+set chain_file     $flow_dir/scan_chains.txt
+set buffer_master  BUFx2_ASAP7_75t_L
+
+# Stripes of 14 rows, about one sample band
+set stripe_height  [expr {14 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # ----------------------------------------------------------------------------
 # Netlist helpers
@@ -113,8 +115,8 @@ dict for {clock flops} $domains {
 # ----------------------------------------------------------------------------
 # A synchronizer's first stage may only feed its second stage, so the chain
 # runs from each first stage straight into its second stage and never ends
-# on a first stage. The second stage is the flop behind the first stage's
-# output, through inverters or buffers.
+# on a first stage. sync_cell names its first flop first_stage, and the
+# second stage is the flop behind it, through inverters or buffers.
 
 set follower [dict create]
 foreach inst [$block getInsts] {

@@ -13,6 +13,9 @@ set settings   [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTING
 # Targets
 # ----------------------------------------------------------------------------
 
+# The outline is sized for 54% once hold buffers are in. The clock tree and
+# hold repair that follow placement add about two points (estimate), so the
+# placed design may lie two points either side.
 set utilization_target    54.0
 set utilization_tolerance  2.0
 set aspect_target          [expr {4.0 / 3.0}]
