@@ -31,7 +31,20 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=miss",
+      "+test=flush",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=min_reset",
+      "+test=registers",
+      "+test=fit",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/menkar_zc_ref.sv",
