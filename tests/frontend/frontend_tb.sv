@@ -203,7 +203,7 @@ module frontend_tb;
   // Tiles
   // ==========================================================================
 
-  typedef enum int {CLEAR, FULL, PEEK} kind_t;
+  typedef enum int {CLEAR, FULL, PEEK, NOISE} kind_t;
 
   typedef struct {
     kind_t        kind;
@@ -214,6 +214,7 @@ module frontend_tb;
     longint       edge_h1;
     logic [255:0] entry;
     logic [23:0]  sample;
+    logic [767:0] noise [2];
   } tile_t;
 
   tile_t expected [$];
@@ -233,6 +234,9 @@ module frontend_tb;
     if (tile.kind == CLEAR) begin
       tile.entry[5:2] = tile.index;
       tile.sample = clear_value[tile.index];
+    end else if (tile.kind == NOISE) begin
+      tile.entry[1:0] = 2'd3;
+      tile.sample = 24'd0;
     end else if (!mode[0]) begin
       tile.entry[1:0] = 2'd3;
       tile.sample = (tile.kind == FULL) ? tile.value : decoded(previous);
@@ -272,8 +276,8 @@ module frontend_tb;
     in_op <= (tile.kind == CLEAR);
     in_clear_index <= tile.index;
     in_addr <= tile.address;
-    in_cover <= (tile.kind == FULL) ? 32'hffffffff : 32'd0;
-    in_depth <= (tile.kind == FULL) ? {32{tile.value}} : {24{$urandom()}};
+    in_cover <= (tile.kind == FULL || tile.kind == NOISE) ? 32'hffffffff : 32'd0;
+    in_depth <= (tile.kind == FULL) ? {32{tile.value}} : ((tile.kind == NOISE) ? tile.noise[half] : {24{$urandom()}});
   endtask
 
   bit     driver_off = 1'b0;
@@ -330,6 +334,11 @@ module frontend_tb;
     tile.address = address;
     tile.index = 4'($urandom_range(0, 15));
     tile.value = 24'($urandom());
+    for (int half = 0; half < 2; half++) begin
+      for (int word = 0; word < 24; word++) begin
+        tile.noise[half][32 * word +: 32] = $urandom();
+      end
+    end
     queue.push_back(tile);
   endtask
 
@@ -406,6 +415,12 @@ module frontend_tb;
         end
         if (out_state == 2'd1 && out_plane0 != result.entry[81:6]) begin
           fail($sformatf("out_plane0 %h, expected %h for %h", out_plane0, result.entry[81:6], result.address));
+        end
+        if (result.kind == NOISE && out_depth != result.noise[out_half]) begin
+          fail($sformatf("out_depth of a spilled tile %h differs from its input", result.address));
+        end
+        if (result.kind == NOISE && out_byte_mask != {96{1'b1}}) begin
+          fail($sformatf("out_byte_mask %h of a fully covered spill", out_byte_mask));
         end
         if (out_state != 2'd3 && out_depth != {32{result.sample}}) begin
           fail($sformatf("out_depth %h, expected %h for %h", out_depth[23:0], result.sample, result.address));
@@ -643,7 +658,7 @@ module frontend_tb;
       address = ($urandom_range(0, 99) < same_address_percent) ? previous : pick_address();
       previous = address;
       draw = $urandom_range(0, 9);
-      send(full_only ? FULL : ((draw < 2) ? CLEAR : ((draw < 6) ? FULL : PEEK)), address);
+      send(full_only ? FULL : ((draw < 2) ? CLEAR : ((draw < 5) ? FULL : ((draw < 6) ? NOISE : PEEK))), address);
     end
   endtask
 
