@@ -13,11 +13,13 @@ set settings   [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTING
 # Targets
 # ----------------------------------------------------------------------------
 
-# The outline is sized for 54% once hold buffers are in. The clock tree and
-# hold repair that follow placement add about two points (estimate), so the
-# placed design may lie two points either side.
+# The outline is sized for 54% with the clock tree and hold buffers in. A
+# design without a tree is judged with the four points that the outline
+# leaves for them (estimate), and two points either side cover the error of
+# that estimate.
 set utilization_target    54.0
 set utilization_tolerance  2.0
+set later_growth           4.0
 set aspect_target          [expr {4.0 / 3.0}]
 set macro_halo             2.0
 set chain_count            32
@@ -83,8 +85,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%%" $utilization] \
+
+# Before the tree is built the clock port drives every clock gate and flop
+set clock_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
+set projected [expr {$utilization + ($clock_loads > 16 ? $later_growth : 0)}]
+result utilization [expr {abs($projected - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.1f%%, %.1f%% with tree and hold" $utilization $projected] \
   [format "%.0f%% +/- %.0f points" $utilization_target $utilization_tolerance]
 
 # ----------------------------------------------------------------------------
