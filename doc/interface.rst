@@ -287,8 +287,11 @@ pipe two edges later. This happens while a miss is served, during a flush,
 during the tag invalidation after a core reset, and while the tile ahead is
 still waiting for its H1. A miss is known only after the H0 edge that follows
 the missing tile's H1, so the H0 accepted at that edge is held with the
-missing tile. ``in_ready`` is high again at the first H0 edge from which a new
-tile can enter the pipe two edges later, so held tiles lose no slot.
+missing tile. After a miss or a flush, ``in_ready`` is high again at the H0 edge
+that follows the one at which the last held tile enters the pipe. A repeated
+lookup that misses again therefore extends the stall instead of starting a new
+one, and a new tile loses one slot after each such stall. A tile that waited
+only for its own H1 loses no slot.
 
 6.3 Latency and throughput
 --------------------------

@@ -212,10 +212,11 @@ An H0 is accepted only at an edge that lets it reach IN in a read slot, and a
 gap on the link therefore does not shift the slot phase. Because ``in_ready``
 is registered, a miss is known only after the next H0 has been accepted. The
 skid buffer therefore holds two tiles, the tile that missed and the one
-behind it. After a stall, ``in_ready`` is raised at the H0 edge at which the
-last held tile is due to enter IN. A tile accepted there enters IN two edges
-later, unless the held tile misses again on its repeated lookup, which starts
-a new stall.
+behind it. After a miss or a flush, ``in_ready`` is raised at the H0 edge
+that follows the one at which the last held tile enters IN. A held tile that
+misses again on its repeated lookup therefore extends the same stall, and a
+new tile loses one slot after each stall. A tile that waited only for its own
+H1 loses no slot.
 
 5 Memories
 ==========
