@@ -97,6 +97,7 @@ do-pdn:
 # ----------------------------------------------------------------------------
 
 -include flow/place.mk
+-include flow/backend.mk
 
 PLACED_ODB ?= $(FLOW_DIR)/4_place.odb
 

@@ -1,0 +1,195 @@
+# ============================================================================
+# cts.tcl : clock trees, post-tree repair, detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $flow_dir/4_place.odb
+read_kit
+set_kit_parasitics
+read_sdc $project_root/constraints/func.sdc
+
+set reports_dir $flow_dir/reports
+file mkdir $reports_dir
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The kit's clock wire estimate (51 ohm/um) is far above the M5 that the
+# trunks take, which would oversize the tree.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts the SRAMs on a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off here and hung on a
+# register leaf after the tree is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+utl::info FLW 300 "[llength $sram_clock_pins] SRAM clock pins taken off the tree."
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Nets of the ungated tree, from the port through tree buffers only. A clock
+# gate's output is never used, since the SRAMs must see every edge.
+proc ungated_tree_nets {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [list [$block findNet $port]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each SRAM takes the leaf net of the nearest register clock pin on the
+# ungated tree.
+foreach entry $sram_clock_pins {
+  lassign $entry sram_pin port
+  set pin_box [$sram_pin getBBox]
+  set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set best_net ""
+  set best_distance ""
+  foreach net [ungated_tree_nets $port] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [iterm_center $iterm] x y
+      set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set best_net $net
+      }
+    }
+  }
+  if {$best_net eq ""} {
+    utl::error FLW 301 "No register leaf of $port for [[$sram_pin getInst] getName]."
+  }
+  $sram_pin connect $best_net
+  utl::info FLW 302 [format "%s clock on %s, %.1f um from its nearest register." \
+    [[$sram_pin getInst] getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+}
+
+write_db $flow_dir/5_1_tree.odb
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree, so the SDC is
+# read again.
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/func.sdc
+estimate_parasitics -placement
+
+set tree_report $reports_dir/5_cts_tree.rpt
+report_clock_latency -include_internal_latency > $tree_report
+report_clock_skew -setup -digits 1 >> $tree_report
+report_clock_skew -hold -digits 1 >> $tree_report
+
+utl::info FLW 303 "Before repair:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+# As at placement, the scan enable's fanout is only seen without the case
+# analysis.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_db $flow_dir/5_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set timing_report $reports_dir/5_cts_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_tns -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -min -digits 1 >> $timing_report
+foreach corner {slow fast} {
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only -digits 1 >> $timing_report
+}
+report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $timing_report
+report_checks -scenes fast -path_delay min -group_path_count 10 -sort_by_slack \
+  -format full_clock_expanded -digits 1 >> $timing_report
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators -max_count 20 >> $timing_report
+report_clock_skew -setup -digits 1 >> $timing_report
+report_clock_skew -hold -digits 1 >> $timing_report
+report_design_area >> $timing_report
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
