@@ -18,8 +18,15 @@ set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------
-# Port buffers
+# Tie cells and port buffers
 # ----------------------------------------------------------------------------
+
+# Synthesis shares one tie cell per constant, which would then drive a net
+# across the block. Each load gets its own instead.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set tie_cell [lindex [get_lib_cells [file dirname $tie]] 0]
+  repair_tie_fanout -separation 0 [get_name [get_property $tie_cell library]]/$tie
+}
 
 buffer_ports -inputs -outputs
 
@@ -55,7 +62,6 @@ write_db $flow_dir/3_4_stitch.odb
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -63,6 +69,14 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# A first repair leaves some long scan hops over the slew limit, which a
+# second one on legal positions clears.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 optimize_mirroring
 check_placement -verbose
 
