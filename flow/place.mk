@@ -25,7 +25,7 @@ slices: scan
 do-slices:
 	$(PLACE_OPENROAD) flow/slices.tcl 2>&1 | tee $(LOGS)/3_2_slices.log
 
-# The offscreen GUI session only serves the layout picture at the end.
+# The offscreen GUI only serves the layout picture at the end.
 place: slices
 	$(call stage,place,$(FLOW_DIR)/3_2_slices.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl constraints/func.sdc,,$(FLOW_DIR)/4_place.odb $(FLOW_DIR)/scan_chains.txt)
 

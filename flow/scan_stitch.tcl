@@ -15,7 +15,7 @@ set buffer_master  BUFx2_ASAP7_75t_L
 set stripe_height  [expr {14 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # ----------------------------------------------------------------------------
-# Netlist helpers
+# Netlist queries
 # ----------------------------------------------------------------------------
 
 proc driver_of {net} {
