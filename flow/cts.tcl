@@ -86,8 +86,20 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each SRAM takes the leaf net of the nearest register clock pin on the
-# ungated tree.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Each SRAM gets a buffer of its own, a copy of the leaf buffer of the
+# nearest register on the ungated tree, driven from the same parent net and
+# placed at the SRAM clock pin. The SRAM then sits at leaf depth without
+# loading the registers' leaf net.
+set sram_index 0
 foreach entry $sram_clock_pins {
   lassign $entry sram_pin port
   set pin_box [$sram_pin getBBox]
@@ -115,20 +127,89 @@ foreach entry $sram_clock_pins {
   if {$best_net eq ""} {
     utl::error FLW 301 "No register leaf of $port for [[$sram_pin getInst] getName]."
   }
-  $sram_pin connect $best_net
-  utl::info FLW 302 [format "%s clock on %s, %.1f um from its nearest register." \
-    [[$sram_pin getInst] getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+
+  set leaf_buffer [[driver_of $best_net] getInst]
+  set parent_net  [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $sram_net
+  $sram_pin connect $sram_net
+  $buffer setLocation $sram_x [expr {$sram_y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+
+  utl::info FLW 302 [format "%s clock from %s through %s, nearest register %.1f um away." \
+    [[$sram_pin getInst] getName] [$parent_net getName] [$buffer getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 
+global_connect
+detailed_placement
 write_db $flow_dir/5_1_tree.odb
 
 # ----------------------------------------------------------------------------
 # Propagated clocks
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the mean arrival of the built tree, so the SDC is
-# read again.
 set ::clock_tree_built 1
+read_sdc $project_root/constraints/func.sdc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register-file clock delay
+# ----------------------------------------------------------------------------
+
+# Paths between axi_clk and clk are timed as synchronous, but the small
+# axi_clk tree reaches its registers far ahead of the core tree. Buffers
+# between the port and the axi_clk root bring its mean register arrival at
+# the slow corner up to that of clk.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set axi_port_net [$block findNet axi_clk]
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set axi_delay_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set gap [expr {[mean_register_arrival clk] - [mean_register_arrival axi_clk]}]
+  utl::info FLW 304 [format "Mean register arrival of axi_clk is %.1f ps behind clk after %d delay buffers." \
+    $gap $axi_delay_count]
+  if {$gap < 15} {
+    break
+  }
+
+  # About 25 ps a buffer at the slow corner
+  for {set step 0} {$step < max(1, int($gap / 25.0))} {incr step} {
+    set loads [$axi_port_net getITerms]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_axi_delay_$axi_delay_count]
+    set net [odb::dbNet_create $block clknet_axi_delay_$axi_delay_count]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $axi_port_net
+    [$buffer findITerm Y] connect $net
+    set first_load [[lindex $loads 0] getInst]
+    $buffer setLocation [[$first_load getBBox] xMin] [[$first_load getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    incr axi_delay_count
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Port budgets count from the mean arrival of the built tree, so the SDC is
+# read again once the tree is final.
 read_sdc $project_root/constraints/func.sdc
 estimate_parasitics -placement
 
