@@ -108,23 +108,39 @@ PLACED_ODB ?= $(FLOW_DIR)/4_place.odb
 # Constraints and taps in every mode and corner, then the macros and the
 # supply nets of the same database.
 .PHONY: early
-early:
-	$(SIGNOFF) --early $(PLACED_ODB) $(call signoff_out,early)
-	$(SIGNOFF) --only macros,grid -D database=$(PLACED_ODB) $(call signoff_out,layout)
+early: place
+	@status=0; \
+	echo "$(SIGNOFF) --early $(PLACED_ODB)"; \
+	$(SIGNOFF) --early $(PLACED_ODB) $(call signoff_out,early) || status=1; \
+	echo "$(SIGNOFF) --only macros,grid -D database=$(PLACED_ODB)"; \
+	$(SIGNOFF) --only macros,grid -D database=$(PLACED_ODB) $(call signoff_out,layout) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
+# The test and the checks all run and are reported together. A flow stage
+# that fails stops the stages and checks after it.
 .PHONY: ci signoff
 ci:
-	@for target in test synth floorplan pdn place early check-floorplan; do \
-	  start=$$SECONDS; \
-	  $(MAKE) --no-print-directory $$target; \
-	  echo "ci: $$target took $$((SECONDS - start)) s"; \
-	done
+	@failed=""; \
+	run() { \
+	  local start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory "$$1"; then \
+	    echo "ci: $$1 passed in $$((SECONDS - start)) s"; \
+	  else \
+	    echo "ci: $$1 FAILED in $$((SECONDS - start)) s"; \
+	    failed="$$failed $$1"; \
+	    return 1; \
+	  fi; \
+	}; \
+	run test || true; \
+	run synth && run floorplan && run pdn && run place && { run early || true; run check-floorplan || true; }; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
 
-signoff:
+signoff: eco
 	$(SIGNOFF) $(call signoff_out,full)
 
 -include model/model.mk
