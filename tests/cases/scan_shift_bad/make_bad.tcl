@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. .. .. flow common.tcl]
 
 set design_db [expr {[info exists ::env(OWN_DB)] ? $::env(OWN_DB) : "$flow_dir/final.odb"}]
 set bad_db    $::env(BAD_DB)
+set chain_file [expr {[info exists ::env(OWN_CHAINS)] ? $::env(OWN_CHAINS) : "$flow_dir/scan_chains.txt"}]
 set chain     7
 set position  100
 
@@ -13,7 +14,7 @@ read_db $design_db
 set block [ord::get_db_block]
 
 # Flop at the given position of the chain
-set file [open $flow_dir/scan_chains.txt]
+set file [open $chain_file]
 set current -1
 set count 0
 while {[gets $file line] >= 0} {
