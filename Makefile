@@ -59,7 +59,7 @@ help:
 	@echo "make test | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
 
 test:
-	$(SIGNOFF) --only lock,design,bench $(call signoff_out,test)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
 
 # ----------------------------------------------------------------------------
 # Synthesis

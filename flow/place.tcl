@@ -80,6 +80,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 optimize_mirroring
 check_placement -verbose
 
+# supplies of tie cells and repair buffers
+global_connect
+
 estimate_parasitics -placement
 write_db $flow_dir/4_place.odb
 

@@ -102,4 +102,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# supplies of the new scan flops
+global_connect
+
 write_db $flow_dir/3_1_scan.odb

@@ -38,7 +38,7 @@ The following tools must be installed and on `PATH`.
 
 The testbench and the design description are checked with
 
-    signoff run signoff/menkar_zc.toml --only lock,design,bench
+    signoff run signoff/menkar_zc.toml --only lock,design,bench,coverage,mutants
 
 which `make test` also runs.
 
