@@ -383,6 +383,14 @@ was requested and not yet complete is completed.
 The two resets are independent and may overlap in any way. Each acts as above
 on its own domain.
 
+8.4 Resets in scan mode
+-----------------------
+
+With ``scan_mode`` high, both reset ports bypass their synchronizers and
+drive the synchronous resets directly, so that a tester controls them. A reset
+then acts from the first edge after its port falls and ends at the first edge
+after it rises. Its minimum length is unchanged.
+
 9 Requests that meet
 ====================
 
