@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. runs.rst : table of the flow and bench runs
+.. ===========================================================================
+
+==========================
+Menkar-ZC runs
+==========================
+
+Each run that decided something has a record of its own under the run's name,
+and each figure below comes from that record. Setup slack (WNS, TNS) is at SS
+and hold slack at FF, in ps. Area is that of the standard cells and taps, in
+um2, without the SRAMs. A dash marks a figure that the stage does not give.
+New runs are added at the bottom, one row each.
+
+==================================  =======  ================  =======  =====  ======  ========  ===  ======  ============================
+Run                                 Commit   Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Other results
+==================================  =======  ================  =======  =====  ======  ========  ===  ======  ============================
+synth_first, speed script           aba21d6  synthesis         +214.6   0      \-      \-        \-   10,253  73,531 cells, ideal clocks
+synth_first                         aba21d6  synthesis         +277.0   0      \-      \-        \-   10,242  76,378 cells, ideal clocks
+floorplan_outline, first outline    31b07cc  placement         +35.7    0      \-      \-        \-   11,803  57% utilization, earlier
+                                                                                                              netlist
+floorplan_outline                   1b6b52d  floorplan         \-       \-     \-      \-        \-   10,394  45.6% utilization
+pdn_pitch, M5 at 10.8 um            31b07cc  power grid        \-       \-     \-      \-        \-   \-      IR drop 3.2%
+pdn_pitch                           1b6b52d  power grid        \-       \-     \-      \-        \-   \-      IR drop 1.53% VDD, 1.51% VSS
+place_first, shared tie cell        d1ec274  placement         +3.4     0      \-      \-        \-   \-      slew on 25 scan hops
+place_first                         75a3c64  placement         +50.3    0      \-      \-        \-   11,990  50.0% utilization
+bench_first                         687622b  RTL testbench     \-       \-     \-      \-        \-   \-      12 of 12 runs, 29 of 30 and
+                                                                                                              17 of 20 mutants
+cts_first, first tree               9491def  clock tree        -67.4    \-     -304.4  \-        \-   \-      before repair, stopped
+cts_first                           07fff2b  clock tree and    +11.5    0      -4.8    \-        \-   13,191  53% utilization
+                                             repair
+==================================  =======  ================  =======  =====  ======  ========  ===  ======  ============================
