@@ -17,8 +17,8 @@ themselves whenever the tile is stored uncompressed. Entries move between the
 cache and the L2 slice over a credit-based fill and evict link. The block is
 hardened as one flat ASAP7 block, ``menkar_zc`` (top module ``menkar_zc``).
 
-The main figures are listed in the following table. Figures marked plan are
-targets and not results.
+The main figures are listed in the following table. A measured figure names
+the run that made it, as listed in the Menkar-ZC runs table.
 
 =====================  =======================================================
 Item                   Value
@@ -29,8 +29,10 @@ Throughput             one tile in 2 cycles, 32 samples per cycle
 Latency                at most 13 cycles (section 4)
 Cache                  2 ways of 256 sets, 512 tiles
 Memories               one fakeram_256x64, four fakeram_256x128
-Cells                  about 50,000 placed (plan)
-Core                   150 x 200 um at 54% utilization (plan)
+Cells                  76,378 synthesized (synth_first), 79,076 placed
+                       (place_first)
+Core                   165.456 x 221.400 um, sized for 54% utilization
+                       (floorplan_outline)
 Modes                  func, shift
 =====================  =======================================================
 
@@ -321,6 +323,16 @@ cause an evict that the interface does not allow. Only a tile that enters the
 pipe updates the LRU way and the dirty bit, as the Menkar-ZC interface,
 section 7.1, requires.
 
+The rewrite one slot after issue changes only the dirty bit of the hit way
+and the LRU bit. Every other bit must keep its last written value, so the
+write acts as one masked to those two bits and never as a copy of the whole
+word read at the lookup. A whole word as read would put back the dirty bit
+of the other way from before an older tile's rewrite, and a later miss would
+then drop that entry without an evict (fault M-4 of the Menkar-ZC protocol
+models, section 6). The tag wrapper has no write mask, so the new word is
+formed from the word that the bypass above gives, which already holds the
+rewrite of the tile issued one slot earlier.
+
 6.3 Misses
 ----------
 
@@ -402,19 +414,29 @@ Lanes  Cycles per tile   Latency from capture     Goals met
 Only 64 lanes meet the goals. ``LANES`` is therefore 64, and both candidate
 planes are evaluated over a half tile in each cycle.
 
-The cell count of the first synthesis at 64 lanes is recorded in the
-following table, next to the plan figure.
+The first full synthesis at 64 lanes (run synth_first) is recorded in the
+following table, next to the plan figures. The netlist also holds the five
+SRAMs.
 
-=========================  ==================  ===============================
-Figure                     Plan                First synthesis
-=========================  ==================  ===============================
-Standard cells             about 50,000        to be filled from the first
-                                               synthesis run
-Flip-flops                 about 13,500        to be filled from the first
-                                               synthesis run
-Cell area                  about 9,000 um2     to be filled from the first
-                                               synthesis run
-=========================  ==================  ===============================
+===========================  ================  ==============================
+Figure                       Plan              First synthesis
+===========================  ================  ==============================
+Standard cells               about 50,000      76,378
+Flip-flops                   about 13,500      16,557 (DFFHQNx1, before the
+                                               scan swap)
+Clock gates                                    28
+Standard-cell area           about 9,000 um2   10,242 um2
+Cells by threshold voltage                     13.8% SLVT, 23.3% LVT,
+                                               62.9% RVT
+Worst setup, ideal clocks,                     +277 ps
+no wires
+===========================  ================  ==============================
+
+The cell count is about 1.5 times the plan figure, because of the flops
+(section 8.1) and the inverters behind them. The ASAP7 flops DFFHQN and SDFH
+have only a QN output, and 12,150 inverters sit directly on flop outputs. Synthesis uses the
+ABC area script (``ABC_AREA = 1``). The speed script gave 3.7% fewer cells
+but no less area and +215 ps of slack, against +277 ps.
 
 8 Floorplan
 ===========
@@ -444,12 +466,50 @@ taps. A 4:3 rectangle of 30,000 um2 is sqrt(30,000 x 3 / 4) = 150 um wide
 and 200 um tall. The outline is derived again from the first synthesis and
 fixed at RTL freeze.
 
-The flop estimate is at risk. The sample path alone holds 17 half registers
-of 768 bits (4 in the skid buffer, 12 from IN to OUT and the one behind OUT),
-which is 13,056 flops. Coverage, addresses, planes, entries, match results,
-the register file and the L2 link add about 3,900 more, and the count may be
-nearer 17,000. That adds about 1,300 um2 and would need a core of about
-30,800 um2 (152 x 203 um).
+The flop estimate of the plan was low. The sample path alone holds 17 half
+registers of 768 bits (4 in the skid buffer, 12 from IN to OUT and the one
+behind OUT), which is 13,056 flops. Coverage, addresses, planes, entries,
+match results, the register file and the L2 link add the rest, and the first
+synthesis has 16,557 flops.
+
+The outline as built is derived from the first synthesis (run
+floorplan_outline) in the following table. Every cell that is added after
+synthesis is counted.
+
+=====================================================  ==========
+Item                                                   Area (um2)
+=====================================================  ==========
+Standard cells of the first synthesis                  10,242
+Scan swap, 16,557 x (0.3645 - 0.2916)                  1,207
+Repair and clock tree, 10% of 11,449                   1,145
+Hold buffers, about 4,570 on flop paths and 3,130 on   561
+SRAM inputs, BUFx2 at 0.0729 (estimate)
+Taps and end caps, 5,301 x 0.0292                      155
+Standard cells in all                                  13,310
+SRAM macros                                            6,320
+Cells and macros                                       19,630
+=====================================================  ==========
+
+At 54%, 19,630 um2 needs 36,352 um2 of core, or 165.1 x 220.2 um at 4:3. The
+die is 167.70 x 223.60 um, exactly 4:3. The core edges lie on a 0.108 um grid
+across and a 2.16 um grid up, which gives a core of 165.456 x 221.400 um
+(36,632 um2) at a predicted 53.6%. The plan's core of 150 x 200 um grew to
+165.5 x 221.4 um because of the flop count and the inverters behind the
+flops. The plan and the build are compared in the following table.
+
+===================================  ==============  ========================
+Figure                               Plan            As built
+===================================  ==============  ========================
+Die                                                  167.70 x 223.60 um
+Core                                 150 x 200 um    165.456 x 221.400 um
+Core area                            30,000 um2      36,632 um2
+Cells and macros                     15,320 um2      19,630 um2 (estimate)
+Utilization, predicted               51%             53.6%
+Utilization, placed with scan and                    50.0% (place_first)
+repair
+Utilization with the tree and hold                   54.0% (place_first)
+allowance of 4 points
+===================================  ==============  ========================
 
 8.2 SRAM strip
 --------------
@@ -470,19 +530,32 @@ entry_ram_2, entry_ram_3            33.44 um    likewise (bits 255:128)
 L2 link and output control          remainder   beside the l2\_ pins
 ==================================  ==========  ==============================
 
-The five macros take 83.6 um of the 150 um width, which leaves 66.4 um for the
-two pin channels, the halos and the logic at both ends of the strip. If the
-strip does not fit the width, the second pair moves to the south edge. The
-strip is 84 um tall.
+The macros are placed as listed in the following table (run
+floorplan_outline). Each is flush with the north core edge at y = 222.48 um
+and has a 2 um halo. The fakeram pins lie on the west side of the master, so
+MY turns them east.
+
+============  ===========  ===========  =====================================
+Instance      Orientation  West x (um)  West of it
+============  ===========  ===========  =====================================
+tag_ram       R0           22.68        21.6 um of lookup and register-file
+                                        logic
+entry_ram_0   MY           40.48        1.08 um gap, blocked
+entry_ram_1   R0           68.00        10.8 um pin channel
+entry_ram_2   MY           85.80        1.08 um gap, blocked
+entry_ram_3   R0           113.32       10.8 um pin channel
+============  ===========  ===========  =====================================
+
+The strip ends at x = 130.04 um and leaves 36.5 um for the L2 link and output
+control on the east. It is 84 um tall.
 
 8.3 Sample bands and spine
 --------------------------
 
 South of the strip, 32 sample bands fill the full width, one for each sample
-position of a half, ordered north to south as the pins. The height left below
-the strip is 200 - 84 = 116 um. A band of 13 rows of 0.27 um is 3.51 um tall,
-and 32 bands take 112.3 um, which leaves 3.7 um between the strip and the
-first band.
+position of a half, ordered north to south as the pins. They fill the core
+from the south halo of the strip at y = 136.48 um down to the south core edge
+at y = 1.08 um, so each band is 4.231 um tall (about 15.7 rows of 0.27 um).
 
 In each band the sample's registers are placed by the slice placement script
 as bit-sliced rows, stage by stage from west to east, and fixed before the
@@ -500,23 +573,31 @@ bit-sliced rows in the spine, in the order of their output pins.
 Inputs enter on the west edge, outputs and the L2 link leave on the east
 edge, and the register port, scan and clocks use the north edge. The pins of
 sample i lie within the height of band i: ``in_depth[24i+23:24i]`` and
-``in_cover[i]`` on the west edge, and ``out_depth[24i+23:24i]``,
-``out_byte_mask[3i+2:3i]`` and bits i and 32 + i of ``out_select`` on the
-east edge. The east pins thus carry the samples in the same order, north to
-south, as the west pins. The other west and east pins lie beside the strip.
-The west and east pins use M4 and the north pins M5, both at two-track
-spacing (0.096 um). The pin counts are checked against the edges in the
-following table.
+``in_cover[i]`` on the west edge, and ``out_depth[24i+23:24i]`` and
+``out_byte_mask[3i+2:3i]`` on the east edge. The east pins thus carry the
+samples in the same order, north to south, as the west pins. The other west
+and east pins, ``out_select`` included, lie beside the strip. The west and
+east pins use M4 and the north pins M5. Each group is spread evenly over its
+part of the edge on the 0.048 um track grid, at two tracks (0.096 um) or
+more. The pins as built are listed in the following table (run
+floorplan_outline).
 
-=====================  ======  =========  ===========  =======================
-Edge part              Pins    Length     Pitch        Share of the slots
-=====================  ======  =========  ===========  =======================
-West, bands            800     112.3 um   0.140 um     68%
-West, beside strip     32      84 um      2.6 um       4%
-East, bands            928     112.3 um   0.121 um     79%
-East, beside strip     749     84 um      0.112 um     86%
-North                  168     150 um     0.89 um      11%
-=====================  ======  =========  ===========  =======================
+==========================  =====  =============  ==========  ===============
+Edge part                   Pins   Length         Pitch       Share of the
+                                                              two-track slots
+==========================  =====  =============  ==========  ===============
+West, each band             25     4.231 um       0.144 um    67%
+West, beside the strip      32     86.0 um        2.64 um     4%
+East, each band             27     4.231 um       0.144 um    67%
+East, beside the strip      813    86.0 um        0.096 um    100%
+North, register port        100    21.6 um        0.192 um    50%
+North, clk, rst_n,          4      1.08 um        0.240 um    40%
+scan_en, scan_mode
+North, scan chains          64     36.5 um        0.528 um    18%
+==========================  =====  =============  ==========  ===============
+
+The west edge carries 832 pins, the east edge 1,677 and the north edge 168.
+The east edge beside the strip is full at two-track spacing.
 
 9 Timing budgets
 ================
@@ -540,7 +621,9 @@ Logic and wire                        about 760
 ====================================  =========
 
 Placement is accepted when the setup slack at SS is within 5% of the period
-(-45 ps), with scan flops, clock gates, derates and uncertainty in.
+(-45 ps), with scan flops, clock gates, derates and uncertainty in. The first
+placement ends at +50.3 ps with ideal clocks and a total negative slack of 0
+(run place_first).
 
 9.2 Ports
 ---------
@@ -589,9 +672,19 @@ ING: tag read, bypass, compare, issue           about 630 ps  882 ps
 decision, new tag word
 FIT: gather of the 64 match results, fit or     about 480 ps  about 760 ps
 spill decision
-MRG: westbound forwarding bus into the merge    first         about 760 ps
+MRG: westbound forwarding bus into the merge    slack over    about 760 ps
+                                                +68.8 ps at
                                                 placement
+LK: address match against OUT, select of the    786 ps at     836 ps
+222-bit entry multiplexer                       placement
 ==============================================  ============  ===============
+
+The 20 worst clk paths at placement (run place_first) all start at the address
+register of OUT and end at ``pc_select_q`` in the PC spine. The worst takes
+137 ps from clock to output at 202 ps of slew, 188 ps for the address compare,
+173 ps for the select fanout through buffers of 27 and 90 loads, 95 ps in the
+entry multiplexer and 193 ps of repeaters and wire. The MRG path is not among
+the 20, so its slack is above that of the 20th path.
 
 10 Clock tree
 =============
@@ -635,28 +728,42 @@ Total                                                about 66 mW
 ===================================================  ===========
 
 At 0.7 V that is about 94 mA, and the grid is sized for 100 mA. Over the
-30,000 um2 core the density is 3.3 uA/um2. A 256x128 macro draws 3 mW / 0.7 V
-= 4.3 mA over 1,404 um2, which is 3.1 uA/um2, and the strip therefore needs
-no denser grid than the bands. The macros have their supply pins on M4 and
-are joined by the M5 straps above them.
+36,632 um2 core the density is 2.7 uA/um2. A 256x128 macro draws 3 mW / 0.7 V
+= 4.3 mA over 1,404 um2, which is 3.1 uA/um2. The macros have their supply
+pins on M4 bars across the whole macro. M5 straps of 0.120 um at 2.16 um over
+each macro take them up to the M6 straps of the core grid.
 
-The drop of each layer is estimated in the following table for a strap of
-width w at pitch p for each net, fed by the layer above at pitch L. The drop
-of a uniformly loaded segment fed at both ends is i r L^2 / 8. Sheet
-resistance is taken as 0.46 ohm/sq on M5 and 0.4 ohm/sq on M6 to M9.
+The drop of each layer of the grid as built is estimated in the following
+table for a strap of width w at pitch p for each net, fed by the layer above
+at pitch L. The drop of a uniformly loaded segment fed at both ends is
+i r L^2 / 8. Sheet resistance is taken as 0.5 ohm/sq for the M1 and M2 rails
+together, 0.46 ohm/sq on M5 and 0.4 ohm/sq on M6 to M9.
 
 =========  ========  ========  ==========  ==================================
 Layer      w (um)    p (um)    L (um)      Drop (mV)
 =========  ========  ========  ==========  ==================================
-M1, M2     0.018     0.54      2.16        0.03
-M5         0.12      2.16      4.32        0.07
-M6         0.288     4.32      10.8        0.28
-M7         0.544     10.8      21.6        1.55
-M8         1.6       21.6      21.6        1.05
-M9         1.6       21.6      50          5.6
+M1, M2     0.018     0.54      5.4         0.15
+M5         0.120     5.4       10.8        0.82
+M6         0.288     10.8      21.6        2.39
+M7         0.544     21.6      21.6        2.53
+M8         1.6       21.6      21.6        0.86
+M9         1.6       21.6      50          4.61
 Vias                                       about 1
-Total                                      about 10 (1.4%)
+Total                                      about 12 (1.8%)
 =========  ========  ========  ==========  ==================================
+
+The default via arrays between the wide straps break the cut spacing of V6
+and V8, so the M6 to M7 and M8 to M9 arrays use cut pitches of 0.078 um and
+0.114 um.
+
+The core M5 straps were first at 10.8 um. The core grid stops at each SRAM
+halo, so the rows just east of a halo were then fed from one side over about
+10 um, and they reached 3.2% in the IR analysis. Halving the M5 pitch fixed
+it (run pdn_pitch). The OpenROAD static analysis of a placed database of the
+first outline, at the typical corner with 54.9 mW (about 15.5 mW in the
+SRAMs), an input activity of 0.2 and wires estimated from placement, then
+gave 10.7 mV on VDD (1.53%) and 10.6 mV on VSS (1.51%). These figures are
+estimates, and sign-off measures the drop again on the routed design.
 
 The M9 term assumes that the top grid feeds each M9 strap at points no more
 than 50 um apart. Fed only at the edge of the block, a 200 um M9 strap would
@@ -668,9 +775,21 @@ and the drop of the top grid down to the block's straps adds to it.
 ========================
 
 LVT is the primary flavor and RVT is allowed. SLVT may be used on at most 32%
-of the cells (about 16,000 of 50,000), which is the leakage budget of the
-slice. Leakage at SS is about 7 times that at TT, and SLVT is kept to the
-paths that miss timing with LVT.
+of the cells, which is the leakage budget of the slice. Leakage at SS is
+about 7 times that at TT, and SLVT is kept to the paths that miss timing with
+LVT.
+
+The measured mix is listed in the following table. The flops and clock gates
+are LVT, and synthesis maps most of the logic to RVT.
+
+======================================  ========  ========  ========
+Netlist                                 SLVT      LVT       RVT
+======================================  ========  ========  ========
+First synthesis, 76,378 cells           13.8%     23.3%     62.9%
+(synth_first)
+Placed and repaired, 79,076 cells       10.24%    30.30%    59.47%
+(place_first)
+======================================  ========  ========  ========
 
 13 Scan
 =======
@@ -678,10 +797,10 @@ paths that miss timing with LVT.
 The block has 32 scan chains shifted at 200 MHz. Each chain stays in one clock
 domain, and no lock-up latch is needed. 31 chains on ``clk`` are stitched by
 location along the bands and the strip, and one chain on ``axi_clk`` holds the
-register file. With the plan's 13,500 flops a chain holds about 420 flops,
-and the register file (16 x 24 clear-value bits, the MODE bits and the
-AXI4-Lite state, about 450 flops) makes one chain of about the same length.
-A load or unload then takes about 420 x 5 ns = 2.1 us.
+register file. The 16,107 flops on ``clk`` make chains of 519 or 520 flops,
+and the 450 flops on ``axi_clk`` (16 x 24 clear-value bits, the MODE bits and
+the AXI4-Lite state) make one shorter chain. A load or unload takes
+520 x 5 ns = 2.6 us.
 
 The scan flop swap and stitching are done by a script of the project, because
 scan_replace does not work on ASAP7. The ASAP7 scan flop SDFHx1 has only a QN
@@ -691,11 +810,15 @@ out the complement of what was shifted in.
 The chain lengths are recorded in the following table.
 
 ======================  ==================================================
-Chains                  Flops per chain
+Chains                  Flops per chain (run place_first)
 ======================  ==================================================
-31 clk chains           to be filled from the first scan insertion run
-1 axi_clk chain         to be filled from the first scan insertion run
+31 clk chains           520 in 18 chains and 519 in 13 chains, 16,107 in
+                        all
+1 axi_clk chain         450
 ======================  ==================================================
+
+The scan shift simulation of the project passes every chain of the placed
+netlist, with 128 bits compared on each.
 
 14 Verification
 ===============
@@ -736,6 +859,9 @@ test=fit            each fitting rule, each residue of the gradients of plane
 test=random         random traffic, opcodes, coverage and register writes
 ==================  ==========================================================
 
+The results of the runs, the coverage, the mutants and what the testbench
+leaves unchecked are given in the Menkar-ZC verification document.
+
 14.2 Reference model
 --------------------
 
@@ -755,14 +881,36 @@ through misses, evictions, flushes and core resets. The pipe model follows
 the pipe cycle by cycle with its tables and the stalls and bypasses of
 sections 4 and 6. Both run with ``make model``, outside CI. Their findings,
 what each leaves out, and the test made from each counterexample are recorded
-in the following table.
+in the following table, from the Menkar-ZC protocol models, sections 2, 3, 5
+and 6.
 
 ==========  ==================================================================
 Model       Findings
 ==========  ==================================================================
-Link        to be filled from the first complete run of the model
-Pipe        to be filled from the first complete run of the model
+Link        2,115 states with liveness, under 1 s, no error. Found M-1 (a
+            credit pulse outlives a core reset and the count reaches 3), M-2
+            (a fill sent before a core reset matches a new request) and M-3
+            (a fill request served ahead of the evict before it). Leaves out
+            the pipe timing and the register file, and has one set, so the
+            flush sweep and the tag invalidation are single steps. Cases
+            model_link_credit_after_reset, model_link_late_fill_same_address
+            and model_link_evict_overtaken.
+Pipe        1,613,686 states, about 30 s, no error. Found M-4 (a whole-word
+            tag rewrite clears the dirty bit of a tile issued one slot
+            earlier), M-5 (``in_ready`` rises with a second tile held and the
+            skid buffer overflows), M-6 (``in_ready`` guesses a hit on a
+            replayed lookup and the latency window misses the stall) and a
+            flush sweep read in the read slot of a new lookup. Leaves out core
+            resets, the register file, the spill and byte-mask rules and the
+            32-lane mode, does not trace the result state at FIT, and has one
+            set. Liveness was dropped because it took most of a 279 s run.
+            Cases model_pipe_tag_rewrite_dirty, model_pipe_ready_two_held,
+            model_pipe_replay_miss_latency and model_pipe_flush_with_lookup.
 ==========  ==================================================================
+
+The rules that fix the faults are stated where they apply. M-1 is in section
+3.2, M-4 in section 6.2, and M-5 and M-6 in section 4. M-2 and M-3 bind the
+L2 end of the link and are stated in the Menkar-ZC interface, section 2.4.
 
 14.4 Sign-off
 -------------
