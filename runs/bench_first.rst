@@ -36,34 +36,54 @@ cycles. The following lines are from the log of the run.
           note: survivor 108 (control): rtl/tile_pipe.sv:94: engine.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of pipe.mrg_valid_q
   figures: bench_tile_interval_cycles=2 bench_latency_max_cycles=13
 
-The results are compared with their bars in the following table.
-
-==============================  ===================  ====================
-Figure                          Bar                  Result
-==============================  ===================  ====================
-Runs passing                    12 of 12             12 of 12
-Tile interval, workload         at most 2.0 cycles   2.000 cycles
-Latency, every tile             at most 13 cycles    13 cycles
-Lines covered                   90%                  99.5% (440 of 442)
-Branches covered                90%                  99.0% (200 of 202)
-Mutants caught, all modules     26 of 30             29 of 30
-Mutants caught, control logic   14 of 20             17 of 20
-==============================  ===================  ====================
-
 Three survivors show weaknesses of the bench or places where no output can
 show the change. The entry RAM enable stuck at 1 only adds a read of the
 other way's RAM, which no output uses. The lost reset of the gather and
 merge valid bits is hidden because the valid chain shifts in zeros from the
 stages that are reset, and every reset that the specification allows lasts
-at least 4 cycles. The scan bypass of the core reset synchronizer is never
-taken, because the bench holds ``scan_mode`` low. A core reset in scan mode
-would catch it.
+at least 4 cycles. The scan bypass of the core reset synchronizer was never
+taken, because the bench held ``scan_mode`` low.
 
-3 Open points
+3 Fix
+=====
+
+The min_reset run now ends with a core reset of 4 cycles in scan capture
+mode, after which traffic resumes in functional mode (commit 9bcd040). The
+bench and the mutants were run again on the same draw. All 12 runs pass, and
+the reset bypass mutant is caught by the min_reset run. The following lines
+are from the log of the second run.
+
+::
+
+  PASS  bench        16 of 16 items passed, 65 s
+  PASS  mutants      2 of 2 items passed, 387 s
+          note: survivor 0 (all): rtl/menkar_zc.sv:317: engine.entry_read stuck at 1 in 'engine_entry_read && (engine_entry_way == WAY)', in the logic of entry_enable
+          note: survivor 98 (control): rtl/tile_pipe.sv:94: engine.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of pipe.gather_valid_q
+          note: survivor 108 (control): rtl/tile_pipe.sv:94: engine.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of pipe.mrg_valid_q
+  figures: bench_tile_interval_cycles=2 bench_latency_max_cycles=13
+
+The results of both runs are compared with their bars in the following table.
+
+==============================  ===================  ==============  ==============
+Figure                          Bar                  Commit 687622b  Commit 9bcd040
+==============================  ===================  ==============  ==============
+Runs passing                    12 of 12             12 of 12        12 of 12
+Tile interval, workload         at most 2.0 cycles   2.000 cycles    2.000 cycles
+Latency, every tile             at most 13 cycles    13 cycles       13 cycles
+Lines covered                   90%                  99.5%           not run
+                                                     (440 of 442)
+Branches covered                90%                  99.0%           not run
+                                                     (200 of 202)
+Mutants caught, all modules     26 of 30             29 of 30        29 of 30
+Mutants caught, control logic   14 of 20             17 of 20        18 of 20
+==============================  ===================  ==============  ==============
+
+4 Open points
 =============
 
-The uncovered lines are the default arm of the miss engine state machine,
-which no state code reaches, and the scan-mode arm of the reset synchronizer.
+The uncovered lines of the first run are the default arm of the miss engine
+state machine, which no state code reaches, and the scan-mode arm of the reset
+synchronizer, which the new case now takes. Coverage was not measured again.
 The gate-level runs of the bench have not been made, since they need the
-final netlist. The survivors are listed as weaknesses in the Menkar-ZC
-verification document, section 4.
+final netlist. The two survivors left are listed as weaknesses in the
+Menkar-ZC verification document, section 4.

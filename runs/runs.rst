@@ -26,6 +26,8 @@ place_first, shared tie cell        d1ec274  placement         +3.4     0      \
 place_first                         75a3c64  placement         +50.3    0      \-      \-        \-   11,990  50.0% utilization
 bench_first                         687622b  RTL testbench     \-       \-     \-      \-        \-   \-      12 of 12 runs, 29 of 30 and
                                                                                                               17 of 20 mutants
+bench_first, scan-mode reset        9bcd040  RTL testbench     \-       \-     \-      \-        \-   \-      12 of 12 runs, 29 of 30 and
+                                                                                                              18 of 20 mutants
 cts_first, first tree               9491def  clock tree        -67.4    \-     -304.4  \-        \-   \-      before repair, stopped
 cts_first                           07fff2b  clock tree and    +11.5    0      -4.8    \-        \-   13,191  53% utilization
                                              repair
