@@ -434,9 +434,9 @@ no wires
 
 The cell count is about 1.5 times the plan figure, because of the flops
 (section 8.1) and the inverters behind them. The ASAP7 flops DFFHQN and SDFH
-have only a QN output, and 12,150 inverters sit directly on flop outputs. Synthesis uses the
-ABC area script (``ABC_AREA = 1``). The speed script gave 3.7% fewer cells
-but no less area and +215 ps of slack, against +277 ps.
+have only a QN output, and 12,150 inverters sit directly on flop outputs.
+Synthesis uses the ABC area script (``ABC_AREA = 1``). The speed script gave
+3.7% fewer cells but no less area and +215 ps of slack, against +277 ps.
 
 8 Floorplan
 ===========
