@@ -621,9 +621,9 @@ Logic and wire                        about 760
 ====================================  =========
 
 Placement is accepted when the setup slack at SS is within 5% of the period
-(-45 ps), with scan flops, clock gates, derates and uncertainty in. The first
-placement ends at +50.3 ps with ideal clocks and a total negative slack of 0
-(run place_first).
+(-45 ps), with scan flops, clock gates, derates and uncertainty in. The placed
+design has +50.3 ps with ideal clocks and a total negative slack of 0 (run
+place_first).
 
 9.2 Ports
 ---------
