@@ -1,0 +1,115 @@
+# ============================================================================
+# route.tcl : global route, repair, antennas, detailed route
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $flow_dir/5_cts.odb
+read_kit
+set_kit_parasitics
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/func.sdc
+
+set reports_dir $flow_dir/reports
+file mkdir $reports_dir
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_wire_rc -clock -layer M5
+
+proc report_stage {label} {
+  utl::info FLW 400 "Timing $label:"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  foreach corner {slow fast} {
+    report_check_types -scenes $corner -max_delay -min_delay -format slack_only -digits 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The tree builder gives its root nets double spacing. In the full ingress
+# column that spacing overflows, and the router then drops it one net at a
+# time with a full rip-up round each (GRT-0273), so it is taken off first.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Signal wires stay on M2 to M7 (common.tcl). The capacity left to the router
+# on each layer is set from the congestion map of the first global route.
+set_global_routing_layer_adjustment M2    0.30
+set_global_routing_layer_adjustment M3-M7 0.20
+
+# The ingress column along the west edge overflows at these settings and at
+# 0.10 alike, because its cells stand at full density. The router is held to
+# a few rounds there and detailed routing takes up the rest.
+global_route \
+  -congestion_iterations 8 \
+  -allow_congestion \
+  -congestion_report_file $reports_dir/6_1_congestion.rpt \
+  -verbose
+write_db $flow_dir/6_1_grt.odb
+
+estimate_parasitics -global_routing
+report_stage "after global route"
+
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Incremental repair
+# ----------------------------------------------------------------------------
+
+# Global-route parasitics can show misses that placement estimates hid. Only
+# the nets that repair touches are routed again, and only when a miss is
+# there at all.
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 5 -verbose
+  detailed_placement
+  global_route -end_incremental \
+    -allow_congestion \
+    -congestion_report_file $reports_dir/6_2_congestion_repair.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_stage "after repair at global route"
+}
+write_db $flow_dir/6_2_grt_repair.odb
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell,
+# so this step can only check.
+check_antennas -report_file $reports_dir/6_3_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $reports_dir/6_4_route_drc.rpt \
+  -output_maze $flow_dir/6_4_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+write_db $flow_dir/6_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+check_antennas -report_file $reports_dir/6_route_antennas.rpt
+report_design_area
