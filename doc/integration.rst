@@ -11,7 +11,7 @@ Menkar-ZC integration notes
 
 Menkar-ZC sits in each of the 16 depth slices, between the depth-test unit on
 its west edge and the L2 slice on its east edge. It is delivered as one flat
-hardened block, ``menkar_zc``, of about 150 x 200 um (plan) with two clocks,
+hardened block, ``menkar_zc``, of 167.70 x 223.60 um with two clocks,
 two resets, a west input link, an east output, an east fill and evict link to
 the L2 slice, an AXI4-Lite register port and 32 scan chains. The behaviour at
 these ports is defined in the Menkar-ZC interface document, and the design

@@ -33,19 +33,18 @@ The clock, reset and test ports are listed in the following table. Both clocks
 come from one source, and every rising edge of ``axi_clk`` coincides with a
 rising edge of ``clk``.
 
-=============  =====  =========================================================
-Port           Dir    Function
-=============  =====  =========================================================
-clk            in     core clock, 0.909 ns
-axi_clk        in     register-file clock, 1.818 ns
-rst_n          in     core reset, active low
-axi_rst_n      in     register-file reset, active low
-scan_en        in     scan shift enable, low in functional mode
-scan_mode      in     scan test mode, low in functional mode
-scan_in[31:0]  in     scan chain inputs
-scan_out[31:0] out    scan chain outputs, low in functional mode before scan
-                      insertion
-=============  =====  =========================================================
+===============  =====  ================================================================
+Port             Dir    Function
+===============  =====  ================================================================
+clk              in     core clock, 0.909 ns
+axi_clk          in     register-file clock, 1.818 ns
+rst_n            in     core reset, active low
+axi_rst_n        in     register-file reset, active low
+scan_en          in     scan shift enable, low in functional mode
+scan_mode        in     scan test mode, low in functional mode
+scan_in[31:0]    in     scan chain inputs
+scan_out[31:0]   out    scan chain outputs, low in functional mode before scan insertion
+===============  =====  ================================================================
 
 2.2 West link
 -------------

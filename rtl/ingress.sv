@@ -111,6 +111,7 @@ module ingress (
   logic head_fresh;
   logic head_hit;
   logic hit;
+  logic lookup_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,7 +202,6 @@ module ingress (
   // The head tile is looked up in every read slot until it issues, so a
   // lookup after a fill or a flush is simply the next one in order.
   logic        lookup_launch;
-  logic        lookup_valid;
   logic [23:0] head_addr;
   logic [15:0] head_tag;
   logic [7:0]  head_set;

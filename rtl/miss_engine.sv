@@ -185,7 +185,11 @@ module miss_engine (
               set <= 8'd0;
             end else begin
               way <= victim;
-              state <= victim_dirty ? EVICT_READ : FILL_SEND;
+              if (victim_dirty) begin
+                state <= EVICT_READ;
+              end else begin
+                state <= FILL_SEND;
+              end
             end
           end
         end
