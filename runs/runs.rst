@@ -31,4 +31,5 @@ bench_first, scan-mode reset        9bcd040  RTL testbench     \-       \-     \
 cts_first, first tree               9491def  clock tree        -67.4    \-     -304.4  \-        \-   \-      before repair, stopped
 cts_first                           07fff2b  clock tree and    +11.5    0      -4.8    \-        \-   13,191  53% utilization
                                              repair
+place_first, CI from a clone        4f2ab1d  placement         +50.3    0      \-      \-        \-   \-      CI passed in 35 min
 ==================================  =======  ================  =======  =====  ======  ========  ===  ======  ============================

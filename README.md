@@ -5,20 +5,59 @@ It takes half tiles of D24 depth from the depth-test unit on its west edge,
 keeps the compression metadata of 512 tiles in a two-way cache held in five
 SRAM macros, and sends each tile's new encoding, or on a spill the tile itself,
 to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
-`menkar_zc` and closes at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
+`menkar_zc` for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
-The block is not signed off. Measured results are added to the table below as
-the flow reaches them.
+![Placed layout of menkar_zc](runs/place.png)
 
-| Target                          | Specification     | Measured |
-|---------------------------------|-------------------|----------|
-| Core clock at SS                | 909 ps            | pending  |
-| Register-port clock             | 1818 ps           | pending  |
-| Tile interval, sustained        | 2 cycles          | pending  |
-| Latency, first half to result   | 13 cycles at most | pending  |
-| Utilization, placed with scan   | 54%               | pending  |
-| Static IR drop per rail         | 3% at most        | pending  |
-| SLVT share of cells             | 32% at most       | pending  |
+The placed design at commit 4f2ab1d (run place_first in runs/runs.rst): the
+SRAM strip along the north edge, and the 32 sample bands below it with their
+stage columns from west to east.
+
+The block is **not signed off**. It is placed and timed with ideal clocks, a
+first clock tree and global route have been run, and routing, GDS and the
+whole `signoff` run are still open. The design is at its full size, with 64
+fitter lanes. The targets and the figures measured so far are listed below,
+each with the run that gave it (runs/runs.rst) and its commit.
+
+| Target                          | Specification      | Measured                          | Run, commit                    |
+|---------------------------------|--------------------|-----------------------------------|--------------------------------|
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | +50.3 ps placed, ideal clocks     | place_first, 4f2ab1d           |
+|                                 |                    | +11.5 ps after tree and repair    | cts_first, 07fff2b             |
+|                                 |                    | -162.7 ps at global route         | route_ingress_congestion, a06278e |
+| Hold at FF                      | WNS >= 0           | -4.8 ps after tree and repair     | cts_first, 07fff2b             |
+| Register-port clock             | 1818 ps            | +283.4 ps placed, ideal clocks    | place_first, 4f2ab1d           |
+| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | bench_first (workload), 9bcd040 |
+| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | bench_first (workload), 9bcd040 |
+| Cells (plan about 50,000)       | 100,000 locked     | 76,383 at synthesis               | synth_first, aba21d6           |
+| Utilization, placed with scan   | 54%                | 50.0% placed, 54.0% estimated with tree and hold buffers | place_first, 4f2ab1d |
+| Outline                         | 4:3, west and east long | 167.70 x 223.60 um           | floorplan_outline, 1b6b52d     |
+| Static IR drop per rail         | 3% at most         | 1.53% VDD, 1.51% VSS (estimate, placed) | pdn_pitch, 1b6b52d       |
+| SLVT share of cells             | 32% at most        | 13.8% at synthesis                | synth_first, aba21d6           |
+| Coverage, lines and branches    | 90%                | 99.5% and 99.0%                   | bench_first, 687622b           |
+| Mutants caught                  | 26 of 30, 14 of 20 | 29 of 30, 18 of 20                | bench_first, 9bcd040           |
+| Global-route overflow           | none               | 33,652 in the ingress column      | route_ingress_congestion, a06278e |
+
+What is closed: the specification, interface and review table; the RTL and its
+testbench (12 runs, all passing, on a reference model); the two protocol models
+(`make model`); constraints for both modes, judged clean by `signoff --early`;
+synthesis, floorplan, power grid, scan insertion (32 chains), slice placement
+and placement, held to the floorplan targets by `make check-floorplan`.
+
+What is open, with the reason:
+
+- Routing does not converge. Every global-route overflow lies in the west
+  ingress column, where the four skid-buffer slots of the 800 input bits, their
+  hold buffers and four gated clock trees reach 100% density. The column must
+  be widened at placement (runs/route_ingress_congestion.rst).
+- No GDS exists yet, so the whole `signoff run`, the hand-off views and the
+  project's own post-route scripts (scan shift on the final netlist, clock
+  skew and slew, slice band exit check) have not run on a final layout.
+- The IR-drop and SLVT figures are OpenROAD and synthesis estimates, not
+  sign-off figures. SRAM timing rests on typical-only views with a 10% derate,
+  so every figure that depends on it is an estimate.
+- The cell count is about 1.5 times the plan's 50,000, because the sample path
+  holds 16,557 flops and each ASAP7 flop has only a QN output with an inverter
+  behind it.
 
 ## 1 Tools
 
