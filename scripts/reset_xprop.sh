@@ -8,36 +8,23 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_root=${OWN_RTL_ROOT:-$root}
 out=${OWN_OUT:-$root/build/own/xprop}
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$out"
 rm -f "$out"/run_*.log
 
-# Icarus does not read every SystemVerilog form of the RTL, so the synthesis
-# front end elaborates it and the result is simulated as plain Verilog.
 files=$(cd "$rtl_root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 sources=""
 for file in $files; do
   sources="$sources $rtl_root/$file"
 done
-if ! TMPDIR=/tmp yosys -q -l "$out/elaborate.log" -p "
-    read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
-    read_slang $sources --top menkar_zc
-    proc
-    opt_clean
-    write_verilog -noattr $out/menkar_zc_rtl.v" > /dev/null 2>&1; then
-  grep -E 'error|ERROR' "$out/elaborate.log" | head -n 5
-  echo "reset xprop: RTL does not elaborate"
-  exit 1
-fi
 
 # Clock gate model
 OWN_OUT=$out TMPDIR=/tmp yosys -q -l "$out/models.log" -c "$root/scripts/cell_models.tcl"
 
 iverilog -g2012 -o "$out/reset_xprop.vvp" -s reset_xprop_tb \
   "$out/cells.v" "$root/tb/models/fakeram_256x64.sv" "$root/tb/models/fakeram_256x128.sv" \
-  "$out/menkar_zc_rtl.v" "$root/scripts/reset_xprop_tb.sv" > "$out/compile.log" 2>&1 || {
+  $sources "$root/scripts/reset_xprop_tb.sv" > "$out/compile.log" 2>&1 || {
   tail -n 20 "$out/compile.log"
-  echo "reset xprop: bench does not compile"
+  echo "reset xprop: RTL and bench do not compile"
   exit 1
 }
 
