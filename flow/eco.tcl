@@ -1,0 +1,136 @@
+# ============================================================================
+# eco.tcl : repair round on the routed and filled database
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $flow_dir/7_fill.odb
+read_kit
+set_kit_parasitics
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/func.sdc
+
+set reports_dir $flow_dir/reports
+file mkdir $reports_dir
+
+set block [ord::get_db_block]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+proc extract_and_read {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc violation_summary {label} {
+  set setup [sta::worst_slack -max -scene slow]
+  set hold  [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+  set slews [sta::max_slew_violation_count]
+  set caps  [sta::max_capacitance_violation_count]
+  utl::info FLW 600 [format "%-14s setup %7.1f ps  hold %7.1f ps  slew %d  capacitance %d" \
+    $label $setup $hold $slews $caps]
+  return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
+}
+
+extract_and_read $flow_dir/8_eco_before.spef
+set violated [violation_summary "before ECO"]
+
+# ----------------------------------------------------------------------------
+# No-op round
+# ----------------------------------------------------------------------------
+
+if {!$violated} {
+  utl::info FLW 601 "No violations on the routed database. The round changes nothing."
+  write_db $flow_dir/8_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Placement and masters before the round, to find what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells move in legalization.
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The detailed wires of every net on a new, moved or resized cell are removed
+# so that the router connects the new pins.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 602 "[dict size $touched] nets on changed cells lose their detailed wires."
+
+global_route -end_incremental \
+  -congestion_report_file $reports_dir/8_eco_congestion.rpt
+
+detailed_route \
+  -output_drc $reports_dir/8_eco_drc.rpt \
+  -verbose 1
+
+set fill_masters {}
+foreach vt {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $flow_dir/8_eco.odb
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+extract_and_read $flow_dir/8_eco_after.spef
+violation_summary "after ECO"
