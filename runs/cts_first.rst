@@ -69,9 +69,10 @@ Hold endpoints                      8,991           8,718
 The hold endpoints barely fell, because most of them are the input registers
 of the ingress slots and scan hops, which sit at the mean arrival and need a
 buffer each against a minimum input delay of 0 ps. Hold repair of the fixed
-tree inserted 2,982 buffers (+4.8% cell area) and ended at +11.5 ps setup and
--4.8 ps hold at FF after legalization, which the repair at global route takes
-up. The 27 clock gates sit at about 200 ps, 200 ps ahead of their registers,
+tree ended at +11.5 ps setup and -4.8 ps hold at FF after legalization, with
++4.8% of cell area. Its last line reads "Inserted 2982 hold buffers", but the
+database holds 12,241 of them, 8,417 within 20 um of the west edge, where
+they fill the ingress column (see the global-route record). The 27 clock gates sit at about 200 ps, 200 ps ahead of their registers,
 so each enable path loses that much of its period. Repair cleared them, with
 +0.07 ps left on the worst. The builder's dummy loads stopped it with
 CTS-0118 on INVx2_ASAP7_75t_L, so the tree is built without them.

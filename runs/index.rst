@@ -29,3 +29,9 @@ B6    6_1_grt.odb         final views          -162.7   -12,057    -150.6   33,5
 Area is the standard-cell area in um2 as reported by the placer, without
 fill. (1) Violations at 60% of the first detailed-routing pass, when the run
 was stopped.
+
+The sign-off checks placement, macros and grid pass on the final database of
+B6, which holds 92,789 placed cells in 13,036 um2 beside 6,320 um2 of SRAM,
+at 53.3% utilization of the core. No other check was run on it. Runs B1 to
+B6 start from the placed database of the first placement (+3.4 ps at SS with
+ideal clocks), which has since been placed again.
