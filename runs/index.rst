@@ -24,11 +24,13 @@ B3    5_cts.odb           global route, cut    n/a      n/a        n/a      33,6
 B4    5_cts.odb           global route         -162.7   -12,057    -150.6   33,509     n/a          19,511   route_ingress_congestion
 B5    6_1_grt.odb         detailed route, cut  n/a      n/a        n/a      33,509     48,531 (1)   19,511   route_first
 B6    6_1_grt.odb         final views          -162.7   -12,057    -150.6   33,509     not routed   19,511   route_first
+B7    4_place.odb (2)     clock tree           +7.7     0          +3.1     n/a        n/a          19,576   cts_hold_buffers
 ====  ==================  ===================  =======  =========  =======  =========  ===========  =======  ===========================
 
 Area is the standard-cell area in um2 as reported by the placer, without
 fill. (1) Violations at 60% of the first detailed-routing pass, when the run
-was stopped.
+was stopped. (2) The second placement, with the HB delay cells freed for hold
+repair, in an experiment folder.
 
 The sign-off checks placement, macros and grid pass on the final database of
 B6, which holds 92,789 placed cells in 13,036 um2 beside 6,320 um2 of SRAM,
