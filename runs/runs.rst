@@ -12,24 +12,32 @@ and hold slack at FF, in ps. Area is that of the standard cells and taps, in
 um2, without the SRAMs. A dash marks a figure that the stage does not give.
 New runs are added at the bottom, one row each.
 
-==================================  =======  ================  =======  =====  ======  ========  ===  ======  ============================
-Run                                 Commit   Stage reached     WNS      TNS    Hold    Overflow  DRC  Area    Other results
-==================================  =======  ================  =======  =====  ======  ========  ===  ======  ============================
-synth_first, speed script           aba21d6  synthesis         +214.6   0      \-      \-        \-   10,253  73,531 cells, ideal clocks
-synth_first                         aba21d6  synthesis         +277.0   0      \-      \-        \-   10,242  76,378 cells, ideal clocks
-floorplan_outline, first outline    31b07cc  placement         +35.7    0      \-      \-        \-   11,803  57% utilization, earlier
-                                                                                                              netlist
-floorplan_outline                   1b6b52d  floorplan         \-       \-     \-      \-        \-   10,394  45.6% utilization
-pdn_pitch, M5 at 10.8 um            31b07cc  power grid        \-       \-     \-      \-        \-   \-      IR drop 3.2%
-pdn_pitch                           1b6b52d  power grid        \-       \-     \-      \-        \-   \-      IR drop 1.53% VDD, 1.51% VSS
-place_first, shared tie cell        d1ec274  placement         +3.4     0      \-      \-        \-   \-      slew on 25 scan hops
-place_first                         75a3c64  placement         +50.3    0      \-      \-        \-   11,990  50.0% utilization
-bench_first                         687622b  RTL testbench     \-       \-     \-      \-        \-   \-      12 of 12 runs, 29 of 30 and
-                                                                                                              17 of 20 mutants
-bench_first, scan-mode reset        9bcd040  RTL testbench     \-       \-     \-      \-        \-   \-      12 of 12 runs, 29 of 30 and
-                                                                                                              18 of 20 mutants
-cts_first, first tree               9491def  clock tree        -67.4    \-     -304.4  \-        \-   \-      before repair, stopped
-cts_first                           07fff2b  clock tree and    +11.5    0      -4.8    \-        \-   13,191  53% utilization
-                                             repair
-place_first, CI from a clone        4f2ab1d  placement         +50.3    0      \-      \-        \-   \-      CI passed in 35 min
-==================================  =======  ================  =======  =====  ======  ========  ===  ======  ============================
+================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
+Run                               Commit   Stage reached    WNS     TNS      Hold    Overflow  DRC     Area    Other results
+================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
+synth_first, speed script         aba21d6  synthesis        +214.6  0        \-      \-        \-      10,253  73,531 cells, ideal clocks
+synth_first                       aba21d6  synthesis        +277.0  0        \-      \-        \-      10,242  76,378 cells, ideal clocks
+floorplan_outline, first outline  31b07cc  placement        +35.7   0        \-      \-        \-      11,803  57% utilization, earlier
+                                                                                                               netlist
+floorplan_outline                 1b6b52d  floorplan        \-      \-       \-      \-        \-      10,394  45.6% utilization
+pdn_pitch, M5 at 10.8 um          31b07cc  power grid       \-      \-       \-      \-        \-      \-      IR drop 3.2%
+pdn_pitch                         1b6b52d  power grid       \-      \-       \-      \-        \-      \-      IR drop 1.53% VDD, 1.51% VSS
+place_first, shared tie cell      d1ec274  placement        +3.4    0        \-      \-        \-      \-      slew on 25 scan hops
+place_first                       75a3c64  placement        +50.3   0        \-      \-        \-      11,990  50.0% utilization
+bench_first                       687622b  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs, 29 of 30 and
+                                                                                                               17 of 20 mutants
+bench_first, scan-mode reset      9bcd040  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs, 29 of 30 and
+                                                                                                               18 of 20 mutants
+cts_first, first tree             9491def  clock tree       -67.4   \-       -304.4  \-        \-      \-      before repair, stopped
+cts_first                         07fff2b  clock tree and   +11.5   0        -4.8    \-        \-      13,191  53% utilization
+                                           repair
+place_first, CI from a clone      4f2ab1d  placement        +50.3   0        \-      \-        \-      \-      CI passed in 35 min
+route_ingress_congestion          a06278e  global route     -162.7  -12,057  -150.6  33,509    \-      13,191  overflow all in the ingress
+                                                                                                               column
+route_first                       0bd59fc  detailed route,  \-      \-       \-      33,509    48,531  13,191  stopped at 60% of the first
+                                           stopped                                                             pass
+route_first, final views          0bd59fc  final database   -162.7  -12,057  -150.6  33,509    \-      13,036  no signal wires; placement,
+                                                                                                               macros and grid pass
+cts_hold_buffers                  801c91f  clock tree and   +7.7    0        +3.1    \-        \-      13,256  13,155 hold buffers, 8,636
+                                           repair                                                              in the ingress column
+================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
