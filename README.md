@@ -28,14 +28,15 @@ each with the run that gave it (runs/runs.rst) and its commit.
 | Register-port clock             | 1818 ps            | +283.4 ps placed, ideal clocks    | place_first, 4f2ab1d           |
 | Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | bench_first (workload), 9bcd040 |
 | Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | bench_first (workload), 9bcd040 |
-| Cells (plan about 50,000)       | 100,000 locked     | 76,383 at synthesis               | synth_first, aba21d6           |
+| Cells (plan about 50,000)       | 100,000 locked     | 76,383 at synthesis, 92,789 placed after tree and hold repair | synth_first, aba21d6; route_first, 0bd59fc |
 | Utilization, placed with scan   | 54%                | 50.0% placed, 54.0% estimated with tree and hold buffers | place_first, 4f2ab1d |
 | Outline                         | 4:3, west and east long | 167.70 x 223.60 um           | floorplan_outline, 1b6b52d     |
 | Static IR drop per rail         | 3% at most         | 1.53% VDD, 1.51% VSS (estimate, placed) | pdn_pitch, 1b6b52d       |
 | SLVT share of cells             | 32% at most        | 13.8% at synthesis                | synth_first, aba21d6           |
 | Coverage, lines and branches    | 90%                | 99.5% and 99.0%                   | bench_first, 687622b           |
 | Mutants caught                  | 26 of 30, 14 of 20 | 29 of 30, 18 of 20                | bench_first, 9bcd040           |
-| Global-route overflow           | none               | 33,652 in the ingress column      | route_ingress_congestion, a06278e |
+| Global-route overflow           | none               | 33,509 in the ingress column      | route_ingress_congestion, a06278e |
+| Slice registers in their bands  | every one          | 15,292 of 15,292 after tree and repair | route_first, 0bd59fc      |
 
 What is closed: the specification, interface and review table; the RTL and its
 testbench (12 runs, all passing, on a reference model); the two protocol models
