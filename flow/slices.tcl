@@ -8,13 +8,15 @@
 # West edge of each stage's column, as a fraction of the core width from the
 # west core edge. The gaps are widest where the decode lanes (DEC to MRG) and
 # the fitter lanes (EVL to GATHER) sit, and the output column lies within
-# 20 um of the east core edge.
+# 20 um of the east core edge. The ingress column holds four slot registers
+# for each input bit with their hold buffers and issue multiplexers, so it
+# takes the width that IN to DEC can spare.
 
 set stage_columns {
   ing     0.010
-  in      0.100
-  lk      0.150
-  pc      0.200
+  in      0.140
+  lk      0.175
+  pc      0.210
   dec     0.250
   mrg     0.380
   pair    0.430
@@ -356,6 +358,14 @@ foreach {register stage width} $sample_registers {
 dict for {stage slots} $stage_slots {
   dict set stage_slots $stage [lsort -index 0 $slots]
 }
+
+# The slot registers are spread over the whole ingress column, one site short
+# of IN, so that their hold buffers and the issue multiplexers are placed
+# between them and not stacked at the west edge.
+set ingress_span [expr {[dict get $stage_x in] - [dict get $stage_x ing] - $site_width}]
+set ingress_columns [expr {([llength [dict get $stage_slots ing]] + $rows_per_band - 1) / $rows_per_band}]
+set ingress_pitch [expr {($ingress_span / $ingress_columns / $site_width) * $site_width}]
+dict set stage_pitch ing [expr {max([dict get $stage_pitch ing], $ingress_pitch)}]
 
 proc stage_columns {stage} {
   global stage_slots rows_per_band
