@@ -40,6 +40,6 @@ route_first, final views          0bd59fc  final database   -162.7  -12,057  -15
                                                                                                                macros and grid pass
 cts_hold_buffers                  801c91f  clock tree and   +7.7    0        +3.1    \-        \-      13,256  13,155 hold buffers, 8,636
                                            repair                                                              in the ingress column
-ingress_column                      db0ddcd  global route      -121.2   -1300  -81.8   15        \-   13,162  placed +59.7, overflow none in
-                                                                                                              the ingress column
+ingress_column                    db0ddcd  global route     -121.2  -1,300   -81.8   15        \-      13,162  placed +59.7, no overflow in
+                                                                                                               the ingress column
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
