@@ -98,6 +98,7 @@ do-pdn:
 
 -include flow/place.mk
 -include flow/backend.mk
+-include flow/signoff.mk
 
 PLACED_ODB ?= $(FLOW_DIR)/4_place.odb
 
@@ -140,7 +141,9 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 
-signoff: eco
-	$(SIGNOFF) $(call signoff_out,full)
+# The whole sign-off command, then the project's own checks of the final
+# layout, on a database rebuilt from this checkout through the ECO stage.
+signoff: eco do-gds
+	$(MAKE) --no-print-directory signoff-full
 
 -include model/model.mk
