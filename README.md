@@ -13,9 +13,9 @@ The placed design at commit 4f2ab1d (run place_first in runs/runs.rst): the
 SRAM strip along the north edge, and the 32 sample bands below it with their
 stage columns from west to east.
 
-The block is **not signed off**. It is placed and timed with ideal clocks, a
-first clock tree and global route have been run, and routing, GDS and the
-whole `signoff` run are still open. The design is at its full size, with 64
+The block is **not signed off**. It is placed, and a clock tree and global
+route have been run on it; detailed routing has not finished, so the layout
+has no signal wires yet. The design is at its full size, with 64
 fitter lanes. The targets and the figures measured so far are listed below,
 each with the run that gave it (runs/runs.rst) and its commit.
 
@@ -23,8 +23,10 @@ each with the run that gave it (runs/runs.rst) and its commit.
 |---------------------------------|--------------------|-----------------------------------|--------------------------------|
 | Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | +50.3 ps placed, ideal clocks     | place_first, 4f2ab1d           |
 |                                 |                    | +11.5 ps after tree and repair    | cts_first, 07fff2b             |
-|                                 |                    | -162.7 ps at global route         | route_ingress_congestion, a06278e |
+|                                 |                    | +59.7 ps placed, wider ingress column | ingress_column, db0ddcd    |
+|                                 |                    | -121.2 ps at global route         | ingress_column, db0ddcd        |
 | Hold at FF                      | WNS >= 0           | -4.8 ps after tree and repair     | cts_first, 07fff2b             |
+|                                 |                    | -81.8 ps at global route          | ingress_column, db0ddcd        |
 | Register-port clock             | 1818 ps            | +283.4 ps placed, ideal clocks    | place_first, 4f2ab1d           |
 | Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | bench_first (workload), 9bcd040 |
 | Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | bench_first (workload), 9bcd040 |
@@ -36,6 +38,7 @@ each with the run that gave it (runs/runs.rst) and its commit.
 | Coverage, lines and branches    | 90%                | 99.5% and 99.0%                   | bench_first, 687622b           |
 | Mutants caught                  | 26 of 30, 14 of 20 | 29 of 30, 18 of 20                | bench_first, 9bcd040           |
 | Global-route overflow           | none               | 33,509 in the ingress column      | route_ingress_congestion, a06278e |
+|                                 |                    | 15 with the wider ingress column  | ingress_column, db0ddcd        |
 | Slice registers in their bands  | every one          | 15,292 of 15,292 after tree and repair | route_first, 0bd59fc      |
 
 What is closed: the specification, interface and review table; the RTL and its
@@ -46,13 +49,20 @@ and placement, held to the floorplan targets by `make check-floorplan`.
 
 What is open, with the reason:
 
-- Routing does not converge. Every global-route overflow lies in the west
-  ingress column, where the four skid-buffer slots of the 800 input bits, their
-  hold buffers and four gated clock trees reach 100% density. The column must
-  be widened at placement (runs/route_ingress_congestion.rst).
-- No GDS exists yet, so the whole `signoff run`, the hand-off views and the
-  project's own post-route scripts (scan shift on the final netlist, clock
-  skew and slew, slice band exit check) have not run on a final layout.
+- Routing is not finished. The first detailed route stopped in the west
+  ingress column, where the four skid-buffer slots of the 800 input bits,
+  their hold buffers and four gated clock trees reached 100% density
+  (runs/route_first.rst). The column has since been widened at placement,
+  which brings global-route overflow from 33,509 to 15, but setup (-121.2 ps
+  at SS) and hold (-81.8 ps at FF) still miss at global route, and detailed
+  routing has not been run on that placement (runs/ingress_column.rst). Most
+  hold buffers sit on the input paths, because each slot register hangs on
+  its own gated tree and clocks about 45 ps after the mean arrival that the
+  input budget counts from.
+- The only GDS so far (run route_first) holds placed cells, the clock tree and
+  the power grid without signal wires. The whole `signoff run` on it, and the
+  project's own checks, are recorded in signoff/pending. The hand-off views and
+  the ECO round have not run on a routed layout.
 - The IR-drop and SLVT figures are OpenROAD and synthesis estimates, not
   sign-off figures. SRAM timing rests on typical-only views with a 10% derate,
   so every figure that depends on it is an estimate.
@@ -73,6 +83,7 @@ The following tools must be installed and on `PATH`.
 | Verilator                           | the testbench                                |
 | GNU make, Python 3                  | the build                                    |
 | rumur                               | the protocol models (`make model`)           |
+| Icarus Verilog, KLayout             | the project's own checks and the GDS stream  |
 
 ## 2 Test
 
@@ -95,8 +106,13 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make early`           | constraints, taps, macros and supplies of the placed design |
 | `make check-floorplan` | floorplan targets of the placed design                    |
 | `make ci`              | the test and all the stages above, as CI runs them        |
+| `make cts`, `route`, `finish`, `eco` | clock tree, routing, fill and final database, ECO round |
+| `make signoff`         | every stage to GDS, the whole `signoff` run and `make own-checks` |
+| `make own-checks`      | scan shift, four-state reset, utilization, clocks, Vt mix, clock slew, slice bands |
+| `make views`           | hand-off views: GDS, abstract LEF, netlist, SPEF, SDC, Liberty at SS and FF |
+| `make model`           | the Murphi models of the L2 link and the pipe (outside CI) |
 
 A stage runs again only when the content of its inputs changes. `THREADS`
 (default 8) sets the threads of each tool, and `SIGNOFF_OUT` gives the
 `signoff` reports a folder of their own. CI runs `.ci/run` from a clean clone,
-which takes about 32 minutes on 8 threads, most of it in placement.
+which takes about 35 minutes on 8 threads, most of it in placement.
