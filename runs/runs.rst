@@ -42,4 +42,6 @@ cts_hold_buffers                  801c91f  clock tree and   +7.7    0        +3.
                                            repair                                                              in the ingress column
 ingress_column                    db0ddcd  global route     -121.2  -1,300   -81.8   15        \-      13,162  placed +59.7, no overflow in
                                                                                                                the ingress column
+signoff_first                     0bd59fc  whole sign-off   \-      \-       \-      \-        \-      13,036  FAIL: 11 checks pass, the
+                                                                                                               rest wait for routed nets
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================

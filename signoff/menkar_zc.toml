@@ -5,6 +5,10 @@
 include = "signoff/menkar_zc.limits.toml"
 design  = "design.json"
 
+# axi_clk is divided from the core clock's source outside the block, and its
+# rising edges coincide with those of clk
+related_clocks = [["axi_clk", "clk"]]
+
 # The database may be named on the command line (-D database=...) to judge
 # an earlier stage.
 [vars]
@@ -30,3 +34,26 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan and structure
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after synthesis by the flow's own scripts"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]",
+          "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
+reason = "every register-port response is OKAY, and bits 31:24 of every register read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[24]", "axi_wdata[25]",
+          "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[3]"]
+reason = "address bits 1:0 are ignored, and no register has bits above 23"

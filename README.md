@@ -34,7 +34,7 @@ each with the run that gave it (runs/runs.rst) and its commit.
 | Utilization, placed with scan   | 54%                | 50.0% placed, 54.0% estimated with tree and hold buffers | place_first, 4f2ab1d |
 | Outline                         | 4:3, west and east long | 167.70 x 223.60 um           | floorplan_outline, 1b6b52d     |
 | Static IR drop per rail         | 3% at most         | 1.53% VDD, 1.51% VSS (estimate, placed) | pdn_pitch, 1b6b52d       |
-| SLVT share of cells             | 32% at most        | 13.8% at synthesis                | synth_first, aba21d6           |
+| SLVT share of cells             | 32% at most        | 13.8% at synthesis, 8.74% on the first final database | synth_first, aba21d6; route_first, 0bd59fc |
 | Coverage, lines and branches    | 90%                | 99.5% and 99.0%                   | bench_first, 687622b           |
 | Mutants caught                  | 26 of 30, 14 of 20 | 29 of 30, 18 of 20                | bench_first, 9bcd040           |
 | Global-route overflow           | none               | 33,509 in the ingress column      | route_ingress_congestion, a06278e |
@@ -63,6 +63,14 @@ What is open, with the reason:
   the power grid without signal wires. The whole `signoff run` on it, and the
   project's own checks, are recorded in signoff/pending. The hand-off views and
   the ECO round have not run on a routed layout.
+- The SDCs set no clock-path slew limit (set_max_transition -clock_path), so
+  the project's clock-slew check reports not applicable in every mode and
+  corner; sign-off's own clock-pin slew limit still applies.
+- The whole `signoff run` on the first final database (no signal wires) gave
+  SIGNOFF FAIL; every failing item stands in signoff/pending with its cause.
+  Structure, equivalence and crossings pass since the scan ports, the
+  register port's constant and unread bits, and the fixed phase of the two
+  clocks were declared in the configuration.
 - The IR-drop and SLVT figures are OpenROAD and synthesis estimates, not
   sign-off figures. SRAM timing rests on typical-only views with a 10% derate,
   so every figure that depends on it is an estimate.
