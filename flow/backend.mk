@@ -3,7 +3,8 @@
 # ============================================================================
 # Included by the Makefile, whose stage runner and place target it uses.
 
-BACKEND_THREADS  ?= $(THREADS)
+# Back-end stages run at one fixed thread count, so that their results repeat.
+BACKEND_THREADS  := 12
 BACKEND_OPENROAD := FLOW_DIR=$(abspath $(FLOW_DIR)) openroad -exit -no_init -no_splash -threads $(BACKEND_THREADS)
 BACKEND_GUI      := QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) -gui
 

@@ -15,11 +15,15 @@ file mkdir $reports_dir
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops may be resized, which a high-fanout select needs.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
-# The kit's clock wire estimate (51 ohm/um) is far above the M5 that the
-# trunks take, which would oversize the tree.
-set_wire_rc -clock -layer M5
+# The tree is routed on M6 and M7 and estimated with their mean RC. With
+# M4 to M7 and an M5 estimate, global route made the branches without delay
+# buffers 35 ps faster than the ones with them, and that skew set the worst
+# setup and hold paths.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -clock -resistance 0.0122 -capacitance 0.1616
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins

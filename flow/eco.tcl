@@ -15,7 +15,10 @@ file mkdir $reports_dir
 
 set block [ord::get_db_block]
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops may be resized, which a high-fanout select needs.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -clock -resistance 0.0122 -capacitance 0.1616
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -13,8 +13,10 @@ read_sdc $project_root/constraints/func.sdc
 set reports_dir $flow_dir/reports
 file mkdir $reports_dir
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_wire_rc -clock -layer M5
+# Scan flops may be resized, which a high-fanout select needs.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -clock -resistance 0.0122 -capacitance 0.1616
 
 proc report_stage {label} {
   utl::info FLW 400 "Timing $label:"
