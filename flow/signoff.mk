@@ -193,9 +193,10 @@ views:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The command and the own checks both run, whichever fails.
+# The command and the own checks both run, whichever fails. RECORD=1 writes
+# the run's figures to runs/signoff.csv.
 signoff-full:
 	@status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_FULL_OUT) || status=1; \
+	$(SIGNOFF) --out $(SIGNOFF_FULL_OUT) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

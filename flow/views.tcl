@@ -52,7 +52,7 @@ if {$step eq "model"} {
 # ----------------------------------------------------------------------------
 # The committed SDC counts port delays from the mean clock arrival. The
 # written one holds the resolved clock references, so the parent needs no
-# sign-off helper to read it.
+# sdc.tcl of the sign-off command to read it.
 
 file mkdir $views_dir/sdc
 if {[file exists $spef]} {

@@ -51,4 +51,4 @@ about 40 to 70 ps at FF.
 Freeing the delay cells does not change the count, so the script keeps them
 out. The input delay is better placed once for each input bit, ahead of its
 four registers and east of the column, and the ingress column needs more
-width at placement. Neither was built or routed in this session.
+width at placement. Neither was built or routed in this run.
