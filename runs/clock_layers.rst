@@ -56,6 +56,32 @@ Hold WNS at global route        -81.8 ps            -35.6 ps
 The repair of the earlier run stopped with RSZ-0064 short of its hold
 margin, so its hold buffer count is not comparable.
 
+4 Route
+=======
+
+Incremental repair at global route found 3 setup and 395 hold endpoints and
+inserted 472 hold buffers, which ended at +5.0 ps of hold on the placement
+estimate. The incremental global route that followed left some congestion,
+and its parasitics gave -66.0 ps of setup and -124.6 ps of hold. A full
+global route of the same database, run apart for diagnosis, gave -23.5 ps
+and -31.0 ps, so most of that loss is in the detours of the incremental
+route and not in the repair.
+
+Detailed routing took 54 minutes at 12 threads, with a peak of 36.4 GB, and
+ended with no violation.
+
+::
+
+  [INFO DRT-0199]   Number of violations = 22260.
+  [INFO DRT-0199]   Number of violations = 3682.
+  [INFO DRT-0199]   Number of violations = 2303.
+  [INFO DRT-0199]   Number of violations = 112.
+  [INFO DRT-0199]   Number of violations = 21.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 831697 um.
+  Total number of vias = 955226.
+  Design area 19427 um^2 53% utilization.
+
 The following lines are from the global route of this run.
 
 ::
