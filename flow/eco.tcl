@@ -69,18 +69,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# The scan enable keeps its functional value here. With it free, repair
+# rebuffered the enable trees in the ingress column, and the detailed route
+# of the round stood at 3 million violations at 80% of its first pass.
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# A Vt swap keeps the cell's footprint and pins, so such a cell stays where
+# it is and keeps its wires.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+
+proc same_cell {before inst} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    return 0
+  }
+  lassign [dict get $before $name] location master_name
+  return [expr {$location eq [$inst getLocation]
+                && [footprint $master_name] eq [footprint [[$inst getMaster] getName]]}]
+}
 
 # Only new and resized cells move in legalization.
 set kept {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [same_cell $before $inst]} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
@@ -95,9 +111,7 @@ check_placement -verbose
 # so that the router connects the new pins.
 set touched [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[same_cell $before $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
