@@ -704,6 +704,17 @@ The ``axi_clk`` tree is small and rooted near the register file. Its insertion
 delay is matched to that of the ``clk`` tree at the register file, which keeps
 the skew of the paths between the domains small.
 
+The tree as built (run clock_layers) differs from the plan. The ``clk`` port
+lies on the north edge at x = 85.1 um, and its wire runs south to the root
+buffer near the middle of the core, from which OpenROAD's tree builder
+branches as an H-tree over the whole core. The trunk down the spine with one
+branch for each band was not built. The tree builder puts the 28 clock gates
+on a tree of their own and builds a tree below each gate, and it lengthens
+the branches of the small gated groups with delay buffers to match the large
+ones. Clock wires are routed on M6 and M7. The ``axi_clk`` tree gets 11
+BUFx8 cells between its port and its root, which bring its mean register
+arrival at SS to that of ``clk``.
+
 11 Power grid
 =============
 

@@ -67,17 +67,17 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
-# The scan enable keeps its functional value here. With it free, repair
-# rebuffered the enable trees in the ingress column, and the detailed route
-# of the round stood at 3 million violations at 80% of its first pass.
+# Slew on the scan enable trees is judged in both modes, so repair_design
+# sees the enable free.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # A Vt swap keeps the cell's footprint and pins, so such a cell stays where
-# it is and keeps its wires.
+# it is.
 proc footprint {master_name} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
   return $base
@@ -95,10 +95,15 @@ proc same_cell {before inst} {
 
 # Only new and resized cells move in legalization.
 set kept {}
+set changed 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [same_cell $before $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
+  if {[same_cell $before $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  } else {
+    incr changed
   }
 }
 detailed_placement
@@ -106,30 +111,34 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+utl::info FLW 603 "$changed cells are new, resized or moved."
 
-# The detailed wires of every net on a new, moved or resized cell are removed
-# so that the router connects the new pins.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {[same_cell $before $inst]} {
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Every signal net is routed again with the settings of the routing stage.
+# An incremental detailed route of only the changed nets, most of them in
+# the ingress column, stood at 3 million violations at 80% of its first
+# pass, while the full route of the same design converges.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unwired
   }
 }
-utl::info FLW 602 "[dict size $touched] nets on changed cells lose their detailed wires."
+utl::info FLW 602 "$unwired nets lose their detailed wires."
 
-global_route -end_incremental \
+set_global_routing_layer_adjustment M2    0.30
+set_global_routing_layer_adjustment M3-M7 0.20
+global_route \
+  -congestion_iterations 8 \
+  -allow_congestion \
   -congestion_report_file $reports_dir/8_eco_congestion.rpt
 
 detailed_route \
