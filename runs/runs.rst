@@ -44,4 +44,12 @@ ingress_column                    db0ddcd  global route     -121.2  -1,300   -81
                                                                                                                the ingress column
 signoff_first                     0bd59fc  whole sign-off   \-      \-       \-      \-        \-      13,036  FAIL: 11 checks pass, the
                                                                                                                rest wait for routed nets
+clock_layers, global route       6c3fe20  global route     -59.2   -62      -35.6   0         \-      \-      tree on M6 and M7, 10,458
+                                                                                                               hold buffers at the tree
+clock_layers                      0a38ea8  detailed route   -79.4   -494     -73.9   0         0       12,953  53.0% utilization, 91,398
+                                                                                                               cells
+clock_layers, ECO round           0a38ea8  ECO, stopped     \-      \-       \-      \-        3.07 M  \-      incremental detailed route
+                                                                                                               diverged
+signoff_route                     0a38ea8  whole sign-off   -79.4   -494     -73.9   \-        0       12,953  FAIL on slack, electrical
+                                                                                                               and clocks only
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
