@@ -29,8 +29,8 @@ Throughput             one tile in 2 cycles, 32 samples per cycle
 Latency                at most 13 cycles (section 4)
 Cache                  2 ways of 256 sets, 512 tiles
 Memories               one fakeram_256x64, four fakeram_256x128
-Cells                  76,378 synthesized (synth_first), 79,076 placed
-                       (place_first)
+Cells                  76,378 synthesized (synth_first), 91,398 routed
+                       (signoff_route)
 Core                   165.456 x 221.400 um, sized for 54% utilization
                        (floorplan_outline)
 Modes                  func, shift
@@ -509,6 +509,7 @@ Utilization, placed with scan and                    50.0% (place_first)
 repair
 Utilization with the tree and hold                   54.0% (place_first)
 allowance of 4 points
+Utilization, routed                                  53.0% (signoff_route)
 ===================================  ==============  ========================
 
 8.2 SRAM strip

@@ -67,7 +67,36 @@ skip a constant net. The port registers over the skew limit hang on the
 tree of the ungated registers, which the tree builder delayed with six
 buffers to meet the gated branches.
 
-3 ECO round
+3 Own checks
+============
+
+``make own-checks`` was run on a copy of the same final database and
+netlist, and every check passed.
+
+::
+
+  SCAN PASS: 32 chains, 128 bits compared on each
+  XPROP PASS: every control output known over 320 cycles of clk
+  [INFO FLW-0514] Utilization 53.03% within 54% +/- 2 points.
+  [INFO FLW-0525] SLVT share 9.66% within 32%.
+  [INFO FLW-0543] Clock slew in func mode at slow: not applicable.
+  [INFO FLW-0211] All 15292 slice registers lie inside their bands.
+
+The clock figures at SS were as follows. The clk spread includes the late
+ungated register tree.
+
+::
+
+  clock    registers macros gates buffers fanout  min (ps)  max (ps)    spread      skew
+  clk          16107      5    28    1362     24     285.6     490.7     205.1     323.4
+  axi_clk        450      0     0      63     13     327.9     376.2      48.4      40.5
+
+The worst clock-pin slew (engine.word[8], 375.4 ps at TT) is on the leaf net
+clknet_4_11__leaf_clk_regs, whose 24 registers span x = 25.5 to 137.7 um and
+which is driven from its east end. The tree builder clusters the ungated
+registers by buffer load, not by distance.
+
+4 ECO round
 ===========
 
 The ECO round of the same build repaired the routed database (slew on 34

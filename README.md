@@ -37,11 +37,12 @@ measured figures are listed below, each with the run that gave it
 | Static IR drop per rail         | 3% at most         | 1.93% (13.5 mV)                   | signoff_route, 0a38ea8         |
 | Power, workload activity        | none set           | 54.2 mW                           | signoff_route, 0a38ea8         |
 | DRC and LVS                     | clean              | 0 violations, no open or short    | signoff_route, 0a38ea8         |
-| SLVT share of cells             | 32% at most        | 8.74% on an earlier final database | route_first, 0bd59fc          |
+| SLVT share of cells             | 32% at most        | 9.66% routed                      | signoff_route (own checks), 0a38ea8 |
 | Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_route, 0a38ea8         |
 | Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_route, 0a38ea8         |
 | Router violations               | none               | 0                                 | clock_layers, 0a38ea8          |
-| Slice registers in their bands  | every one          | 15,292 of 15,292 after tree and repair | route_first, 0bd59fc      |
+| Slice registers in their bands  | every one          | 15,292 of 15,292 routed           | signoff_route (own checks), 0a38ea8 |
+| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the routed netlist | signoff_route (own checks), 0a38ea8 |
 
 What is closed: the specification, interface and review table; the RTL and its
 testbench (12 runs, all passing, on a reference model); the two protocol models
@@ -50,7 +51,9 @@ scan insertion (32 chains), slice placement, placement, clock tree, routing
 with no violation, fill and GDS. On the routed GDS, sign-off's bench,
 gatesim, coverage, mutants, equivalence, RTL match, structure, crossings,
 placement, macros, grid, routing, drc, lvs, parasitics, corners, power, ir,
-sdc, constrained, exceptions and goals checks pass.
+sdc, constrained, exceptions and goals checks pass, and so do the project's
+own checks (`make own-checks`: scan shift, four-state reset, utilization,
+clock figures, Vt mix, clock-path slew and slice bands).
 
 What is open, with the reason:
 
