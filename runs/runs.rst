@@ -52,4 +52,8 @@ clock_layers, ECO round           0a38ea8  ECO, stopped     \-      \-       \- 
                                                                                                                diverged
 signoff_route                     0a38ea8  whole sign-off   -79.4   -494     -73.9   \-        0       12,953  FAIL on slack, electrical
                                                                                                                and clocks only
+eco_reroute                       ab11007  ECO and GDS      -58.5   -326     -36.3   \-        0       12,977  every net routed again after
+                                                                                                               repair
+signoff_final                     ab11007  whole sign-off   -58.5   -326     -36.3   \-        0       12,977  OPEN on slack, electrical
+                                                                                                               and clocks only
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================

@@ -9,65 +9,69 @@ to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
 
 ![Routed layout of menkar_zc](runs/route.png)
 
-The routed layout of run clock_layers (commit 0a38ea8, runs/runs.rst): the
-SRAM strip along the north edge, and the 32 sample bands below it with their
-stage columns from west to east.
+The routed layout after the ECO round (run eco_reroute, commit ab11007,
+runs/runs.rst): the SRAM strip along the north edge, and the 32 sample bands
+below it with their stage columns from west to east.
 
-The block is **not signed off**. It is routed with no router violation, and
-the whole `signoff run` on its GDS gives SIGNOFF FAIL on three checks
-(slack, electrical and clocks), listed in signoff/pending with their
-figures. Every other check passes or does not apply. The targets and the
-measured figures are listed below, each with the run that gave it
-(runs/runs.rst) and its commit.
+The block is **not signed off**. `make signoff` built it from committed files
+through the ECO round to GDS, and the whole `signoff run` on that GDS gives SIGNOFF OPEN: 25
+checks pass, and slack, electrical and clocks stay open, listed in
+signoff/pending with their figures. The targets and the measured figures
+are listed below, each with the run that gave it (runs/runs.rst) and its
+commit.
 
 | Target                          | Specification      | Measured                          | Run, commit                    |
 |---------------------------------|--------------------|-----------------------------------|--------------------------------|
-| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | -79.4 ps routed, 18 endpoints     | signoff_route, 0a38ea8         |
-| Hold at FF                      | WNS >= 0           | -73.9 ps routed, 134 endpoints    | signoff_route, 0a38ea8         |
-| Shift mode at 200 MHz           | setup and hold >= 0 | +718.8 ps setup, -73.9 ps hold    | signoff_route, 0a38ea8         |
-| Register-port clock             | 1818 ps            | +147.2 ps setup at SS, +8.8 ps hold at FF | clock_layers, 0a38ea8 |
-| Port registers from mean arrival | 45.5 ps (5%)      | 90.6 ps, 8 of 4,661 registers     | signoff_route, 0a38ea8         |
-| Clock-pin slew at TT            | 60 ps              | 375.4 ps, 137 of 16,557 pins      | signoff_route, 0a38ea8         |
-| Signal slew                     | 320 ps             | 182 pins over at SS               | signoff_route, 0a38ea8         |
-| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_route, 0a38ea8         |
-| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_route, 0a38ea8         |
-| Cells (plan about 50,000)       | 100,000 locked     | 76,209 synthesized, 91,398 placed and routed | signoff_route, 0a38ea8 |
-| Utilization, placed with scan   | 54%                | 53.0% routed                      | signoff_route, 0a38ea8         |
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | -58.5 ps, 22 endpoints            | signoff_final, ab11007         |
+| Hold at FF                      | WNS >= 0           | -36.3 ps, 29 endpoints            | signoff_final, ab11007         |
+| Shift mode at 200 MHz           | setup and hold >= 0 | +714.4 ps setup, -36.3 ps hold   | signoff_final, ab11007         |
+| Register-port clock             | 1818 ps            | +147.2 ps setup at SS, +8.8 ps hold at FF, before the ECO round | clock_layers, 0a38ea8 |
+| Port registers from mean arrival | 45.5 ps (5%)      | 64.7 ps, 17 of 4,661 registers    | signoff_final, ab11007         |
+| Clock-pin slew at TT            | 60 ps              | 275.1 ps, 147 of 16,557 pins      | signoff_final, ab11007         |
+| Signal slew                     | 320 ps             | 63 pins over at SS                | signoff_final, ab11007         |
+| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_final, ab11007         |
+| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_final, ab11007         |
+| Cells (plan about 50,000)       | 100,000 locked     | 76,209 synthesized, 91,720 routed | signoff_final, ab11007         |
+| Utilization, placed with scan   | 54%                | 53.1% routed                      | signoff_final, ab11007         |
 | Outline                         | 4:3, west and east long | 167.70 x 223.60 um (37,498 um2) | floorplan_outline, 1b6b52d  |
-| Static IR drop per rail         | 3% at most         | 1.93% (13.5 mV)                   | signoff_route, 0a38ea8         |
-| Power, workload activity        | none set           | 54.2 mW                           | signoff_route, 0a38ea8         |
-| DRC and LVS                     | clean              | 0 violations, no open or short    | signoff_route, 0a38ea8         |
-| SLVT share of cells             | 32% at most        | 9.66% routed                      | signoff_route (own checks), 0a38ea8 |
-| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_route, 0a38ea8         |
-| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_route, 0a38ea8         |
-| Router violations               | none               | 0                                 | clock_layers, 0a38ea8          |
-| Slice registers in their bands  | every one          | 15,292 of 15,292 routed           | signoff_route (own checks), 0a38ea8 |
-| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the routed netlist | signoff_route (own checks), 0a38ea8 |
+| Static IR drop per rail         | 3% at most         | 1.92% (13.5 mV)                   | signoff_final, ab11007         |
+| Power, workload activity        | none set           | 54.2 mW                           | signoff_final, ab11007         |
+| DRC and LVS                     | clean              | 0 violations, no open or short    | signoff_final, ab11007         |
+| SLVT share of cells             | 32% at most        | 9.65%                             | signoff_final (own checks), ab11007 |
+| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_final, ab11007         |
+| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_final, ab11007         |
+| Router violations               | none               | 0                                 | eco_reroute, ab11007           |
+| Slice registers in their bands  | every one          | 15,292 of 15,292                  | signoff_final (own checks), ab11007 |
+| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the final netlist | signoff_final (own checks), ab11007 |
+
+The worst setup and hold paths are in runs/worst_paths.txt.
 
 What is closed: the specification, interface and review table; the RTL and its
 testbench (12 runs, all passing, on a reference model); the two protocol models
 (`make model`); constraints for both modes; synthesis, floorplan, power grid,
 scan insertion (32 chains), slice placement, placement, clock tree, routing
-with no violation, fill and GDS. On the routed GDS, sign-off's bench,
-gatesim, coverage, mutants, equivalence, RTL match, structure, crossings,
-placement, macros, grid, routing, drc, lvs, parasitics, corners, power, ir,
-sdc, constrained, exceptions and goals checks pass, and so do the project's
+with no violation, the ECO round, fill, GDS and the hand-off views
+(`make views`). On the final GDS, sign-off's bench, gatesim, coverage,
+mutants, equivalence, RTL match, structure, crossings, placement, macros,
+grid, routing, drc, lvs, parasitics, corners, power, ir, sdc, constrained,
+exceptions and goals checks pass, and so do the project's
 own checks (`make own-checks`: scan shift, four-state reset, utilization,
 clock figures, Vt mix, clock-path slew and slice bands).
 
 What is open, with the reason:
 
-- Timing misses by 79.4 ps of setup at SS on the forward select of the merge
-  stage, whose wires the placement estimate put short, and by 73.9 ps of hold
-  at FF on 134 engine and ingress endpoints. Slew is over the limit on 182
-  pins, most on the scan enable trees. These are left to the ECO round, whose
-  first detailed route diverged (runs/signoff_route.rst) and which now
-  re-routes the whole design after its changes.
-- Eight port registers on the ungated register tree (ingress.in_ready among
-  them) clock 90.6 ps after the mean arrival at SS, because the tree builder
-  delayed that tree with six buffers to meet the gated branches, and 137
-  clock pins exceed 60 ps of slew at TT. Both need a change of the clock-tree
-  stage and a new route.
+- Timing misses by 58.5 ps of setup at SS on the forward select of the merge
+  stage and by 36.3 ps of hold at FF on 29 endpoints, and 63 pins are over
+  the slew limit at SS. The ECO round repaired on the old wires' parasitics
+  and then routed every net again, which moved the wires it had judged on
+  (runs/eco_reroute.rst). A second repair round on the re-routed layout has
+  not been run.
+- Seventeen port registers on the ungated register tree (ingress.in_ready
+  among them) clock up to 64.7 ps after the mean arrival at SS, and 147
+  clock pins exceed 60 ps of slew at TT. The tree builder delayed that tree
+  with six buffers to meet the gated branches, and it clusters its leaves
+  by load, so one leaf spans 112 um. Both need a change of the clock-tree
+  stage (a bound on the cluster diameter) and a new route.
 - The clock tree is OpenROAD's H-tree below a trunk from the north-edge port
   to the middle of the core, not the plan's trunk down the spine with a
   branch for each band (specification, section 10).
@@ -83,20 +87,23 @@ What is open, with the reason:
 
 ## RTL freeze
 
-The RTL is frozen at commit a1fe105, the last change to `rtl/`. The routed
-reports call for no RTL change: the setup miss lies in the buffering and
-wiring of one select net, and the hold, slew and clock misses in the back
-end. A later RTL change needs a reason from a report, a review or a failing
-test. Coverage of that RTL is 99.6% of lines and 99.5% of branches, and the
+The RTL is frozen at commit a1fe105, the last change to `rtl/`. A later RTL
+change needs a reason from a report, a review or a failing test. The hold,
+slew and clock misses of the routed reports lie in the back end. The setup
+miss lies on the forward select of the merge stage, one register whose
+inverted output reaches 64 lanes through a three-level buffer tree
+(runs/eco_reroute.rst). It is the one candidate for a change after the
+freeze: a copy of that register in each group of bands, with the report as
+its reason, if a repair round on the re-routed layout does not close it. Coverage of that RTL is 99.6% of lines and 99.5% of branches, and the
 coverage check runs in CI with the rest of `make test`.
 
 The outline that 54% utilization gives for the routed design is derived as
-follows (run signoff_route). The standard cells and taps take 12,953 um2
-and the SRAM macros 6,320 um2, 19,273 um2 in all, which needs 35,691 um2 of
+follows (run signoff_final). The standard cells and taps take 12,977 um2
+and the SRAM macros 6,320 um2, 19,297 um2 in all, which needs 35,735 um2 of
 core at 54%. At 4:3, with the core 2.244 um narrower and 2.200 um shorter
-than the die as built, that core is 163.31 x 218.54 um and the die 165.56 x
-220.74 um, or **36,545 um2**. The outline as built is 167.70 x 223.60 um
-(37,498 um2, 53.0%), 2.6% larger. A goal at 36,545 um2 would need the
+than the die as built, that core is 163.41 x 218.68 um and the die 165.66 x
+220.88 um, or **36,590 um2**. The outline as built is 167.70 x 223.60 um
+(37,498 um2, 53.1%), 2.5% larger. A goal at 36,590 um2 would need the
 outline redrawn and the design placed and routed again.
 
 ## 1 Tools
