@@ -307,7 +307,11 @@ of them is used, since its data already includes the others. Forward selects
 are computed at LK and registered. In each sample band the four sources (PD,
 EVL, FIT and the register behind OUT) are chained onto one westbound 24-bit
 bus, and each source column muxes its half in under its registered select. A
-band thus carries one return bus instead of four.
+band thus carries one return bus instead of four. The MRG registers of the
+selects are held in four copies, one for each group of eight samples, so
+that no select drives more than 192 lanes: with one copy the select reached
+all 768 lanes through a three-level buffer tree and set the worst setup path
+of the routed layout (run eco_reroute).
 
 6.2 Tag updates
 ---------------

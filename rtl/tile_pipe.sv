@@ -388,7 +388,7 @@ module tile_pipe (
 
   logic [767:0] mrg_depth_q;
   logic [31:0]  mrg_cover_q;
-  logic [4:1]   mrg_forward_q;
+  logic [3:1]   mrg_forward_q;
   logic         mrg_prev_spill_q;
   logic         out_spill_q;
 
@@ -402,7 +402,7 @@ module tile_pipe (
   // while this tile's H0 leaves DEC, and so on for three, two and one slots.
   always_ff @(posedge mrg_tile_clk) begin
     mrg_tile_q       <= pc_tile_q;
-    mrg_forward_q    <= pc_forward_q;
+    mrg_forward_q    <= pc_forward_q[3:1];
     mrg_prev_spill_q <= pc_forward_q[4] ? out_spill_q : pc_prev_spill_q;
   end
 
@@ -412,19 +412,31 @@ module tile_pipe (
   logic [767:0] evl_depth_q;
   logic [767:0] fit_depth_q;
   logic [767:0] hold_depth_q;
-  logic [767:0] forward_bus_3;
-  logic [767:0] forward_bus_2;
-  logic [767:0] forward_bus_1;
-  logic         mrg_forward_any;
   logic [767:0] mrg_merged;
 
-  assign forward_bus_3   = mrg_forward_q[3] ? fit_depth_q : hold_depth_q;
-  assign forward_bus_2   = mrg_forward_q[2] ? evl_depth_q : forward_bus_3;
-  assign forward_bus_1   = mrg_forward_q[1] ? pd_depth_q : forward_bus_2;
-  assign mrg_forward_any = |mrg_forward_q;
+  // The selects are held in one copy for each group of eight samples. A
+  // single select register reached all 768 lanes through a three-level
+  // buffer tree and set the worst setup path of the routed layout (run
+  // eco_reroute). keep stops synthesis from merging the copies again.
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    logic [3:1] forward_q;
+    logic       forward_any_q;
 
-  for (genvar i = 0; i < 32; i++) begin : g_merge
-    assign mrg_merged[24*i +: 24] = (mrg_forward_any & ~mrg_cover_q[i]) ? forward_bus_1[24*i +: 24] : mrg_depth_q[24*i +: 24];
+    (* keep *) always_ff @(posedge mrg_tile_clk) begin
+      forward_q     <= pc_forward_q[3:1];
+      forward_any_q <= |pc_forward_q;
+    end
+
+    for (genvar i = 8*g; i < 8*g + 8; i++) begin : g_merge
+      logic [23:0] bus_3;
+      logic [23:0] bus_2;
+      logic [23:0] bus_1;
+
+      assign bus_3 = forward_q[3] ? fit_depth_q[24*i +: 24] : hold_depth_q[24*i +: 24];
+      assign bus_2 = forward_q[2] ? evl_depth_q[24*i +: 24] : bus_3;
+      assign bus_1 = forward_q[1] ? pd_depth_q[24*i +: 24] : bus_2;
+      assign mrg_merged[24*i +: 24] = (forward_any_q & ~mrg_cover_q[i]) ? bus_1 : mrg_depth_q[24*i +: 24];
+    end
   end
 
   // ==========================================================================
