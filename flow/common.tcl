@@ -60,3 +60,58 @@ proc set_kit_parasitics {} {
 
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
+
+# ----------------------------------------------------------------------------
+# Legalization after a repair
+# ----------------------------------------------------------------------------
+
+# Location and master of every instance, taken before a repair.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+# A Vt swap keeps the cell's footprint and pins, so such a cell may stay
+# where it is.
+proc cell_footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+
+proc same_cell {snapshot inst} {
+  set name [$inst getName]
+  if {![dict exists $snapshot $name]} {
+    return 0
+  }
+  lassign [dict get $snapshot $name] location master_name
+  return [expr {$location eq [$inst getLocation]
+                && [cell_footprint $master_name] eq [cell_footprint [[$inst getMaster] getName]]}]
+}
+
+# Legalizes only the cells that a repair added, resized or moved: the rest,
+# clock-tree buffers and registers among them, are locked meanwhile, so
+# that their nets keep their routes and the clock its skew. Returns the
+# number of cells that were free to move.
+proc legalize_changed {snapshot} {
+  set kept {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[same_cell $snapshot $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
+}

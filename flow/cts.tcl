@@ -55,6 +55,127 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Leaf nets
+# ----------------------------------------------------------------------------
+
+# The builder skips sink clustering on trees of under 200 sinks (the ungated
+# register tree and the tile-state trees) and there hangs each group of
+# sinks on the H-tree point that the even split of the sink region gives,
+# up to 128 um from the sinks. Leaf nets are routed on the signal layers,
+# where 120 um of M2 and M3 gave 75 ps of wire delay and 275 ps of slew at
+# the clock pins (runs/signoff_final.rst). Each leaf net that reaches
+# further than leaf_reach from its driver is therefore cut into groups no
+# wider than leaf_span, each with a sink buffer of its own at its centre.
+# The leaf's driver stays at its tree point and drives the new buffers, so
+# its net becomes a branch, routed on M6 and M7, and the parent nets keep
+# their loads. In a global-route trial that moved the drivers to the
+# groups instead, their parent nets grew long, the SRAM clock buffer hung
+# on one of them took 103.6 ps at FF, and hold at that SRAM's inputs
+# missed by 54.1 ps.
+set leaf_reach 30.0
+set leaf_span  30.0
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Recursive halving of a list of {iterm x y} along the longer side of its
+# bounding box, until each group spans at most span_dbu (width plus height).
+proc split_sinks {sinks span_dbu} {
+  set xs [lmap s $sinks {lindex $s 1}]
+  set ys [lmap s $sinks {lindex $s 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span_dbu} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span_dbu] \
+                 [split_sinks [lrange $sorted $half end] $span_dbu]]
+}
+
+proc group_center {group} {
+  set xs [lmap s $group {lindex $s 1}]
+  set ys [lmap s $group {lindex $s 2}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+
+proc place_at_center {inst center} {
+  set master [$inst getMaster]
+  lassign $center x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set reach_dbu [expr {round($leaf_reach * $dbu)}]
+set span_dbu  [expr {round($leaf_span * $dbu)}]
+set leaf_nets_cut 0
+set leaf_buffers_added 0
+set leaf_worst_reach 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lappend sinks [concat [list $iterm] [inst_center $inst]]
+  }
+  if {!$leaf || $driver eq "" || [llength $sinks] == 0
+      || ![string match clkbuf_* [$driver getName]]
+      || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+
+  lassign [inst_center $driver] driver_x driver_y
+  set reach 0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set leaf_worst_reach [expr {max($leaf_worst_reach, $reach)}]
+  if {$reach <= $reach_dbu} {
+    continue
+  }
+
+  set groups [split_sinks $sinks $span_dbu]
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_cut_$leaf_buffers_added]
+    set cut_net [odb::dbNet_create $block clknet_leaf_cut_$leaf_buffers_added]
+    $cut_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $cut_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $cut_net
+    }
+    place_at_center $buffer [group_center $group]
+    incr leaf_buffers_added
+  }
+  incr leaf_nets_cut
+  utl::info FLW 305 [format "Leaf %s reached %.1f um: %d sinks in %d groups." \
+    [$net getName] [expr {$reach / double($dbu)}] [llength $sinks] [llength $groups]]
+}
+utl::info FLW 306 [format "%d leaf nets cut, %d buffers added; the farthest sink was %.1f um from its driver." \
+  $leaf_nets_cut $leaf_buffers_added [expr {$leaf_worst_reach / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 

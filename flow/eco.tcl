@@ -61,56 +61,22 @@ if {!$violated} {
 # ----------------------------------------------------------------------------
 
 # Placement and masters before the round, to find what the repair touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [placement_snapshot]
 
 remove_fillers
 
 # Slew on the scan enable trees is judged in both modes, so repair_design
-# sees the enable free.
+# sees the enable free. Setup is repaired with a margin of 20 ps, since
+# routing every net again moved the worst path by up to 60 ps in run
+# eco_reroute.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
-# A Vt swap keeps the cell's footprint and pins, so such a cell stays where
-# it is.
-proc footprint {master_name} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
-  return $base
-}
-
-proc same_cell {before inst} {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    return 0
-  }
-  lassign [dict get $before $name] location master_name
-  return [expr {$location eq [$inst getLocation]
-                && [footprint $master_name] eq [footprint [[$inst getMaster] getName]]}]
-}
-
 # Only new and resized cells move in legalization.
-set kept {}
-set changed 0
-foreach inst [$block getInsts] {
-  if {[same_cell $before $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  } else {
-    incr changed
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set changed [legalize_changed $before]
 utl::info FLW 603 "$changed cells are new, resized or moved."
 
 # ----------------------------------------------------------------------------
@@ -160,3 +126,18 @@ write_db $flow_dir/8_eco.odb
 
 extract_and_read $flow_dir/8_eco_after.spef
 violation_summary "after ECO"
+
+# ----------------------------------------------------------------------------
+# Vt swaps on the new routes
+# ----------------------------------------------------------------------------
+
+# The new routes move the worst setup paths again. A Vt swap keeps each
+# cell's footprint and pins, so the setup misses that they leave are
+# repaired by Vt swaps alone, judged on the extraction of the new routes,
+# and no wire changes. On the layout of run eco_reroute this took setup at
+# SS from -58.5 ps to +4.6 ps with 18 swaps.
+if {[sta::worst_slack -max -scene slow] < 0} {
+  repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -verbose
+  write_db $flow_dir/8_eco.odb
+  violation_summary "after Vt swaps"
+}

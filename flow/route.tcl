@@ -70,25 +70,32 @@ if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
 
 # Global-route parasitics can show misses that placement estimates hid. Only
 # the nets that repair touches are routed again, and only when a miss is
-# there at all.
+# there at all. Legalization moves only the cells that repair added or
+# resized, so that registers and tree buffers, and with them the routes of
+# the clock nets, stay as they are. With every cell free to move, the hold
+# miss grew from -35.6 ps to -124.6 ps across this step (run clock_layers).
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
+  set before [placement_snapshot]
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 5 -verbose
-  detailed_placement
+  utl::info FLW 401 "[legalize_changed $before] cells are new, resized or moved."
   global_route -end_incremental \
     -allow_congestion \
     -congestion_report_file $reports_dir/6_2_congestion_repair.rpt
-  check_placement -verbose
   estimate_parasitics -global_routing
   report_stage "after repair at global route"
 }
 write_db $flow_dir/6_2_grt_repair.odb
+
+if {[info exists ::env(ROUTE_NO_DETAIL)]} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
