@@ -66,11 +66,11 @@ set before [placement_snapshot]
 remove_fillers
 
 # Slew on the scan enable trees is judged in both modes, so repair_design
-# sees the enable free. Setup is repaired with a margin of 20 ps, since
-# routing every net again moved the worst path by up to 60 ps in run
-# eco_reroute.
+# sees the enable free. Slew is repaired with a margin of 10% and setup
+# with one of 20 ps, since routing every net again moved the worst path by
+# up to 60 ps in run eco_reroute and left 63 pins over the slew limit.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
