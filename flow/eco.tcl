@@ -75,8 +75,24 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
-# Only new and resized cells move in legalization.
+# Only new and resized cells move in legalization. Slice registers are
+# FIRM, which the legalizer does not move, so one that repair has resized
+# is made PLACED for it: an upsized register otherwise stayed on a tap cell
+# (DPL-0033). The slice check of the final layout sees that each such
+# register is still inside its band.
+set_placement_padding -global -left 0 -right 0
+set firm_changed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![same_cell $before $inst]} {
+    $inst setPlacementStatus PLACED
+    lappend firm_changed $inst
+  }
+}
 set changed [legalize_changed $before]
+foreach inst $firm_changed {
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 604 "[llength $firm_changed] resized slice registers were free to move."
 utl::info FLW 603 "$changed cells are new, resized or moved."
 
 # ----------------------------------------------------------------------------
