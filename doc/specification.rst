@@ -513,7 +513,7 @@ Utilization, placed with scan and                    50.0% (place_first)
 repair
 Utilization with the tree and hold                   54.0% (place_first)
 allowance of 4 points
-Utilization, routed                                  53.0% (signoff_route)
+Utilization, routed                                  53.7% (signoff_leaf)
 ===================================  ==============  ========================
 
 8.2 SRAM strip
@@ -719,6 +719,16 @@ the branches of the small gated groups with delay buffers to match the large
 ones. Clock wires are routed on M6 and M7. The ``axi_clk`` tree gets 11
 BUFx8 cells between its port and its root, which bring its mean register
 arrival at SS to that of ``clk``.
+
+The tree builder clusters the sinks only of trees with 200 sinks or more.
+On the smaller trees (the ungated register tree and the tile-state trees)
+it hangs each group of sinks on the H-tree point of its share of the sink
+region, up to 128 um away, and such a leaf net is routed on the signal
+layers, since the router keeps only branch nets on the clock layers. The
+clock-tree stage therefore cuts each leaf that reaches more than 30 um from
+its driver into groups no wider than 30 um, each with a BUFx8 at its
+centre driven from the old leaf driver, whose net becomes a branch on M6
+and M7 (run leaf_cut: 45 leaves cut, 139 buffers).
 
 11 Power grid
 =============

@@ -44,7 +44,7 @@ ingress_column                    db0ddcd  global route     -121.2  -1,300   -81
                                                                                                                the ingress column
 signoff_first                     0bd59fc  whole sign-off   \-      \-       \-      \-        \-      13,036  FAIL: 11 checks pass, the
                                                                                                                rest wait for routed nets
-clock_layers, global route       6c3fe20  global route     -59.2   -62      -35.6   0         \-      \-      tree on M6 and M7, 10,458
+clock_layers, global route        6c3fe20  global route     -59.2   -62      -35.6   0         \-      \-      tree on M6 and M7, 10,458
                                                                                                                hold buffers at the tree
 clock_layers                      0a38ea8  detailed route   -79.4   -494     -73.9   0         0       12,953  53.0% utilization, 91,398
                                                                                                                cells
@@ -56,4 +56,14 @@ eco_reroute                       ab11007  ECO and GDS      -58.5   -326     -36
                                                                                                                repair
 signoff_final                     ab11007  whole sign-off   -58.5   -326     -36.3   \-        0       12,977  OPEN on slack, electrical
                                                                                                                and clocks only
+leaf_cut, clock tree              3891e1b  clock tree and   +5.7    0        -59.9   \-        \-      13,150  45 leaves cut, 139 buffers,
+                                           repair                                                              350 hold buffers
+leaf_cut, global route            3891e1b  global route     -85.2   -4,185   -63.0   144       \-      \-      +10.2 and -4.3 after repair,
+                                                                                                               2,227 hold buffers
+leaf_cut                          3891e1b  detailed route   -1.3    -1.3     -19.4   \-        0       13,316  61 slew pins, before the ECO
+                                                                                                               round
+leaf_cut, ECO round               82b066b  ECO and GDS      +8.4    0        -13.9   \-        0       13,347  15 slew pins, 423 cells
+                                                                                                               changed
+signoff_leaf                      82b066b  whole sign-off   +11.0   0        -13.9   \-        0       13,192  OPEN on slack (hold),
+                                                                                                               electrical and clocks
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
