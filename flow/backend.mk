@@ -17,7 +17,7 @@ STREAM_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 
 BACKEND_SHARED := flow/common.tcl constraints/func.sdc
 
-.PHONY: cts do-cts route do-route finish do-finish eco do-eco do-gds
+.PHONY: cts do-cts route do-route finish do-finish eco do-eco eco2 do-eco2 do-gds
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,6 +51,17 @@ do-eco:
 	$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 	FINISH_DB=$(abspath $(FLOW_DIR))/8_eco.odb FINISH_FILL_DB=$(abspath $(FLOW_DIR))/8_eco_fill.odb \
 	  $(BACKEND_GUI) flow/finish.tcl 2>&1 | tee $(LOGS)/8_eco_finish.log
+	$(MAKE) --no-print-directory do-gds
+
+# The second round works on the first round's database, routes again only
+# the nets that it changes, and hands its result to the finish script.
+eco2: eco
+	$(call stage,eco2,$(FLOW_DIR)/8_eco.odb flow/eco2.tcl flow/finish.tcl flow/slices.tcl $(FLOW_DIR)/slices.tsv $(BACKEND_SHARED),$(STREAM_GDS),$(FLOW_DIR)/9_eco2.odb $(FLOW_DIR)/final.gds)
+
+do-eco2:
+	$(BACKEND_OPENROAD) flow/eco2.tcl 2>&1 | tee $(LOGS)/9_eco2.log
+	FINISH_DB=$(abspath $(FLOW_DIR))/9_eco2.odb FINISH_FILL_DB=$(abspath $(FLOW_DIR))/9_eco2_fill.odb \
+	  $(BACKEND_GUI) flow/finish.tcl 2>&1 | tee $(LOGS)/9_eco2_finish.log
 	$(MAKE) --no-print-directory do-gds
 
 # ----------------------------------------------------------------------------
