@@ -730,6 +730,38 @@ its driver into groups no wider than 30 um, each with a BUFx8 at its
 centre driven from the old leaf driver, whose net becomes a branch on M6
 and M7 (run leaf_cut: 45 leaves cut, 139 buffers).
 
+The leaf cut leaves three kinds of fault that the whole sign-off of run
+signoff_leaf traced (the second ECO round, section 10.1, edits them on the
+routed tree):
+
+- A buffer that the tree builder's wire repair put on a leaf (``wire11443``)
+  is not a ``clkbuf_`` cell, so its ten registers, up to 108 um away,
+  stayed on one leaf net on the signal layers (134 ps of clock-pin slew at
+  TT).
+- Nets that drive both buffers and sinks are not cut, so clock gates hang
+  up to 73 um from their drivers; the ``out_tile_clk`` gate saw 138 ps of
+  slew and 45 ps of wire delay at SS, and its 245 registers, the output
+  port registers among them, arrive 28 to 60 ps after the mean.
+- A leaf whose sinks make one group gets one buffer up to 65 um from its
+  tree point, a second buffer level; the tile-state trees arrive 40 to
+  100 ps after the mean, one port register (``pipe.in_tile_q[16]``) 76 ps.
+
+10.1 Second ECO round
+---------------------
+
+The second ECO round (``make eco2``) works on the first round's routed
+database and extraction. It merges each tree point that drives a single
+cut buffer with that buffer, where the registers below do not end more
+than 30 ps ahead of the mean; gives each register or clock gate more than
+35 um from its driver a BUFx8 at the centre of its group; reads the SDC
+again so that the port budgets follow the new mean arrival; repairs slew
+with a 15% margin, setup and hold with 10 ps margins; gives a resized
+slice register back its cell; puts a plane register found west of its
+spine on the first free site inside it; legalizes only the cells that it
+changed, and routes every net again. A route of only the changed nets
+diverged (2.98 million violations at 90% of its first pass) and was
+stopped; the kept wires crossed the pins of the new hold buffers.
+
 11 Power grid
 =============
 

@@ -53,10 +53,10 @@ do-eco:
 	  $(BACKEND_GUI) flow/finish.tcl 2>&1 | tee $(LOGS)/8_eco_finish.log
 	$(MAKE) --no-print-directory do-gds
 
-# The second round works on the first round's database, routes again only
-# the nets that it changes, and hands its result to the finish script.
+# The second round works on the first round's database and extraction and
+# hands its result to the finish script.
 eco2: eco
-	$(call stage,eco2,$(FLOW_DIR)/8_eco.odb flow/eco2.tcl flow/finish.tcl flow/slices.tcl $(FLOW_DIR)/slices.tsv $(BACKEND_SHARED),$(STREAM_GDS),$(FLOW_DIR)/9_eco2.odb $(FLOW_DIR)/final.gds)
+	$(call stage,eco2,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_after.spef flow/eco2.tcl flow/finish.tcl flow/slices.tcl $(FLOW_DIR)/slices.tsv $(BACKEND_SHARED),$(STREAM_GDS),$(FLOW_DIR)/9_eco2.odb $(FLOW_DIR)/final.gds)
 
 do-eco2:
 	$(BACKEND_OPENROAD) flow/eco2.tcl 2>&1 | tee $(LOGS)/9_eco2.log

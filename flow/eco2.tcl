@@ -5,7 +5,7 @@
 # every net again, which leaves new misses (run signoff_leaf: hold -13.9 ps
 # at FF, 15 slew pins). This round repairs those on the routes of the first,
 # edits the clock tree where the port-register and clock-pin figures call
-# for it, and routes again only the nets that it changed.
+# for it, and routes every net again.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -51,7 +51,9 @@ proc round_figures {label} {
     $setup_ps $hold_ps [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-read_extraction $flow_dir/9_eco2_before.spef
+# The first round's extraction of its final routes
+read_spef -corner slow $flow_dir/8_eco_after.spef
+read_spef -corner fast $flow_dir/8_eco_after.spef
 round_figures "before round"
 
 remove_fillers
@@ -328,25 +330,28 @@ round_figures "after clock edits"
 # Repair
 # ----------------------------------------------------------------------------
 
-# Slice registers keep their cells, so that they stay in their bands (in
-# the first round an upsized one left its spine by a site).
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setDoNotTouch 1
-  }
-}
-
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
+# Slice registers keep their cells, so that they stay in their bands (in
+# the first round an upsized one left its spine by a site). Holding them
+# with dont_touch stops the repair from buffering the scan nets that reach
+# them, so a resize is undone instead; a Vt swap keeps the footprint and
+# stays.
+set restored 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setDoNotTouch 0
+  if {[$inst getPlacementStatus] ne "FIRM" || [same_cell $cells_before $inst]
+      || ![dict exists $cells_before [$inst getName]]} {
+    continue
   }
+  set master [[ord::get_db] findMaster [lindex [dict get $cells_before [$inst getName]] 1]]
+  $inst swapMaster $master
+  incr restored
 }
+utl::info FLW 713 "$restored resized slice registers given back their cells."
 
 # ----------------------------------------------------------------------------
 # Slice registers back in their spines
@@ -455,11 +460,14 @@ utl::info FLW 708 "$changed cells are new, resized or moved."
 # Route the changed nets
 # ----------------------------------------------------------------------------
 
-# A net is routed again when its pins changed, or when a cell on it is new,
-# resized or moved. The rest keep their wires.
-set reroute [dict create]
+# The nets whose pins or cells changed are counted, but every signal net
+# is routed again. A route of only those (their wires removed, the rest
+# kept) stood at 2.98 million violations at 90% of its first pass, with 42
+# GB in use, and was stopped: the kept wires cross the pins of the new hold
+# buffers, which the router does not rip up in that pass.
+set changed_nets [dict create]
 foreach name [dict keys $edited_nets] {
-  dict set reroute $name 1
+  dict set changed_nets $name 1
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -467,7 +475,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set reroute $name 1
+    dict set changed_nets $name 1
   }
 }
 foreach inst [$block getInsts] {
@@ -477,14 +485,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] 1
+      dict set changed_nets [$net getName] 1
     }
   }
 }
 set unwired 0
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
@@ -493,7 +500,7 @@ foreach name [dict keys $reroute] {
     incr unwired
   }
 }
-utl::info FLW 709 "[dict size $reroute] nets changed; $unwired of them lose their wires."
+utl::info FLW 709 "[dict size $changed_nets] nets changed; all $unwired routed nets lose their wires."
 
 set_global_routing_layer_adjustment M2    0.30
 set_global_routing_layer_adjustment M3-M7 0.20
