@@ -143,7 +143,7 @@ ci:
 
 # The whole sign-off command, then the project's own checks of the final
 # layout, on a database rebuilt from this checkout through the ECO stage.
-signoff: eco2 do-gds
+signoff: eco do-gds
 	$(MAKE) --no-print-directory signoff-full
 
 -include model/model.mk

@@ -762,6 +762,18 @@ changed, and routes every net again. A route of only the changed nets
 diverged (2.98 million violations at 90% of its first pass) and was
 stopped; the kept wires crossed the pins of the new hold buffers.
 
+The round is a trial and not part of ``make signoff``. In its one run
+(eco_second) the slice check passed and the slew misses fell from 15 to 6
+pins, but hold at FF went from -13.9 ps to -35.0 ps on 87 endpoints and
+setup missed by 2.5 ps at one clock gate: the repair judged the edited
+clock nets without parasitics and inserted 1,991 hold buffers, and the
+SS latency of the ``clk`` registers spread to 519.4 ps (from 475.0 ps),
+with a tile-state register at the late end. Clock-pin slew misses fell
+from 10 pins to 1 (72.5 ps), but the 245 registers of the
+``out_tile_clk`` tree went over the port-register limit (83.0 ps): the
+sink buffer in front of its gate added a 71.6 ps stage. The clock edits belong in the
+clock-tree stage, before the repairs judge the tree.
+
 11 Power grid
 =============
 

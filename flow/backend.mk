@@ -54,7 +54,8 @@ do-eco:
 	$(MAKE) --no-print-directory do-gds
 
 # The second round works on the first round's database and extraction and
-# hands its result to the finish script.
+# hands its result to the finish script. It is a trial stage, not part of
+# make signoff: its one run (eco_second) left hold at -35.0 ps.
 eco2: eco
 	$(call stage,eco2,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_after.spef flow/eco2.tcl flow/finish.tcl flow/slices.tcl $(FLOW_DIR)/slices.tsv $(BACKEND_SHARED),$(STREAM_GDS),$(FLOW_DIR)/9_eco2.odb $(FLOW_DIR)/final.gds)
 

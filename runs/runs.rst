@@ -66,4 +66,12 @@ leaf_cut, ECO round               82b066b  ECO and GDS      +8.4    0        -13
                                                                                                                changed
 signoff_leaf                      82b066b  whole sign-off   +11.0   0        -13.9   \-        0       13,192  OPEN on slack (hold),
                                                                                                                electrical and clocks
+eco_second, slice cells held      b084a33  ECO, stopped     \-      \-       \-      \-        \-      \-      repair_design stopped on a
+                                                                                                               dont_touch load (RSZ-3006)
+eco_second, changed nets only     2fa1a17  ECO, stopped     \-      \-       \-      \-        2.98 M  \-      kept wires crossed new hold
+                                                                                                               buffers; stopped at 90%
+eco_second                        2fa1a17  ECO and GDS      +2.0    0        -35.0   \-        0       13,496  1,991 hold buffers, 7 slew
+                                                                                                               pins, not in make signoff
+eco_second, partial sign-off      2fa1a17  slack,           -2.5    -2.5     -35.0   \-        \-      \-      87 hold endpoints, 6 slew
+                                           electrical                                                          pins; own checks 7 of 7
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================

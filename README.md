@@ -52,8 +52,8 @@ testbench (12 runs, all passing, on a reference model); the two protocol models
 (`make model`); constraints for both modes; synthesis, floorplan, power grid,
 scan insertion (32 chains), slice placement, placement, clock tree, routing
 with no violation, the ECO round, fill, GDS and the hand-off views
-(`make views`, written for the layout of run eco_reroute and not yet
-written again for this one). On the final GDS, sign-off's bench, gatesim, coverage,
+(`make views`, written again for the layout of run leaf_cut: all nine
+views present). On the final GDS, sign-off's bench, gatesim, coverage,
 mutants, equivalence, RTL match, structure, crossings, placement, macros,
 grid, routing, drc, lvs, parasitics, corners, power, ir, sdc, constrained,
 exceptions and goals checks pass, and so do six of the seven project's
@@ -66,8 +66,19 @@ What is open, with the reason:
 - Hold misses by 13.9 ps at FF on 21 endpoints, and 15 pins are over the
   slew limit at SS. The ECO round repaired on the old wires' parasitics and
   then routed every net again, which moved the wires it had judged on
-  (runs/leaf_cut.rst). Setup is met (+11.0 ps). A second repair round for
-  hold on the re-routed layout has not been run.
+  (runs/leaf_cut.rst). Setup is met (+11.0 ps).
+- A second ECO round (`make eco2`, flow/eco2.tcl) edits the clock tree at
+  the faults that the sign-off traced (specification, section 10), repairs
+  again and routes every net again. Its one run (eco_second, commit
+  2fa1a17) is a trial and not part of `make signoff`: on a partial sign-off
+  (slack, electrical, clocks) it took the clock-pin slew misses from 10 to
+  1 pin (72.5 ps) and the signal slew misses from 15 to 6, and the slice
+  check passes, but hold went to -35.0 ps on 87 endpoints, setup to -2.5
+  ps, and 245 port registers (the `out_tile_clk` tree, worst 83.0 ps)
+  over the limit; its repair judged the edited clock nets without
+  parasitics. The clock edits are to move into the clock-tree stage.
+  A route of only the changed nets diverged (2.98 million violations) and
+  was stopped (runs/eco_second.rst).
 - Thirteen port registers clock up to 76.2 ps after the mean arrival at SS
   (worst pipe.in_tile_q[16], on the gated in_tile_clk tree), over the 45.5 ps
   limit and the specification's 30 ps, and 10 clock pins exceed 60 ps of
