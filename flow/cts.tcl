@@ -71,7 +71,8 @@ clock_tree_synthesis \
 # their loads. In a global-route trial that moved the drivers to the
 # groups instead, their parent nets grew long, the SRAM clock buffer hung
 # on one of them took 103.6 ps at FF, and hold at that SRAM's inputs
-# missed by 54.1 ps.
+# missed by 54.1 ps. Where a cut makes a single group whose registers
+# come out late, the merge step below moves the driver after all.
 set leaf_reach 30.0
 set leaf_span  30.0
 
@@ -111,34 +112,73 @@ proc place_at_center {inst center} {
   $inst setPlacementStatus PLACED
 }
 
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# The clock network: the nets that the tree builder marks as clock nets, and
+# the nets of the buffers that they drive. The builder's wire repair leaves
+# buffers whose nets are not marked: in run signoff_leaf one of them
+# (wire11443) drove ten registers up to 108 um away, and those were the ten
+# clock pins over the 60 ps slew limit at TT.
+set clock_nets [dict create]
+set queue {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend queue $net
+  }
+}
+while {[llength $queue] > 0} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+}
+
+# Each net of the clock network that a buffer drives is judged by its
+# registers alone: tree buffers and clock gates on it stay where the builder
+# put them.
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set reach_dbu [expr {round($leaf_reach * $dbu)}]
 set span_dbu  [expr {round($leaf_span * $dbu)}]
 set leaf_nets_cut 0
 set leaf_buffers_added 0
 set leaf_worst_reach 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+dict for {name net} $clock_nets {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![is_buffer [$output getInst]]} {
     continue
   }
-  set driver ""
+  set driver [$output getInst]
   set sinks {}
-  set leaf 1
+  set others 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
+    if {![$iterm isInputSignal]} {
       continue
     }
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set leaf 0
-      break
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] || [is_clock_gate $inst] || [$inst isBlock]} {
+      incr others
+      continue
     }
     lappend sinks [concat [list $iterm] [inst_center $inst]]
   }
-  if {!$leaf || $driver eq "" || [llength $sinks] == 0
-      || ![string match clkbuf_* [$driver getName]]
-      || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {[llength $sinks] == 0} {
     continue
   }
 
@@ -170,7 +210,7 @@ foreach net [$block getNets] {
   }
   incr leaf_nets_cut
   utl::info FLW 305 [format "Leaf %s reached %.1f um: %d sinks in %d groups." \
-    [$net getName] [expr {$reach / double($dbu)}] [llength $sinks] [llength $groups]]
+    $name [expr {$reach / double($dbu)}] [llength $sinks] [llength $groups]]
 }
 utl::info FLW 306 [format "%d leaf nets cut, %d buffers added; the farthest sink was %.1f um from its driver." \
   $leaf_nets_cut $leaf_buffers_added [expr {$leaf_worst_reach / double($dbu)}]]
@@ -253,8 +293,19 @@ foreach entry $sram_clock_pins {
     utl::error FLW 301 "No register leaf of $port for [[$sram_pin getInst] getName]."
   }
 
+  # The SRAM hangs on the nearest net of a tree buffer above that register:
+  # a net of the builder's wire repair is passed over, since on one of them
+  # (105 um long, cut by the leaf cut above) tag_ram clocked at 525.9 ps at
+  # SS, the latest clock pin of the tree, 81 ps after the mean register
+  # arrival (run cts_leaf_moves).
   set leaf_buffer [[driver_of $best_net] getInst]
   set parent_net  [[$leaf_buffer findITerm A] getNet]
+  while {[driver_of $parent_net] ne "NULL"
+         && ![string match clkbuf_* [[[driver_of $parent_net] getInst] getName]]
+         && [[[[driver_of $parent_net] getInst] getMaster] getName] ne ""
+         && [string match BUF* [[[[driver_of $parent_net] getInst] getMaster] getName]]} {
+    set parent_net [[[[driver_of $parent_net] getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
   set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]
   $sram_net setSigType CLOCK
@@ -331,6 +382,112 @@ for {set round 0} {$round < 4} {incr round} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Late single-group cuts
+# ----------------------------------------------------------------------------
+
+# Where the leaf cut made a single group of a leaf, the tree point drives
+# one cut buffer, which adds a buffer level to its registers: the
+# tile-state trees behind such cuts clocked 40 to 100 ps after the mean in
+# run signoff_leaf, one port register 76 ps after it. Where the registers
+# below such a cut come out more than late_ps after the mean register
+# arrival of clk at SS, the tree point takes the cut buffer's place and
+# loads, and the cut buffer goes, provided that no register below is then
+# more than early_ps ahead of the mean. The tree point's input net, a
+# branch on M6 and M7, grows by the distance.
+set late_ps  20.0
+set early_ps 30.0
+
+proc arrival_ps {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc registers_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[is_clock_gate $inst]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL" && ![$inst isBlock]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set mean [mean_register_arrival clk]
+set chains {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_cut_* [$inst getName]]} {
+    continue
+  }
+  set parent_net [[$inst findITerm A] getNet]
+  set loads [lmap iterm [$parent_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[driver_of $parent_net] eq "NULL"} {
+    continue
+  }
+  set point [[driver_of $parent_net] getInst]
+  if {[llength $loads] == 1 && [string match clkbuf_* [$point getName]]
+      && ![string match clkbuf_leaf_cut_* [$point getName]]} {
+    lappend chains [list $point $inst]
+  }
+}
+set merged 0
+foreach chain $chains {
+  lassign $chain point cut
+  set below [[$cut findITerm Y] getNet]
+  set registers [registers_below $below]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set arrivals [lmap inst $registers {arrival_ps "[$inst getName]/CLK"}]
+  set late  [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+  set early [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+  set step  [expr {[arrival_ps "[$cut getName]/Y"] - [arrival_ps "[$point getName]/Y"]}]
+  if {$late <= $late_ps || $early - $step < -$early_ps} {
+    continue
+  }
+  set net [[$point findITerm Y] getNet]
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set location [$cut getLocation]
+  [$cut findITerm A] disconnect
+  [$cut findITerm Y] disconnect
+  odb::dbInst_destroy $cut
+  odb::dbNet_destroy $below
+  $point setLocation {*}$location
+  $point setPlacementStatus PLACED
+  incr merged
+  utl::info FLW 307 [format "%s takes the place of its single cut buffer: %d registers, %+.1f to %+.1f ps from the mean, %.1f ps earlier." \
+    [$point getName] [llength $registers] $early $late $step]
+}
+utl::info FLW 308 "$merged single-group cuts merged into their tree points."
+
+# Driving late cut buffers of nets with other loads from one level higher
+# instead (71 of them in trial run cts_leaf_hop) loaded those nets: the
+# core reset synchronizer's first stage went from 47.9 ps (run
+# cts_leaf_merge, this stage as it stands) to 53.5 ps after the
+# mean, and registers over 30 ps from it from 54 to 71, on the stage's
+# placement estimate. It is not done.
+if {$merged > 0} {
+  global_connect
+  detailed_placement
 }
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is

@@ -73,26 +73,26 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
-# Only new and resized cells move in legalization. Slice registers are
-# FIRM, which the legalizer does not move, so one that repair has resized
-# is made PLACED for it: an upsized register otherwise stayed on a tap cell
-# (DPL-0033). The slice check of the final layout sees that each such
-# register is still inside its band.
-set_placement_padding -global -left 0 -right 0
-set firm_changed {}
+# Slice registers keep their cells, so that legalization, which does not
+# move FIRM cells, leaves them in their bands: in run leaf_cut an upsized
+# one was made free to move and left its spine by a site. A resize of a
+# slice register is undone; a Vt swap keeps the footprint and stays.
+set restored 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![same_cell $before $inst]} {
-    $inst setPlacementStatus PLACED
-    lappend firm_changed $inst
+  if {[$inst getPlacementStatus] ne "FIRM" || [same_cell $before $inst]
+      || ![dict exists $before [$inst getName]]} {
+    continue
   }
+  $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 1]]
+  incr restored
 }
+utl::info FLW 604 "$restored resized slice registers given back their cells."
+
+# Only new and resized cells move in legalization.
+set_placement_padding -global -left 0 -right 0
 set changed [legalize_changed $before]
-foreach inst $firm_changed {
-  $inst setPlacementStatus FIRM
-}
-utl::info FLW 604 "[llength $firm_changed] resized slice registers were free to move."
 utl::info FLW 603 "$changed cells are new, resized or moved."
 
 # ----------------------------------------------------------------------------
@@ -147,13 +147,118 @@ violation_summary "after ECO"
 # Vt swaps on the new routes
 # ----------------------------------------------------------------------------
 
-# The new routes move the worst setup paths again. A Vt swap keeps each
-# cell's footprint and pins, so the setup misses that they leave are
-# repaired by Vt swaps alone, judged on the extraction of the new routes,
-# and no wire changes. On the layout of run eco_reroute this took setup at
-# SS from -58.5 ps to +4.6 ps with 18 swaps.
+# The new routes move the worst paths again: in run leaf_cut they left 15
+# pins up to 7% over the slew limit at SS and setup misses in run
+# eco_reroute (runs/signoff_leaf.rst, runs/eco_reroute.rst). A Vt swap
+# keeps each cell's footprint and pins, so these are repaired by Vt swaps
+# alone, judged on the extraction of the new routes, and no wire changes.
+# Hold is not repaired so: the misses that the new routes leave are scan
+# hops whose hold buffers are RVT already, and a trial of a slower-Vt pass
+# on the clock-tree database of run cts_leaf_merge (508 swaps) took hold
+# only from -124.0 to -121.9 ps at FF, while the worst setup slack that the
+# timer reported went from -22.5 to -822.6 ps on a path that report_checks
+# did not show. The hold margin of the repair above is 10 ps instead.
+
+# The same cell one Vt faster (step -1) or slower (step +1), in the order
+# SLVT, LVT, RVT; empty where there is none.
+proc vt_neighbour {master_name step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> base vt]} {
+    return ""
+  }
+  set index [expr {[lsearch {SL L R} $vt] + $step}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  set name $base[lindex {SL L R} $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+proc is_register_master {master_name} {
+  return [expr {[string match *DF* $master_name] || [string match ICG* $master_name]
+                || [string match fakeram* $master_name]}]
+}
+
+# Worst setup and hold slack through an instance's output pins, in ps.
+proc output_slack {inst kind} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_$kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A cell whose output net is a clock net.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Slew: the driver of each net with a pin over the limit at SS goes one Vt
+# faster, where its hold slack at FF keeps hold_keep_ps. The pins over the
+# limit are read from the slew report; a line that does not parse stops
+# the stage.
+proc slew_vt_pass {hold_keep_ps report} {
+  set block [ord::get_db_block]
+  report_check_types -scenes slow -max_slew -violators > $report
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+  set drivers [dict create]
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      utl::error FLW 615 "Unparsed line in the slew report: $line"
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    if {$slash < 0 || ![dict exists $by_name $inst_name]} {
+      utl::info FLW 611 "Slew over the limit at $pin_name, not on a cell pin: kept."
+      continue
+    }
+    set iterm [[dict get $by_name $inst_name] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      utl::info FLW 611 "Slew over the limit at $pin_name, on a net without a cell driver: kept."
+      continue
+    }
+    dict set drivers [[[$net getFirstOutput] getInst] getName] $pin_name
+  }
+  close $stream
+  set swaps 0
+  dict for {name pin_name} $drivers {
+    set inst [$block findInst $name]
+    set master_name [[$inst getMaster] getName]
+    set faster [vt_neighbour $master_name -1]
+    if {$faster eq "" || [is_register_master $master_name] || [drives_clock $inst]
+        || [output_slack $inst min] < $hold_keep_ps} {
+      utl::info FLW 611 "Slew over the limit at $pin_name, driver $name ($master_name) kept."
+      continue
+    }
+    replace_cell $name $faster
+    incr swaps
+  }
+  return $swaps
+}
+
+set slew_swaps [slew_vt_pass 10 $reports_dir/8_eco_slew.rpt]
+utl::info FLW 613 "$slew_swaps slew drivers one Vt faster."
 if {[sta::worst_slack -max -scene slow] < 0} {
   repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -verbose
-  write_db $flow_dir/8_eco.odb
-  violation_summary "after Vt swaps"
 }
+write_db $flow_dir/8_eco.odb
+violation_summary "after Vt swaps"
