@@ -45,10 +45,13 @@ do-finish:
 # The ECO round works on the filled database and hands its result to the
 # finish script, which writes the final views from it.
 eco: finish
-	$(call stage,eco,$(FLOW_DIR)/7_fill.odb flow/eco.tcl flow/finish.tcl $(BACKEND_SHARED),$(STREAM_GDS),$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/final.gds)
+	$(call stage,eco,$(FLOW_DIR)/7_fill.odb flow/eco.tcl flow/eco_swaps.tcl flow/finish.tcl $(BACKEND_SHARED),$(STREAM_GDS),$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/final.gds)
 
+# The round's Vt swaps are applied in a session of their own, to the
+# database written before its extraction (flow/eco_swaps.tcl).
 do-eco:
 	$(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+	$(BACKEND_OPENROAD) flow/eco_swaps.tcl 2>&1 | tee $(LOGS)/8_eco_swaps.log
 	FINISH_DB=$(abspath $(FLOW_DIR))/8_eco.odb FINISH_FILL_DB=$(abspath $(FLOW_DIR))/8_eco_fill.odb \
 	  $(BACKEND_GUI) flow/finish.tcl 2>&1 | tee $(LOGS)/8_eco_finish.log
 	$(MAKE) --no-print-directory do-gds

@@ -52,7 +52,10 @@ set violated [violation_summary "before ECO"]
 
 if {!$violated} {
   utl::info FLW 601 "No violations on the routed database. The round changes nothing."
-  write_db $flow_dir/8_eco.odb
+  # The extraction has dropped the router's patches from this session's
+  # database, so the routed database is copied as it was read.
+  file copy -force $flow_dir/7_fill.odb $flow_dir/8_eco.odb
+  close [open $flow_dir/8_eco_swaps.txt w]
   exit
 }
 
@@ -255,10 +258,31 @@ proc slew_vt_pass {hold_keep_ps report} {
   return $swaps
 }
 
+# extract_parasitics drops the router's patches from the database in this
+# session, so the swaps are not written here: they go to a list that
+# flow/eco_swaps.tcl applies to the database written before the extraction.
+# In run leaf_merge they were written here, and the routing and drc checks
+# of its sign-off (signoff_merge) then found 8,925 corner-spacing markers
+# and 28,911 VIA12 pads without their M2 end-caps.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 set slew_swaps [slew_vt_pass 10 $reports_dir/8_eco_slew.rpt]
 utl::info FLW 613 "$slew_swaps slew drivers one Vt faster."
 if {[sta::worst_slack -max -scene slow] < 0} {
   repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -verbose
 }
-write_db $flow_dir/8_eco.odb
+set swap_list [open $flow_dir/8_eco_swaps.txt w]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name ne [dict get $masters_before [$inst getName]]} {
+    puts $swap_list "[$inst getName] $master_name"
+    incr swapped
+  }
+}
+close $swap_list
+utl::info FLW 616 "$swapped cells listed for a Vt swap."
 violation_summary "after Vt swaps"
