@@ -774,6 +774,36 @@ from 10 pins to 1 (72.5 ps), but the 245 registers of the
 sink buffer in front of its gate added a 71.6 ps stage. The clock edits belong in the
 clock-tree stage, before the repairs judge the tree.
 
+10.2 Clock edits in the clock-tree stage
+----------------------------------------
+
+The clock-tree stage now makes two of those edits itself, before its
+repair (run leaf_merge):
+
+- The leaf cut follows the clock network through every buffer, so nets
+  of the wire repair are cut too, and it judges each net by its registers
+  alone; tree buffers and clock gates on a net stay where the builder put
+  them (45 leaves cut, 141 buffers). An SRAM clock buffer is hung above
+  any wire-repair buffer, since on the cut wire-repair net ``tag_ram``
+  clocked 81 ps after the mean in a trial (cts_leaf_moves).
+- Where a cut made a single group whose registers arrive more than 20 ps
+  after the mean at SS, the tree point takes the cut buffer's place, where
+  no register below then arrives more than 30 ps ahead of the mean (5
+  tile-state leaves, each 32 to 35 ps earlier).
+
+Moving every single-group driver to its group instead moved leaves of the
+ungated register tree by up to 128 um and made the ``engine.fill_addr_q``
+port registers 20 to 27 ps earlier (trial cts_leaf_moves); driving the
+late cut buffers of shared nets from one level higher loaded those nets
+and made their other registers later (trial cts_leaf_hop). Neither is
+done. Clock gates far from their drivers are not buffered, since a buffer
+in front of a gate delays every register behind it (section 10.1).
+
+On the whole sign-off of that layout (run signoff_merge) 16 port registers
+stand up to 48.2 ps from the mean at SS (76.2 ps in run signoff_leaf),
+over the 45.5 ps limit, the worst on the ``out_tile_clk`` tree, and 10
+clock pins exceed 60 ps of slew at TT by up to 2.9 ps (134.1 ps before).
+
 11 Power grid
 =============
 

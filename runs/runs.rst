@@ -74,4 +74,26 @@ eco_second                        2fa1a17  ECO and GDS      +2.0    0        -35
                                                                                                                pins, not in make signoff
 eco_second, partial sign-off      2fa1a17  slack,           -2.5    -2.5     -35.0   \-        \-      \-      87 hold endpoints, 6 slew
                                            electrical                                                          pins; own checks 7 of 7
+cts_leaf_moves                    cfd07c4  clock tree and   +4.6    \-       -50.9   \-        \-      \-      trial, not committed: single-
+                                           repair                                                              group drivers moved
+cts_leaf_merge                    fa3c000  clock tree and   +8.2    0        -32.6   \-        \-      13,154  45 leaves cut, 141 buffers,
+                                           repair                                                              5 cuts merged
+cts_leaf_hop                      fa3c000  clock tree and   +7.2    \-       -32.7   \-        \-      \-      trial, not committed: 71 cut
+                                           repair                                                              buffers one level higher
+leaf_merge, global route          fa3c000  global route     -66.5   -1,474   -64.8   136       \-      \-      +12.0 and -4.2 after repair,
+                                                                                                               2,375 hold buffers
+leaf_merge                        fa3c000  detailed route   -13.0   \-       -9.6    \-        0       13,329  77 slew pins, before the ECO
+                                                                                                               round
+leaf_merge, ECO round             fa3c000  ECO and GDS      +6.2    \-       -13.5   \-        0       13,518  2 slew pins after 10 Vt
+                                                                                                               swaps
+signoff_merge                     fa3c000  whole sign-off   -10.6   \-       -13.5   \-        8,925   13,363  FAIL on routing and drc: the
+                                                                                                               ECO dropped the router patches
+drc_stock_gcd                     fa3c000  drc deck         \-      \-       \-      \-        \-      \-      stock gcd block: none of the
+                                                                                                               five rules
+eco_swaps                         f6232ce  ECO and GDS      +6.2    \-       -13.5   \-        0       13,518  Vt swaps applied before the
+                                                                                                               extraction; own checks 7 of 7
+signoff_swaps                     f6232ce  whole sign-off   -10.6   \-       -13.5   \-        0       13,363  FAIL on a stale drc pending
+                                                                                                               row only; 24 checks pass
+signoff_drc                       f6232ce  drc alone        \-      \-       \-      \-        \-      \-      pass, no marker beyond the
+                                                                                                               stock rules
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================

@@ -9,41 +9,46 @@ to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
 
 ![Routed layout of menkar_zc](runs/route.png)
 
-The routed layout after the ECO round (run leaf_cut, commit 82b066b,
+The routed layout after the ECO round (run eco_swaps, commit f6232ce,
 runs/runs.rst): the SRAM strip along the north edge, and the 32 sample bands
 below it with their stage columns from west to east.
 
-The block is **not signed off**. `make signoff` built it from committed files
-through the ECO round to GDS (run leaf_cut), and the whole `signoff run` on
-that GDS gives SIGNOFF OPEN (run signoff_leaf): 25 checks pass, and slack
-(hold only), electrical and clocks stay open, listed in
-signoff/pending with their figures. The targets and the measured figures
-are listed below, each with the run that gave it (runs/runs.rst) and its
-commit.
+The block is **not signed off**. `make signoff` builds it from committed
+files through the ECO round to GDS (runs leaf_merge and eco_swaps), and the
+whole `signoff run` on that GDS (run signoff_swaps) gives SIGNOFF FAIL:
+24 checks pass, and drc fails only on the pending row that still listed
+the drc failure of the run before (signoff_merge); with that row removed,
+drc run alone on the same GDS passes (run signoff_drc). Slack (setup at
+two clock-gate enables, hold at FF), electrical (two slew pins) and clocks
+(port-register offset and clock-pin slew, each a few ps over) stay open,
+listed in signoff/pending with their figures. The
+targets and the measured figures are listed below, each with the run that
+gave it (runs/runs.rst) and its commit.
 
 | Target                          | Specification      | Measured                          | Run, commit                    |
 |---------------------------------|--------------------|-----------------------------------|--------------------------------|
-| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | +11.0 ps                          | signoff_leaf, 82b066b          |
-| Hold at FF                      | WNS >= 0           | -13.9 ps, 21 endpoints            | signoff_leaf, 82b066b          |
-| Shift mode at 200 MHz           | setup and hold >= 0 | +664.4 ps setup (output), -13.9 ps hold | signoff_leaf, 82b066b    |
-| Register-port clock             | 1818 ps            | +29.1 ps setup at SS, +6.5 ps hold at FF (OpenROAD extraction) | leaf_cut, 82b066b |
-| Port registers from mean arrival | 45.5 ps (5%); 30 ps in the specification | 76.2 ps, 13 of 4,666 registers | signoff_leaf, 82b066b |
-| Clock-pin slew at TT            | 60 ps              | 134.1 ps, 10 of 16,569 pins       | signoff_leaf, 82b066b          |
-| Signal slew                     | 320 ps             | 15 pins over at SS, none at TT or FF | signoff_leaf, 82b066b       |
-| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_leaf, 82b066b          |
-| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_leaf, 82b066b          |
-| Cells (plan about 50,000)       | 100,000 locked     | 76,209 synthesized                | signoff_leaf, 82b066b          |
-| Utilization, placed with scan   | 54%                | 53.69% routed                     | signoff_leaf (own checks), 82b066b |
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | -10.6 ps, 2 endpoints (a clock-gate enable from `in_valid`) | signoff_swaps, f6232ce |
+| Hold at FF                      | WNS >= 0           | -13.5 ps, 13 endpoints; -3.1 ps at TT, 1 endpoint | signoff_swaps, f6232ce |
+| Shift mode at 200 MHz           | setup and hold >= 0 | +638.1 ps setup, -13.5 ps hold    | signoff_swaps, f6232ce         |
+| Register-port clock (`axi_clk`) | 1818 ps            | +160.0 ps setup at SS, +8.8 ps hold at FF | signoff_swaps, f6232ce |
+| Port registers from mean arrival | 45.5 ps (5%); 30 ps in the specification | 48.2 ps, 16 of 4,666 registers at SS (12 at TT and FF) | signoff_swaps, f6232ce |
+| Clock-pin slew at TT            | 60 ps              | 62.9 ps, 10 of 16,569 pins                         | signoff_swaps, f6232ce         |
+| Signal slew                     | 320 ps             | 2 pins over at SS (329.5 ps), none at TT or FF | signoff_swaps, f6232ce |
+| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_swaps, f6232ce         |
+| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_swaps, f6232ce         |
+| Cells (plan about 50,000)       | 100,000 locked     | 76,209 synthesized                | signoff_swaps, f6232ce         |
+| Utilization, placed with scan   | 54%                | 54.16% routed                     | eco_swaps (own checks), f6232ce |
 | Outline                         | 4:3, west and east long | 167.70 x 223.60 um (37,498 um2) | floorplan_outline, 1b6b52d  |
-| Static IR drop per rail         | 3% at most         | 2.13% VDD (14.9 mV), 1.57% VSS    | signoff_leaf, 82b066b          |
-| Power, workload activity        | none set           | 54.5 mW                           | signoff_leaf, 82b066b          |
-| DRC and LVS                     | clean              | 0 violations, no open or short    | signoff_leaf, 82b066b          |
-| SLVT share of cells             | 32% at most        | 9.77%                             | signoff_leaf (own checks), 82b066b |
-| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_leaf, 82b066b          |
-| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_leaf, 82b066b          |
-| Router violations               | none               | 0                                 | leaf_cut, 82b066b              |
-| Slice registers in their bands  | every one          | 15,291 of 15,292: one resized register 0.054 um outside its spine, a listed miss | signoff_leaf (own checks), 82b066b |
-| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the final netlist | signoff_leaf (own checks), 82b066b |
+| Static IR drop per rail         | 3% at most         | 1.62% VDD (11.4 mV), 1.25% VSS                              | signoff_swaps, f6232ce         |
+| Power, workload activity        | none set           | 54.7 mW                           | signoff_swaps, f6232ce         |
+| DRC and LVS                     | clean              | no marker beyond the 14 rules that stock blocks break (79 of 391 windows); LVS clean                             | signoff_swaps and signoff_drc, f6232ce |
+| Router violations               | none               | 0 after the ECO round; routing check passes (0 markers, 986,590 vias)  | eco_swaps and signoff_swaps, f6232ce |
+| SLVT share of cells             | 32% at most        | 9.55%                             | eco_swaps (own checks), f6232ce |
+| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                        | signoff_swaps, f6232ce         |
+| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                         | signoff_swaps, f6232ce         |
+| Slice registers in their bands  | every one          | 15,292 of 15,292                  | eco_swaps (own checks), f6232ce |
+| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the final netlist | eco_swaps (own checks), f6232ce |
+| clk insertion delay at SS       | none set           | 296.4 to 445.7 ps at the registers | eco_swaps (own checks), f6232ce |
 
 The worst setup and hold paths are in runs/worst_paths.txt.
 
@@ -52,44 +57,44 @@ testbench (12 runs, all passing, on a reference model); the two protocol models
 (`make model`); constraints for both modes; synthesis, floorplan, power grid,
 scan insertion (32 chains), slice placement, placement, clock tree, routing
 with no violation, the ECO round, fill, GDS and the hand-off views
-(`make views`, written again for the layout of run leaf_cut: all nine
-views present). On the final GDS, sign-off's bench, gatesim, coverage,
-mutants, equivalence, RTL match, structure, crossings, placement, macros,
-grid, routing, drc, lvs, parasitics, corners, power, ir, sdc, constrained,
-exceptions and goals checks pass, and so do six of the seven project's
-own checks (`make own-checks`: scan shift, four-state reset, utilization,
-clock figures, Vt mix and clock-path slew); the slice-band check fails on
-one register (below).
+(`make views`, written for the layout of run eco_swaps). On the final GDS,
+sign-off's bench, gatesim, coverage, mutants, equivalence, RTL match,
+structure, crossings, placement, macros, grid, routing, lvs, parasitics,
+corners, power, ir, sdc, constrained, exceptions and goals checks pass, and
+so does drc when run alone (run signoff_drc). All seven of the project's own checks pass (`make
+own-checks`: scan shift, four-state reset, utilization, clock figures, Vt
+mix, clock-path slew and slice bands).
 
 What is open, with the reason:
 
-- Hold misses by 13.9 ps at FF on 21 endpoints, and 15 pins are over the
-  slew limit at SS. The ECO round repaired on the old wires' parasitics and
-  then routed every net again, which moved the wires it had judged on
-  (runs/leaf_cut.rst). Setup is met (+11.0 ps).
-- A second ECO round (`make eco2`, flow/eco2.tcl) edits the clock tree at
-  the faults that the sign-off traced (specification, section 10), repairs
-  again and routes every net again. Its one run (eco_second, commit
-  2fa1a17) is a trial and not part of `make signoff`: on a partial sign-off
-  (slack, electrical, clocks) it took the clock-pin slew misses from 10 to
-  1 pin (72.5 ps) and the signal slew misses from 15 to 6, and the slice
-  check passes, but hold went to -35.0 ps on 87 endpoints, setup to -2.5
-  ps, and 245 port registers (the `out_tile_clk` tree, worst 83.0 ps)
-  over the limit; its repair judged the edited clock nets without
-  parasitics. The clock edits are to move into the clock-tree stage.
-  A route of only the changed nets diverged (2.98 million violations) and
-  was stopped (runs/eco_second.rst).
-- Thirteen port registers clock up to 76.2 ps after the mean arrival at SS
-  (worst pipe.in_tile_q[16], on the gated in_tile_clk tree), over the 45.5 ps
-  limit and the specification's 30 ps, and 10 clock pins exceed 60 ps of
-  slew at TT (worst 134.1 ps). The leaf cut of the clock-tree stage took
-  the clock-pin slew misses from 147 pins (275.1 ps) to 10, but it adds a
-  buffer level to the leaves it cuts, which makes those registers later
-  than the tree builder balanced them (runs/leaf_cut.rst).
-- The slice check of the final layout fails on one register: the ECO round
-  upsized pipe.evl_column[274] and legalization moved it one site (0.054 um)
-  west of the EVL spine. The round lets resized slice registers move but
-  does not yet hold them inside their band.
+- Setup misses by 10.6 ps at SS on two clock-gate enables fed from the
+  `in_valid` port (`ingress.slot[1].h1_gate`), which OpenROAD's extraction
+  in the ECO round timed at +6.2 ps. Hold misses by 13.5 ps at FF on 13
+  endpoints (worst `pipe.pc_tile_q[30]` to `pipe.mrg_tile_q[30]`) and by
+  3.1 ps at TT on one. The ECO round repairs hold with a 10 ps margin on
+  the old routes and then routes every net again, which moves the wires it
+  judged on; the margin did not carry through (-13.9 ps with 5 ps in run
+  leaf_cut). A slower-Vt pass for hold was tried and is not used
+  (runs/leaf_merge.rst).
+- Two pins stay over the 320 ps slew limit at SS (329.5 ps) after the ECO
+  round's Vt swaps, which took the misses of its new routes from 16 to 2.
+- Sixteen port registers clock up to 48.2 ps from the mean arrival at SS
+  (worst `pipe.out_addr[5]`, on the gated `out_tile_clk` tree), over the
+  45.5 ps limit and the specification's 30 ps, and 10 clock pins exceed 60
+  ps of slew at TT by up to 2.9 ps (worst `pipe.evl_tile_q[19]`). The clock-tree stage now cuts
+  leaves across the whole clock network and merges late single-group cuts
+  into their tree points (specification, section 10.2), which took the
+  worst offset from 76.2 ps and the worst clock-pin slew from 134.1 ps
+  (run signoff_leaf). Clock gates far from their drivers are not yet
+  buffered.
+- The first sign-off of this layout (run signoff_merge) failed routing
+  and drc: the ECO round wrote its database again after the extraction,
+  which drops the router's patches. The round now applies its Vt swaps to
+  the database written before the extraction (flow/eco_swaps.tcl), and
+  routing and drc pass on the new GDS.
+- A second ECO round (`make eco2`, flow/eco2.tcl) remains a trial stage,
+  not part of `make signoff` (run eco_second, runs/eco_second.rst); it has
+  not been run on this layout.
 - The clock tree is OpenROAD's H-tree below a trunk from the north-edge port
   to the middle of the core, not the plan's trunk down the spine with a
   branch for each band (specification, section 10).
@@ -101,7 +106,7 @@ What is open, with the reason:
   estimate.
 - The cell count is well above the plan's 50,000, because the sample path
   holds 16,569 flops, each ASAP7 flop has only a QN output with an inverter
-  behind it, and hold repair adds about 2,900 buffers (run leaf_cut).
+  behind it, and hold repair adds thousands of buffers.
 
 ## RTL freeze
 
