@@ -43,12 +43,15 @@ set_wire_rc -clock -resistance 0.0122 -capacitance 0.1616
 # and FF. The clock-pin slew limit is 60 ps at TT; the slew at the pins
 # over it is set by the wire, so that it differs by under 2 ps between the
 # corners (run signoff_swaps: 64.6 ps at SS, 62.9 at TT, 63.5 at FF), and
-# this round judges it at SS and FF. Port registers within 5% of the period
-# (45.45 ps) of the mean clk arrival, at SS and FF.
+# this round judges it at SS and FF. Port registers within 30 ps of the mean
+# clk arrival, the floorplan plan's figure (sign-off allows 5% of the period,
+# 45.45 ps), at SS and FF: in run trunk the reset synchronizer's first stage
+# stood 33.3 ps late at SS, and one Vt step of its leaf buffer takes it to
+# 27.9 ps on that run's extraction.
 set hold_target_ps  5.0
 set setup_target_ps 5.0
 set clock_slew_ps   50.0
-set port_offset_ps  42.0
+set port_offset_ps  28.0
 set sink_span_um    30.0
 set gate_se_slew_ps 280.0
 
@@ -60,9 +63,9 @@ set hold_step_slow_ps  40.0
 
 # Limits that decide whether the round changes anything: slack, slew and
 # capacitance as the timer checks them, the clock-pin slew limit of 60 ps
-# at TT, and the port-register offset of 45.45 ps.
+# at TT, and the plan's port-register offset of 30 ps.
 set clock_slew_limit_ps 60.0
-set port_limit_ps       45.45
+set port_limit_ps       30.0
 
 read_annotated $input_spef
 set violated [violation_summary "before round"]
