@@ -45,9 +45,9 @@ set_wire_rc -clock -resistance 0.0122 -capacitance 0.1616
 # corners (run signoff_swaps: 64.6 ps at SS, 62.9 at TT, 63.5 at FF), and
 # this round judges it at SS and FF. Port registers within 30 ps of the mean
 # clk arrival, the floorplan plan's figure (sign-off allows 5% of the period,
-# 45.45 ps), at SS and FF: in run trunk the reset synchronizer's first stage
-# stood 33.3 ps late at SS, and one Vt step of its leaf buffer takes it to
-# 27.9 ps on that run's extraction.
+# 45.45 ps, in functional mode), at SS and FF: in run trunk the reset
+# synchronizer's first stage stood 33.3 ps late at SS, and one Vt step of
+# its leaf buffer took it to 27.7 ps (run port_offset).
 set hold_target_ps  5.0
 set setup_target_ps 5.0
 set clock_slew_ps   50.0
@@ -158,9 +158,15 @@ utl::info FLW 800 [format "Worst clock-pin slew %.1f ps at SS and FF." $worst_cl
 
 # Port registers and their offsets, before any edit
 # Registers on paths from a data input or to an output, the ports whose
-# budgets count from the mean clk arrival. The scan controls are constants
-# in this mode.
+# budgets count from the mean clk arrival, in either mode: the scan
+# controls are left free while the paths are traced, so that the set holds
+# the shift mode's too, where the reset synchronizers' bypass takes rst_n
+# to every register with a synchronous reset (sign-off counts 4,666 port
+# registers on clk in functional mode and 4,753 in shift mode). In run
+# port_offset the stage valid registers stood 31.3 to 42.0 ps after the
+# mean in shift mode at SS, though within 30 ps in functional mode.
 proc port_register_names {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   set inputs {}
   foreach port [all_inputs] {
     if {[get_full_name $port] ni {clk axi_clk scan_en scan_mode}} {
@@ -174,6 +180,7 @@ proc port_register_names {} {
       dict set names [get_full_name [$pin instance]] 1
     }
   }
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   return $names
 }
 
