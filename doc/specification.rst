@@ -829,11 +829,16 @@ round's routes and extraction and routes only what it changes:
   under 2 ps between the corners) gets a BUFx8 at the centre of its slow
   sinks, or, where every sink of the net is slow, their driver moves to
   them.
-- Each port register more than 42 ps from the mean clk arrival at SS or FF
-  (limit 45.45 ps) gets its clock driver one Vt faster, or slower if it is
-  early; where the driver has no further Vt, the driver above it takes the
-  step. The 4,666 port registers are those on paths from a data input or
-  to an output, the count that sign-off gives.
+- Each port register more than 28 ps from the mean clk arrival at SS or FF
+  (the floorplan plan's 30 ps; sign-off's limit is 45.45 ps in functional
+  mode) gets its clock driver one Vt faster, or slower if it is early;
+  where the driver has no further Vt, the driver above it takes the step,
+  for up to four passes. The port registers are those on paths from a
+  data input or to an output, traced with the scan controls free, so that
+  they include shift mode's: there the reset synchronizers' bypass takes
+  ``rst_n`` to every register with a synchronous reset, the stage valid
+  registers among them. That is 4,753 registers on clk, sign-off's count
+  for shift mode (4,666 in functional mode).
 - Each clock gate whose test enable is over 280 ps of slew takes the
   scan-enable net of the nearest of its own registers, another branch of
   the scan_en tree: the clock-tree stage gives a clone its gate's
@@ -921,6 +926,14 @@ whole sign-off passed at +28.9 ps of setup at SS and +4.9 ps of hold at
 FF, with the port registers within 33.3 ps of the mean at SS and 21.0 ps
 at TT and FF (39.7 and 40.5 ps in run signoff_fix), and a clock skew of
 70.6 ps (109.9 ps).
+
+The tree leaves the core reset synchronizer (in the strip) 33.3 ps and the
+ten stage valid registers (in a band) 31.3 to 42.0 ps after the mean at SS
+(runs trunk and port_offset). The last-violation round steps six clock
+buffers above them from LVT to SLVT, and the whole sign-off of that layout
+(run signoff_port_modes) puts every port register of clk within 27.7 ps of
+the mean at SS and 21.0 ps at TT and FF, in both modes, with +31.0 ps of
+setup at SS, +5.2 ps of hold at FF and a clock skew of 56.3 ps.
 
 11 Power grid
 =============

@@ -125,4 +125,14 @@ trunk                             9e6c02b  ECO rounds and   +28.9   \-       +5.
 signoff_trunk                     9e6c02b  whole sign-off   +28.9   0        +4.9    \-        0       12,815  SIGNOFF PASS, 27 checks, lock
                                                                                                                not applicable; own checks 7
                                                                                                                of 7
+port_offset                       9ae8ba6  ECO rounds and   +29.0   \-       +5.1    \-        0       12,815  port registers stepped over
+                                           GDS                                                                 28 ps: 1 clock cell
+signoff_port_offset               9ae8ba6  whole sign-off   +29.0   0        +4.9    \-        0       12,815  SIGNOFF PASS, 28 checks; port
+                                                                                                               registers 27.7 ps func, 42.0
+                                                                                                               ps shift at SS
+port_modes                        3e4df0f  ECO rounds and   +31.1   \-       +5.1    \-        0       12,815  shift mode's port registers
+                                           GDS                                                                 too: 6 clock cells stepped
+signoff_port_modes                3e4df0f  whole sign-off   +31.0   0        +5.2    \-        0       12,815  SIGNOFF PASS, 28 checks; port
+                                                                                                               registers 27.7 ps in both
+                                                                                                               modes; own checks 7 of 7
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================

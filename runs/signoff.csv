@@ -6,10 +6,10 @@ menkar_zc,core_area_um2,36632
 menkar_zc,die_area_um2,37497.7
 menkar_zc,excepted_endpoints,0
 menkar_zc,exceptions,4
-menkar_zc,hold_slack_ns,0.004944
+menkar_zc,hold_slack_ns,0.005158
 menkar_zc,period_ns,0.909
-menkar_zc,power_mw,57.2472
-menkar_zc,setup_slack_ns,0.028948
+menkar_zc,power_mw,57.256
+menkar_zc,setup_slack_ns,0.03102
 menkar_zc,synth_cells,76209
 menkar_zc,timed_endpoints,73040
-menkar_zc,wire_length_um,827705
+menkar_zc,wire_length_um,827708

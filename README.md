@@ -9,51 +9,51 @@ to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
 
 ![Routed layout of menkar_zc](runs/route.png)
 
-The routed layout after the ECO rounds (run trunk, commit 9e6c02b,
-runs/runs.rst): the SRAM strip along the north edge, and the 32 sample bands
+The routed layout after the ECO rounds (run port_modes, commit 3e4df0f, in
+the table *Menkar-ZC runs*): the SRAM strip along the north edge, and the 32 sample bands
 below it with their stage columns from west to east; the tree of `clk` runs
 as a trunk down the spine at x = 85.1 um, with a branch into each band.
 
 The block is **signed off**: `make signoff RECORD=1` built it from committed
-files at commit 9e6c02b, with the tree of `clk` built as the plan's trunk
-down the spine, through the two ECO rounds to GDS (run trunk), and the
+files at commit 3e4df0f, with the tree of `clk` built as the plan's trunk
+down the spine, through the two ECO rounds to GDS (run port_modes), and the
 whole `signoff run` on that GDS, in both modes at SS, TT and FF (run
-signoff_trunk), ended in SIGNOFF PASS: 27 checks pass, and lock, frozen,
-antenna, rebuilt, levels, faults and record have nothing to judge. The
-lock check had nothing to compare because that run's checkout lay outside
-the project's own folder; `signoff run --only lock` from the project's
-checkout at commit 1e1cc9f passed (runs/trunk.rst). signoff/pending is
-empty. The project's seven own checks (`make own-checks`) pass
-on the same database. The targets and the measured figures are listed
-below, each with the run that gave it (runs/runs.rst) and its commit.
+signoff_port_modes), ended in SIGNOFF PASS: 28 checks pass, lock and goals
+among them, and frozen, antenna, rebuilt, levels, faults and record have
+nothing to judge (run record *Run: port registers within 30 ps*, section
+4). signoff/pending is empty. The project's seven own checks (`make
+own-checks`) pass on the same database. The targets and the measured
+figures are listed below, each with the run that gave it (table *Menkar-ZC
+runs*) and its commit.
 
 | Target                          | Specification      | Measured                          | Run, commit                    |
 |---------------------------------|--------------------|-----------------------------------|--------------------------------|
-| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | +28.9 ps                          | signoff_trunk, 9e6c02b         |
-| Hold at FF                      | WNS >= 0           | +4.9 ps; +7.4 ps at TT, +5.7 ps at SS | signoff_trunk, 9e6c02b   |
-| Shift mode at 200 MHz           | setup and hold >= 0 | +639.8 ps setup, +4.9 ps hold    | signoff_trunk, 9e6c02b         |
-| Register-port clock (`axi_clk`) | 1818 ps            | +164.2 ps setup at SS, +9.3 ps hold at FF | signoff_trunk, 9e6c02b |
-| Port registers from mean arrival | 45.5 ps (5%); 30 ps in the specification | 21.0 ps at TT and FF, 33.3 ps at SS, 0 of 4,666 registers over 45.5 ps | signoff_trunk, 9e6c02b |
-| Clock-pin slew at TT            | 60 ps              | 30.8 ps, 0 of 16,569 pins over    | signoff_trunk, 9e6c02b         |
-| Signal slew                     | 320 ps             | 311.4 ps worst at SS, 0 pins over | signoff_trunk, 9e6c02b         |
-| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_trunk, 9e6c02b         |
-| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_trunk, 9e6c02b         |
-| Cells (plan about 50,000)       | 100,000 locked     | 76,209 synthesized, 86,972 placed | signoff_trunk, 9e6c02b         |
-| Utilization, placed with scan   | 54%                | 52.66% routed                     | trunk (own checks), 9e6c02b    |
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | +31.0 ps                          | signoff_port_modes, 3e4df0f    |
+| Hold at FF                      | WNS >= 0           | +5.2 ps; +7.2 ps at TT, +5.5 ps at SS | signoff_port_modes, 3e4df0f |
+| Shift mode at 200 MHz           | setup and hold >= 0 | +639.8 ps setup, +5.2 ps hold    | signoff_port_modes, 3e4df0f    |
+| Register-port clock (`axi_clk`) | 1818 ps            | +164.2 ps setup at SS, +9.3 ps hold at FF | signoff_port_modes, 3e4df0f |
+| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 27.7 ps at SS, 21.0 ps at TT and FF, in both modes (4,666 registers in func, 4,753 in shift) | signoff_port_modes, 3e4df0f |
+| Clock-pin slew at TT            | 60 ps              | 30.8 ps, 0 of 16,569 pins over    | signoff_port_modes, 3e4df0f    |
+| Signal slew                     | 320 ps             | 311.4 ps worst at SS, 0 pins over | signoff_port_modes, 3e4df0f    |
+| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_port_modes, 3e4df0f    |
+| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_port_modes, 3e4df0f    |
+| Cells (plan about 50,000)       | 100,000 locked     | 76,209 synthesized, 86,972 placed | signoff_port_modes, 3e4df0f    |
+| Utilization, placed with scan   | 54%                | 52.66% routed                     | port_modes (own checks), 3e4df0f |
 | Outline                         | 4:3, west and east long | 167.70 x 223.60 um (37,498 um2) | floorplan_outline, 1b6b52d  |
-| Static IR drop per rail         | 3% at most         | 2.37% VDD (16.6 mV), 1.66% VSS    | signoff_trunk, 9e6c02b         |
-| Power, workload activity        | none set           | 57.2 mW (clock network 8.2 mW)    | signoff_trunk, 9e6c02b         |
-| DRC and LVS                     | clean              | no marker beyond the 14 rules that stock blocks break (79 of 391 windows); LVS clean | signoff_trunk, 9e6c02b |
-| Router violations               | none               | 0 after the ECO rounds; routing check passes (0 markers, 946,498 vias) | trunk and signoff_trunk, 9e6c02b |
-| SLVT share of cells             | 32% at most        | 10.58%                            | trunk (own checks), 9e6c02b    |
-| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_trunk, 9e6c02b         |
-| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_trunk, 9e6c02b         |
-| Slice registers in their bands  | every one          | 15,292 of 15,292                  | trunk (own checks), 9e6c02b    |
-| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the final netlist | trunk (own checks), 9e6c02b   |
-| clk insertion delay at SS       | none set           | 261.1 to 393.2 ps at the register and SRAM clock pins | trunk (own checks), 9e6c02b |
+| Static IR drop per rail         | 3% at most         | 2.37% VDD (16.6 mV), 1.66% VSS    | signoff_port_modes, 3e4df0f    |
+| Power, workload activity        | none set           | 57.3 mW (clock network 8.2 mW)    | signoff_port_modes, 3e4df0f    |
+| DRC and LVS                     | clean              | no marker beyond the 14 rules that stock blocks break (79 of 391 windows); LVS clean | signoff_port_modes, 3e4df0f |
+| Router violations               | none               | 0 after the ECO rounds; routing check passes (0 markers, 946,540 vias) | port_modes and signoff_port_modes, 3e4df0f |
+| SLVT share of cells             | 32% at most        | 10.59%                            | port_modes (own checks), 3e4df0f |
+| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_port_modes, 3e4df0f    |
+| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_port_modes, 3e4df0f    |
+| Slice registers in their bands  | every one          | 15,292 of 15,292                  | port_modes (own checks), 3e4df0f |
+| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the final netlist | port_modes (own checks), 3e4df0f |
+| clk insertion delay at SS       | none set           | 261.1 to 393.1 ps at the register and SRAM clock pins | port_modes (own checks), 3e4df0f |
 
 The clock skew that sign-off reports for `clk` fell from 109.9 ps (run
-signoff_fix) to 70.6 ps. The worst setup and hold paths are in
+signoff_fix) to 70.6 ps with the trunk (run signoff_trunk) and 56.3 ps
+after the port-register steps. The worst setup and hold paths are in
 runs/worst_paths.txt.
 
 What is closed: the specification, interface and review table; the RTL and its
@@ -62,8 +62,9 @@ testbench (12 runs, all passing, on a reference model); the two protocol models
 scan insertion (32 chains), slice placement, placement, clock tree, routing
 with no violation, the two ECO rounds, fill, GDS and the hand-off views
 (`make views`); the tree of `clk` as a trunk down the spine with a branch
-into each band; the whole sign-off (SIGNOFF PASS, run signoff_trunk) and all
-seven of the project's own checks (`make own-checks`: scan shift,
+into each band; port registers within the specification's 30 ps of the
+mean arrival in both modes at SS, TT and FF; the whole sign-off (SIGNOFF
+PASS, run signoff_port_modes) and all seven of the project's own checks (`make own-checks`: scan shift,
 four-state reset, utilization, clock figures, Vt mix, clock-path slew and
 slice bands).
 
@@ -82,10 +83,11 @@ What is open, with the reason:
   (budgets_trial, runs/eco_fix.rst) cut the hold buffers at global route
   from 2,375 to 1,025, but left the first ECO round at -17.6 ps of hold,
   and was stopped before its last-violation round and sign-off.
-- Port registers lie within 45.5 ps of the mean arrival, sign-off's limit,
-  and within the specification's 30 ps at TT and FF (21.0 ps), but not at
-  SS, where the core reset synchronizer's first stage stands 33.3 ps after
-  the mean.
+- Port registers lie within the specification's 30 ps of the mean arrival
+  in both modes only because the last-violation round steps the Vt of six
+  clock buffers above the core reset synchronizer and the stage valid
+  registers, which the clock-tree stage leaves 31 to 42 ps late at SS; the
+  margin at SS is 2.3 ps.
 - The IR drop rose from 1.62% to 2.37% on VDD with the trunk (worst at a
   buffer of the strip's tree), within the 3% limit.
 - The SDCs set no clock-path slew limit (set_max_transition -clock_path), so
@@ -112,7 +114,8 @@ coverage and mutants), with coverage at 99.6% of lines and 99.5% of
 branches, and the coverage check runs in CI with the rest of `make test`.
 
 The outline that 54% utilization gives for the routed design is derived as
-follows (run signoff_trunk and its own checks). The standard cells take
+follows (run signoff_trunk and its own checks; run signoff_port_modes gives
+the same cell area and utilization). The standard cells take
 12,815 um2, the taps 155 um2 and the SRAM macros 6,320 um2, 19,290 um2 in
 all, which needs 35,723 um2 of core at 54%. At 4:3, with the core 2.244 um
 narrower and 2.200 um shorter than the die as built, that core is 163.68 x
