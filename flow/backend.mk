@@ -24,7 +24,7 @@ BACKEND_SHARED := flow/common.tcl constraints/func.sdc
 # ----------------------------------------------------------------------------
 
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/4_place.odb $(FLOW_DIR)/slices.tsv flow/cts.tcl flow/clock_trunk.tcl $(BACKEND_SHARED),,$(FLOW_DIR)/5_cts.odb)
+	$(call stage,cts,$(FLOW_DIR)/4_place.odb $(FLOW_DIR)/slices.tsv flow/cts.tcl flow/clock_trunk.tcl flow/port_registers.tcl $(BACKEND_SHARED),,$(FLOW_DIR)/5_cts.odb)
 
 do-cts:
 	$(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
@@ -59,7 +59,7 @@ do-eco:
 # edit changes, so the second pass judges the first on its own extraction,
 # and changes nothing where no figure is over its limit (flow/eco_fix.tcl).
 eco-fix: eco
-	$(call stage,eco_fix,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_after.spef flow/eco_fix.tcl flow/eco_lib.tcl flow/eco_swaps.tcl flow/finish.tcl $(BACKEND_SHARED),$(STREAM_GDS),$(FLOW_DIR)/9_fix2.odb $(FLOW_DIR)/final.gds)
+	$(call stage,eco_fix,$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_after.spef flow/eco_fix.tcl flow/port_registers.tcl flow/eco_lib.tcl flow/eco_swaps.tcl flow/finish.tcl $(BACKEND_SHARED),$(STREAM_GDS),$(FLOW_DIR)/9_fix2.odb $(FLOW_DIR)/final.gds)
 
 FIX_DIR := $(abspath $(FLOW_DIR))
 

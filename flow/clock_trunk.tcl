@@ -187,6 +187,60 @@ proc sink_key {x y} {
 # Clock-gate clones
 # ----------------------------------------------------------------------------
 
+# A gate keeps its test enable on a branch of the scan_en tree near the
+# gate's first place, so the 64 clones of a stage down its column would all
+# hang on that branch: in run trunk 46 test-enable and scan-enable pins of
+# that kind stood over the 320 ps slew limit after the first ECO round.
+# Each gate and clone takes instead the scan-enable net of the nearest of
+# its own registers, another branch of the same tree, so that both carry
+# scan_en in every mode. A net counts as a branch only if buffers lead
+# from it back to the scan_en port, so that an enable tied off is never
+# taken.
+set scan_enable_port_net [[$trunk_block findBTerm scan_en] getNet]
+set scan_enable_branches [dict create]
+proc on_scan_enable_tree {net} {
+  global scan_enable_port_net scan_enable_branches
+  set start $net
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $scan_enable_branches [$net getName]]} {
+      return [dict get $scan_enable_branches [$net getName]]
+    }
+    if {$net eq $scan_enable_port_net} {
+      dict set scan_enable_branches [$start getName] 1
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict set scan_enable_branches [$start getName] 0
+  return 0
+}
+
+proc group_scan_enable {group x y fallback} {
+  set best $fallback
+  set best_distance ""
+  foreach sink $group {
+    lassign $sink iterm sink_x sink_y
+    set scan_enable [[$iterm getInst] findITerm SE]
+    if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
+      continue
+    }
+    if {![on_scan_enable_tree [$scan_enable getNet]]} {
+      continue
+    }
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [$scan_enable getNet]
+    }
+  }
+  return $best
+}
+set test_enable_moves 0
+
 # band_sinks: {band half} -> clock pins (ICG CLK or register CLK) to hang on
 # that band's branch buffer
 set band_sinks [dict create]
@@ -237,6 +291,9 @@ foreach gate $gates {
   }
   set enable      [[$gate findITerm ENA] getNet]
   set test_enable [[$gate findITerm SE] getNet]
+  if {![on_scan_enable_tree $test_enable]} {
+    utl::error FLW 328 "The test enable of [$gate getName] is not on the scan_en tree."
+  }
   set parts {}
   foreach key $keys {
     foreach group [trunk_split [dict get $groups $key] $clone_max_loads $clone_max_span] {
@@ -254,6 +311,12 @@ foreach gate $gates {
       incr part_index
       $gate swapMaster [trunk_master $master_name]
       trunk_place $gate $x $y
+      set group_enable [group_scan_enable $group $x $y $test_enable]
+      if {$group_enable ne $test_enable} {
+        [$gate findITerm SE] disconnect
+        [$gate findITerm SE] connect $group_enable
+        incr test_enable_moves
+      }
       if {$key ne "strip"} {
         dict set gate_band_keys [$gate getName] $key
       }
@@ -266,7 +329,11 @@ foreach gate $gates {
     set clone_net [odb::dbNet_create $trunk_block clknet_gate_$clone_count]
     $clone_net setSigType CLOCK
     [$clone findITerm ENA] connect $enable
-    [$clone findITerm SE] connect $test_enable
+    set group_enable [group_scan_enable $group $x $y $test_enable]
+    [$clone findITerm SE] connect $group_enable
+    if {$group_enable ne $test_enable} {
+      incr test_enable_moves
+    }
     [$clone findITerm GCLK] connect $clone_net
     foreach sink $group {
       set iterm [lindex $sink 0]
@@ -284,6 +351,7 @@ foreach gate $gates {
   incr gates_cloned
 }
 utl::info FLW 322 "$gates_cloned clock gates cloned into $clone_count clones by band, half and group."
+utl::info FLW 329 "$test_enable_moves gates and clones take the scan-enable net of one of their own registers."
 
 # ----------------------------------------------------------------------------
 # Loads of the clk port

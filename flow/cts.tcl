@@ -506,9 +506,196 @@ if {$merged > 0} {
 }
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
-# read again once the tree is final.
-read_sdc $project_root/constraints/func.sdc
+# read again once the tree is final and its wires are estimated.
 estimate_parasitics -placement
+read_sdc $project_root/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The specification holds every register on a port path of clk within
+# 30 ps of the mean arrival. One that lies more than port_target_ps from it
+# at SS or FF moves to the leaf net, within port_reach um of it, whose
+# registers lie nearest the mean, provided that they lie within
+# port_target_ps and at least port_gain_ps nearer than the register. The
+# target leaves room for routing and extraction, which moved single
+# registers by up to 10 ps against this estimate in run trunk. A gated
+# register moves only to a clone of its own gate, an ungated one only to
+# another ungated leaf, and no leaf takes more than port_leaf_loads
+# registers.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_target_ps  18.0
+set port_gain_ps     5.0
+set port_reach      20.0
+set port_leaf_loads 24
+
+# The kind of a leaf net: the enable net of its clock gate, "ungated" for
+# a buffer that drives registers only, or "" for any other net.
+proc leaf_kind {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[is_clock_gate $inst]} {
+    return "gate [[[$inst findITerm ENA] getNet] getName]"
+  }
+  if {![is_buffer $inst]} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[$load isBlock] || [is_buffer $load] || [is_clock_gate $load] || [$iterm getMTerm] ne [[$load getMaster] findMTerm CLK]} {
+      return ""
+    }
+  }
+  return ungated
+}
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set port_registers [port_register_names]
+set port_moves 0
+set port_unplaced 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set offsets [dict create]
+  dict for {name offset} [port_offsets] {
+    dict set offsets [db_name $name] $offset
+  }
+
+  # Leaf nets by kind: net, load count, mean offset, centre
+  set leaves [dict create]
+  set seen [dict create]
+  foreach name [dict keys $offsets] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set kind [leaf_kind $net]
+    if {$kind eq ""} {
+      continue
+    }
+    set values {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set load_name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [dict exists $offsets $load_name]} {
+        lappend values [dict get $offsets $load_name]
+        lassign [inst_center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $values] == 0} {
+      continue
+    }
+    set mean_offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict lappend leaves $kind [list $net [llength $values] $mean_offset \
+      [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+  }
+
+  # A register that no leaf can take early enough may hang one level up,
+  # on the net that drives an ungated leaf buffer, ahead of its leaf by the
+  # buffer's delay at SS.
+  set uppers {}
+  if {[dict exists $leaves ungated]} {
+    foreach leaf [dict get $leaves ungated] {
+      lassign $leaf net loads mean_offset leaf_x leaf_y
+      set buffer [[$net getFirstOutput] getInst]
+      set upper [[$buffer findITerm A] getNet]
+      set input_pin  [get_pins "[$buffer getName]/A"]
+      set output_pin [get_pins "[$buffer getName]/Y"]
+      set delay [expr {([get_property $output_pin arrival_max_rise] - [get_property $input_pin arrival_max_rise])}]
+      set upper_loads [llength [$upper getITerms]]
+      lappend uppers [list $upper $upper_loads [expr {$mean_offset - $delay}] $leaf_x $leaf_y]
+    }
+  }
+
+  set moved 0
+  set unplaced 0
+  dict for {name offset} $offsets {
+    if {abs($offset) <= $port_target_ps} {
+      continue
+    }
+    set sta_name [string map {\\[ [ \\] ]} $name]
+    if {![dict exists $port_registers $sta_name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set current [$clock_pin getNet]
+    set kind [leaf_kind $current]
+    lassign [inst_center $inst] x y
+    set best ""
+    set candidates {}
+    if {$kind ne "" && [dict exists $leaves $kind]} {
+      set candidates [dict get $leaves $kind]
+    }
+    if {$kind eq "ungated" && $offset > 0} {
+      lappend candidates {*}$uppers
+    }
+    if {[llength $candidates] > 0} {
+      foreach leaf $candidates {
+        lassign $leaf net loads mean_offset leaf_x leaf_y
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$net eq $current || $distance > $port_reach || $loads >= $port_leaf_loads
+            || abs($mean_offset) > $port_target_ps || abs($mean_offset) > abs($offset) - $port_gain_ps} {
+          continue
+        }
+        if {$best eq "" || abs($mean_offset) < abs([lindex $best 2])} {
+          set best $leaf
+        }
+      }
+    }
+    if {$best eq ""} {
+      incr unplaced
+      utl::warn FLW 311 [format "%s: %+.1f ps from the mean, no leaf of its kind (%s) within %.0f um nearer the mean." \
+        $name $offset [expr {$kind eq "" ? "none" : $kind}] $port_reach]
+      continue
+    }
+    lassign $best net loads mean_offset
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moved
+    utl::info FLW 310 [format "%s: %+.1f ps from the mean, moves from %s to %s (%d registers at %+.1f ps)." \
+      $name $offset [$current getName] [$net getName] $loads $mean_offset]
+
+    # The leaf's load count grows by one
+    set updated {}
+    foreach leaf [dict get $leaves $kind] {
+      if {[lindex $leaf 0] eq $net} {
+        lset leaf 1 [expr {[lindex $leaf 1] + 1}]
+      }
+      lappend updated $leaf
+    }
+    dict set leaves $kind $updated
+    set uppers [lmap leaf $uppers {
+      expr {[lindex $leaf 0] eq $net ? [lreplace $leaf 1 1 [expr {[lindex $leaf 1] + 1}]] : $leaf}
+    }]
+  }
+  incr port_moves $moved
+  set port_unplaced $unplaced
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  read_sdc $project_root/constraints/func.sdc
+}
+set offsets [port_offsets $port_registers]
+utl::info FLW 312 [format "%d port registers moved to other leaves, %d left over %.0f ps; worst port register %.1f ps from the mean." \
+  $port_moves $port_unplaced $port_target_ps [worst_offset $offsets]]
 
 set tree_report $reports_dir/5_cts_tree.rpt
 report_clock_latency -include_internal_latency > $tree_report

@@ -16,9 +16,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Height to width is 4:3 with west and east as the long edges.
-set die_width  167.70
-set die_height 223.60
+# Height to width is 4:3 with west and east as the long edges. The outline
+# holds the routed design at 54% (specification, section Outline): the die
+# is the smallest 4:3 die whose snapped core holds the cells, taps and SRAMs
+# of the routed layout at 54% or just above it.
+set die_width  165.60
+set die_height 220.80
 
 # Core edges snap to the row and track grid: rows start on a multiple of the
 # row height, and the top edge also lies on the M4 pitch so that the SRAM pins

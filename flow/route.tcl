@@ -57,7 +57,13 @@ global_route \
   -verbose
 write_db $flow_dir/6_1_grt.odb
 
+# Port budgets count from the register nearest the mean clk arrival, which
+# read_sdc finds on the arrivals of the moment, so the SDC is read again
+# once the wires are estimated. Read before them, the budgets counted from
+# unannotated arrivals, and the repair below inserted 2,375 hold buffers
+# against 1,025 with the budgets read after them (run budgets_trial).
 estimate_parasitics -global_routing
+read_sdc $project_root/constraints/func.sdc
 report_stage "after global route"
 
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
@@ -92,6 +98,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     -allow_congestion \
     -congestion_report_file $reports_dir/6_2_congestion_repair.rpt
   estimate_parasitics -global_routing
+  read_sdc $project_root/constraints/func.sdc
   report_stage "after repair at global route"
 }
 write_db $flow_dir/6_2_grt_repair.odb

@@ -6,12 +6,12 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set design_db [expr {[info exists ::env(OWN_DB)] ? $::env(OWN_DB) : "$flow_dir/final.odb"}]
 
-# The outline was fixed at RTL freeze from an estimate of the final cell
-# area, with the clock tree and hold buffers in. Two points either side is
-# the error allowed to that estimate. A larger miss means that the outline
-# must be derived again.
+# The outline is derived from the cell area of a routed layout, with the
+# clock tree and hold buffers in, so one point either side is left for the
+# cells that a later build adds or takes away. A larger miss means that the
+# outline must be derived again.
 set utilization_target    54.0
-set utilization_tolerance  2.0
+set utilization_tolerance  1.0
 
 if {![file exists $design_db]} {
   utl::error FLW 511 "No database $design_db."
@@ -76,15 +76,15 @@ puts [format "  %-22s %12s" "core area"        [format %.1f [um2 $core_area]]]
 puts [format "  %-22s %12s   %d cells" "standard cells" [format %.1f [um2 $cell_area]] $cell_count]
 puts [format "  %-22s %12s" "taps"             [format %.1f [um2 $tap_area]]]
 puts [format "  %-22s %12s" "macros"           [format %.1f [um2 $macro_area]]]
-puts [format "  %-22s %11.2f%%   target %.0f%% +/- %.0f points" utilization $utilization \
+puts [format "  %-22s %11.2f%%   target %.0f%% +/- %.0f point" utilization $utilization \
   $utilization_target $utilization_tolerance]
 
 if {$unplaced > 0} {
   utl::error FLW 512 "$unplaced instances are not placed."
 }
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  utl::error FLW 513 [format "Utilization %.2f%% lies outside %.0f%% +/- %.0f points." \
+  utl::error FLW 513 [format "Utilization %.2f%% lies outside %.0f%% +/- %.0f point." \
     $utilization $utilization_target $utilization_tolerance]
 }
-utl::info FLW 514 [format "Utilization %.2f%% within %.0f%% +/- %.0f points." \
+utl::info FLW 514 [format "Utilization %.2f%% within %.0f%% +/- %.0f point." \
   $utilization $utilization_target $utilization_tolerance]
