@@ -24,6 +24,7 @@ OWN_CHECKS := check-scan-shift check-reset-xprop check-utilization report-clocks
 .PHONY: own-checks own-checks-bad views signoff-full $(OWN_CHECKS)
 .PHONY: check-scan-shift-bad check-reset-xprop-bad check-utilization-bad
 .PHONY: report-clocks-bad check-vt-mix-bad check-clock-slew-bad
+.PHONY: report-sram-clocks report-sram-clocks-bad
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -85,6 +86,24 @@ check-clock-slew:
 	done; \
 	exit $$status
 
+# SRAM clock pins against the register mean, with the worst setup paths at
+# SS and hold paths at FF into and out of each SRAM. These are figures
+# only, but a missing input, SRAM or figure fails. The SPEF files are those
+# that sign-off extracted.
+OWN_SPEF_SLOW ?= $(SIGNOFF_FULL_OUT)/parasitics/SS.spef
+OWN_SPEF_FAST ?= $(SIGNOFF_FULL_OUT)/parasitics/FF.spef
+
+report-sram-clocks:
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	for run in slow:$(abspath $(OWN_SPEF_SLOW)) fast:$(abspath $(OWN_SPEF_FAST)); do \
+	  corner=$${run%%:*}; \
+	  OWN_DB=$(abspath $(OWN_DB)) OWN_CORNER=$$corner OWN_SPEF=$${run#*:} OWN_OUT=$(abspath $(OWN_DIR))/sram_clocks \
+	    $(OWN_RUN) scripts/report_sram_clocks.tcl > $(OWN_DIR)/sram_clocks_$$corner.log 2>&1 || status=1; \
+	  awk '/^SRAM clock pins/ { shown = 1 } shown || /^\[ERROR/' $(OWN_DIR)/sram_clocks_$$corner.log; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -93,7 +112,7 @@ check-clock-slew:
 
 own-checks-bad:
 	@failed=""; \
-	for target in $(addsuffix -bad,$(filter-out check-slices,$(OWN_CHECKS))); do \
+	for target in $(addsuffix -bad,$(filter-out check-slices,$(OWN_CHECKS)) report-sram-clocks); do \
 	  if $(MAKE) --no-print-directory $$target; then \
 	    echo "own-checks-bad: $$target caught"; \
 	  else \
@@ -157,6 +176,22 @@ check-clock-slew-bad:
 	  OWN_SDC=tests/cases/clock_slew_bad/func_limited.sdc OWN_OUT=$(abspath $(BAD_DIR))/clock_slew \
 	  $(OWN_RUN) scripts/check_clock_slew.tcl > $(BAD_DIR)/clock_slew.log 2>&1
 	grep 'FLW-0546' $(BAD_DIR)/clock_slew.log
+
+# The slow corner's SPEF missing, then the clock pin of tag_ram left off
+# the tree
+report-sram-clocks-bad:
+	@mkdir -p $(BAD_DIR)
+	! OWN_DB=$(abspath $(OWN_DB)) OWN_CORNER=slow OWN_SPEF=$(abspath $(BAD_DIR))/missing.spef \
+	  OWN_OUT=$(abspath $(BAD_DIR))/sram_clocks $(OWN_RUN) scripts/report_sram_clocks.tcl \
+	  > $(BAD_DIR)/sram_clocks_spef.log 2>&1
+	grep 'FLW-0572' $(BAD_DIR)/sram_clocks_spef.log
+	OWN_DB=$(abspath $(OWN_DB)) BAD_DB=$(abspath $(BAD_DIR))/sram_clocks.odb \
+	  $(OWN_RUN) tests/cases/sram_clocks_bad/make_bad.tcl > $(BAD_DIR)/sram_clocks_make.log 2>&1
+	! OWN_DB=$(abspath $(BAD_DIR))/sram_clocks.odb OWN_CORNER=slow OWN_SPEF=$(abspath $(OWN_SPEF_SLOW)) \
+	  OWN_OUT=$(abspath $(BAD_DIR))/sram_clocks $(OWN_RUN) scripts/report_sram_clocks.tcl \
+	  > $(BAD_DIR)/sram_clocks.log 2>&1
+	grep 'tag_ram.macro: no propagated clk arrival' $(BAD_DIR)/sram_clocks.log
+	grep 'FLW-0575' $(BAD_DIR)/sram_clocks.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views
