@@ -136,3 +136,10 @@ signoff_port_modes                3e4df0f  whole sign-off   +31.0   0        +5.
                                                                                                                registers 27.7 ps in both
                                                                                                                modes; own checks 7 of 7
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
+
+Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM
+paths of the final database of run port_modes, and builds no stage, so the
+columns above do not apply to it and it has no row. It places the five SRAM
+clock pins 31.1 to 59.6 ps after the register mean at SS and 9.9 to 23.4 ps
+at FF, with at least +44.7 ps of setup at SS and +5.2 ps of hold at FF on
+the SRAM paths (estimates, from the typical-only SRAM views).
