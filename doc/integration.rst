@@ -187,22 +187,110 @@ that the top grid feeds each M9 strap at points no more than 50 um apart.
 9 Hand-off views
 ================
 
-The views delivered with the block are listed in the following table. Figures
-in them that depend on the SRAMs are estimates, because the SRAM views are
-typical only.
+The views are written by ``make views`` from the final database into
+``build/views`` (``VIEWS_DIR``). The GDS and the netlist are copies of those
+that ``make eco-fix`` writes at the end of the flow, and the database that
+the other views are read from (``OWN_DB``, by default
+``build/flow/final.odb``) comes from the same target. Each Liberty view and
+each SPEF is written in a session with one corner loaded, because with both
+loaded every arc gets the slow corner's clock to output. The SDC and
+Liberty views give times in ps and capacitances in fF, as the ASAP7
+libraries do. The target fails when a view is missing or empty.
 
-======================  ======================================================
-View                    Content
-======================  ======================================================
-GDS                     layout of the block
-Abstract LEF            outline, pins and routing obstructions
-Netlist                 Verilog of the routed block, with scan
-SDC                     one file for each mode, func and shift
-Liberty                 timing models at SS and FF, for the ports only
-SPEF                    extracted parasitics, for flat timing
-Slice placement script  placement of the sample and plane registers in their
-                        bands
-======================  ======================================================
+The views are listed in the following table. The fourth column names the
+make targets that rebuild each view, in order.
+
+==================  ==============================  ============  =========  ==================================
+View                File                            Corner or     Targets    Rests on
+                                                    mode
+==================  ==============================  ============  =========  ==================================
+GDS                 menkar_zc.gds                   all           eco-fix,   kit cell layouts; the SRAM cells
+                                                                  views      are empty, because the fakeram
+                                                                             macros ship no layout; power grid
+                                                                             signed off for IR drop with the
+                                                                             SRAM power of the specification
+                                                                             (estimate)
+Abstract LEF        menkar_zc.lef                   all           views      outline, pins and obstructions of
+                                                                             the routed database
+Verilog netlist     menkar_zc.v                     all           eco-fix,   routed netlist with scan; the
+                                                                  views      SRAMs are fakeram_256x64 and
+                                                                             fakeram_256x128 instances, with
+                                                                             simulation models in tb/models
+SPEF, SS            spef/menkar_zc_slow.spef        SS            views      the kit's one set of extraction
+                                                                             rules
+SPEF, FF            spef/menkar_zc_fast.spef        FF            views      the same extraction as at SS
+SDC, func           sdc/menkar_zc_func.sdc          func          views      the committed constraints, which
+                                                                             source the signoff command's
+                                                                             sdc.tcl for the mean clock arrival
+SDC, shift          sdc/menkar_zc_shift.sdc         shift         views      as the func file
+SDC, func, routed   sdc/menkar_zc_func_routed.sdc   func, read    views      the SS SPEF; port delays
+                                                    at SS                    referenced to an inner register
+                                                                             clock pin; SRAM derate of 10%
+                                                                             (estimate)
+SDC, shift, routed  sdc/menkar_zc_shift_routed.sdc  shift, read   views      as the func file
+                                                    at SS
+Liberty, SS         lib/menkar_zc_slow.lib          SS, 0.63 V,   views      the func SDC without
+                                                    100 C, func              set_driving_cell, and the SS SPEF;
+                                                                             no power data
+Liberty, FF         lib/menkar_zc_fast.lib          FF, 0.77 V,   views      the func SDC without
+                                                    0 C, func                set_driving_cell, and the FF SPEF;
+                                                                             no power data
+Slice placement     slices.tcl                      placement     views      a copy of flow/slices.tcl, which
+script                                                                       runs from the project's checkout
+==================  ==============================  ============  =========  ==================================
+
+The SRAM views are typical only. The SDC derates their cell delays by 10%
+at every corner, which reaches the read delay (218 ps in the view, 239.8 ps
+at SS and 196.2 ps at FF) but not their setup and hold times, which the
+timer takes unchanged (50 ps, run sram_clocks). Every figure of a path into
+or out of an SRAM is therefore an estimate. No port path of the block
+crosses an SRAM (run sram_clocks), so the Liberty views do not rest on the
+SRAM views. They carry no power data. The power of the block and its IR
+drop (section 8) rest on the SRAM power that the specification states,
+3 mW for each ``fakeram_256x128`` and 2 mW for the ``fakeram_256x64``,
+which are estimates.
+
+ASAP7 has one set of extraction rules, so the two SPEF files hold the same
+extraction and differ only in the corner that reads them. The routed SDC
+files name inner register clock pins, so they serve a flat timing run with
+the netlist and the SPEF, while the Liberty views serve a run that treats
+the block as one cell. The netlist must be simulated with the SRAM models
+of the project, because the kit's fakeram model ORs each write into the
+stored word.
+
+The slice placement script places the sample and plane registers of each
+band and of the spine, and fixes them before the rest of the logic is
+placed. It sources ``flow/common.tcl`` beside it and needs ``FLOW_HOME``,
+so it is run from the project's checkout. ``make slices`` runs it in
+placement mode on ``build/flow/3_1_scan.odb``, and it writes
+``3_2_slices.odb`` and the band and spine boxes in ``slices.tsv``.
+``make check-slices SLICE_DB=DATABASE`` runs it in check mode (it sets
+``SLICE_CHECK_DB``) on that or any later database, and fails with
+FLW-0210 when a slice register, a clone or a resized cell lies outside its
+band or spine. The check reads the boxes from ``slices.tsv`` in
+``FLOW_DIR``, which ``make views`` does not copy. On the final database of
+run port_modes, all 15,292 slice registers lie inside their bands.
+
+The sizes of the views of run port_modes (commit 3e4df0f) are listed in the
+following table.
+
+==================================  ==========  ==================================
+File                                Size        Content
+==================================  ==========  ==================================
+menkar_zc.gds                       154.3 MB    167.70 x 223.60 um
+menkar_zc.lef                       4.6 MB      2,679 pins (2,677 signal pins, VDD
+                                                and VSS)
+menkar_zc.v                         10.5 MB     86,972 standard cells and 5 SRAMs
+spef/menkar_zc_slow.spef            161.7 MB    88,756 nets
+spef/menkar_zc_fast.spef            161.7 MB    88,756 nets
+sdc/menkar_zc_func.sdc              4.0 kB
+sdc/menkar_zc_shift.sdc             3.0 kB
+sdc/menkar_zc_func_routed.sdc       1.1 MB      5,350 port delays
+sdc/menkar_zc_shift_routed.sdc      1.1 MB
+lib/menkar_zc_slow.lib              2.3 MB      one cell, menkar_zc
+lib/menkar_zc_fast.lib              2.3 MB      one cell, menkar_zc
+slices.tcl                          20.3 kB
+==================================  ==========  ==================================
 
 10 Scan
 =======

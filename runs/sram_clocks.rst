@@ -106,6 +106,11 @@ figures, those of ``tag_ram`` and ``entry_ram_0`` equal it too. The others
 lie on endpoints whose worst path starts at another SRAM, so sign-off's
 data does not show them.
 
+In a session of the same kind at SS, ``report_checks`` found no path from
+an input port to an SRAM input, from an SRAM output to an output port, or
+from an input port through an SRAM (``No paths found.`` for each), so no
+port path of the block crosses an SRAM.
+
 3 Bad inputs
 ============
 
