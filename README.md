@@ -164,6 +164,7 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make signoff`         | every stage to GDS, the whole `signoff` run and `make own-checks` |
 | `make own-checks`      | scan shift, four-state reset, utilization, clocks, Vt mix, clock slew, slice bands |
 | `make views`           | hand-off views: GDS, abstract LEF, netlist, SPEF, SDC, Liberty at SS and FF |
+| `make report-sram-clocks` | SRAM clock pins against the register mean, and SRAM path slack, at SS and FF |
 | `make model`           | the Murphi models of the L2 link and the pipe (outside CI) |
 
 A stage runs again only when the content of its inputs changes. `THREADS`
