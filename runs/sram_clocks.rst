@@ -13,8 +13,9 @@ The clock-tree stage takes the five SRAM clock pins off the tree before it
 is built, and then hangs each on a buffer of its own (``clkbuf_sram_0`` to
 ``clkbuf_sram_4``), a copy of the leaf buffer of the nearest ungated
 register. Sign-off holds registers on port paths to the mean clock arrival,
-but not the SRAMs, so their place in the tree has not been measured
-before. Run sram_clocks measures it on the final database of run port_modes
+but not the SRAMs. Run sram_clocks measures where each SRAM clock pin lies
+against that mean, and the slack of the SRAM paths, on the final database
+of run port_modes
 (commit 3e4df0f), with the SPEF files that its sign-off extracted (run
 signoff_port_modes). It is ``make report-sram-clocks`` at commit 4ee1127,
 with ``FLOW_DIR`` and ``SIGNOFF_FULL_OUT`` naming the build and the sign-off
