@@ -31,8 +31,8 @@ Cache                  2 ways of 256 sets, 512 tiles
 Memories               one fakeram_256x64, four fakeram_256x128
 Cells                  76,378 synthesized (synth_first), 91,398 routed
                        (signoff_route)
-Core                   165.456 x 221.400 um, sized for 54% utilization
-                       (floorplan_outline)
+Core                   163.404 x 217.080 um, sized for 54% utilization
+                       of the routed layout (section 8.1)
 Modes                  func, shift
 =====================  =======================================================
 
@@ -476,45 +476,68 @@ behind OUT), which is 13,056 flops. Coverage, addresses, planes, entries,
 match results, the register file and the L2 link add the rest, and the first
 synthesis has 16,557 flops.
 
-The outline as built is derived from the first synthesis (run
-floorplan_outline) in the following table. Every cell that is added after
-synthesis is counted.
+The first outline as built was derived from the first synthesis (run
+floorplan_outline), with every cell that is added after synthesis
+estimated: a die of 167.70 x 223.60 um and a core of 165.456 x 221.400 um
+(36,632 um2) at a predicted 53.6%. The routed layout on it came out at
+52.66% (run signoff_port_modes), because the clock tree and the hold
+buffers took less than the estimate.
+
+The outline as built is derived again from the areas of that routed
+layout, with the clock tree, the hold buffers and every repair in, as
+listed in the following table.
 
 =====================================================  ==========
 Item                                                   Area (um2)
 =====================================================  ==========
-Standard cells of the first synthesis                  10,242
-Scan swap, 16,557 x (0.3645 - 0.2916)                  1,207
-Repair and clock tree, 10% of 11,449                   1,145
-Hold buffers, about 4,570 on flop paths and 3,130 on   561
-SRAM inputs, BUFx2 at 0.0729 (estimate)
-Taps and end caps, 5,301 x 0.0292                      155
-Standard cells in all                                  13,310
+Standard cells, routed (run signoff_port_modes)        12,815
+Taps and end caps                                      155
 SRAM macros                                            6,320
-Cells and macros                                       19,630
+Cells, taps and macros                                 19,290
+Core at 54%                                            35,723
 =====================================================  ==========
 
-At 54%, 19,630 um2 needs 36,352 um2 of core, or 165.1 x 220.2 um at 4:3. The
-die is 167.70 x 223.60 um, exactly 4:3. The core edges lie on a 0.108 um grid
-across and a 2.16 um grid up, which gives a core of 165.456 x 221.400 um
-(36,632 um2) at a predicted 53.6%. The plan's core of 150 x 200 um grew to
-165.5 x 221.4 um because of the flop count and the inverters behind the
-flops. The plan and the build are compared in the following table.
+The core edges lie on a 0.108 um grid across, from x = 1.08 um, and the
+top edge on a 2.16 um grid up, with the bottom edge at y = 1.08 um, so
+that the rows and the SRAM pins along the top edge land on the grid.
+Every die from 219.24 um to just under 221.40 um tall therefore gives a
+core 217.080 um tall. A taller core needs a die at least 221.40 um tall
+and, at 4:3, 166.05 um wide, or 36,763 um2, which is more than the
+36,600 um2 that the specification allows the die. At 217.080 um, the
+35,723 um2 of core would need 164.56 um across, and a die that wide is
+222.3 um tall at 4:3, again outside that limit. The core is therefore the
+widest that a 4:3 die under 36,600 um2 gives, 163.404 um, from a die of
+165.60 x 220.80 um (36,564 um2). That core of 35,472 um2 holds the routed
+areas at 54.4%.
+
+The plan and the build are compared in the following table.
 
 ===================================  ==============  ========================
 Figure                               Plan            As built
 ===================================  ==============  ========================
-Die                                                  167.70 x 223.60 um
-Core                                 150 x 200 um    165.456 x 221.400 um
-Core area                            30,000 um2      36,632 um2
-Cells and macros                     15,320 um2      19,630 um2 (estimate)
-Utilization, predicted               51%             53.6%
-Utilization, placed with scan and                    50.0% (place_first)
-repair
-Utilization with the tree and hold                   54.0% (place_first)
-allowance of 4 points
-Utilization, routed                                  53.7% (signoff_leaf)
+Die                                                  165.60 x 220.80 um
+Die area                                             36,564 um2
+Core                                 150 x 200 um    163.404 x 217.080 um
+Core area                            30,000 um2      35,472 um2
+Cells and macros                     15,320 um2      19,290 um2
+                                                     (signoff_port_modes)
+Utilization, predicted               51%             54.4%
+Utilization, routed                                  see the README
 ===================================  ==============  ========================
+
+The smaller outline moves the parts of the floorplan that are derived
+from it, as listed in the following table. The SRAMs keep their x
+positions, so the strip's west end and widths do not change.
+
+===================================  ====================  ===================
+Figure                               167.70 x 223.60 um    165.60 x 220.80 um
+===================================  ====================  ===================
+North core edge, SRAM tops           222.48 um             218.16 um
+South edge of the strip              138.48 um             134.16 um
+North edge of the bands              136.48 um             132.16 um
+Band height                          4.231 um (15.7 rows)  4.096 um (15.2 rows)
+East of the strip                    36.496 um             34.444 um
+===================================  ====================  ===================
 
 8.2 SRAM strip
 --------------
@@ -536,7 +559,7 @@ L2 link and output control          remainder   beside the l2\_ pins
 ==================================  ==========  ==============================
 
 The macros are placed as listed in the following table (run
-floorplan_outline). Each is flush with the north core edge at y = 222.48 um
+outline_54). Each is flush with the north core edge at y = 218.16 um
 and has a 2 um halo. The fakeram pins lie on the west side of the master, so
 MY turns them east.
 
@@ -551,7 +574,7 @@ entry_ram_2   MY           85.80        1.08 um gap, blocked
 entry_ram_3   R0           113.32       10.8 um pin channel
 ============  ===========  ===========  =====================================
 
-The strip ends at x = 130.04 um and leaves 36.5 um for the L2 link and output
+The strip ends at x = 130.04 um and leaves 34.4 um for the L2 link and output
 control on the east. It is 84 um tall.
 
 8.3 Sample bands and spine
@@ -559,8 +582,8 @@ control on the east. It is 84 um tall.
 
 South of the strip, 32 sample bands fill the full width, one for each sample
 position of a half, ordered north to south as the pins. They fill the core
-from the south halo of the strip at y = 136.48 um down to the south core edge
-at y = 1.08 um, so each band is 4.231 um tall (about 15.7 rows of 0.27 um).
+from the south halo of the strip at y = 132.16 um down to the south core edge
+at y = 1.08 um, so each band is 4.096 um tall (about 15.2 rows of 0.27 um).
 
 In each band the sample's registers are placed by the slice placement script
 as bit-sliced rows, stage by stage from west to east, and fixed before the
@@ -585,20 +608,20 @@ and east pins, ``out_select`` included, lie beside the strip. The west and
 east pins use M4 and the north pins M5. Each group is spread evenly over its
 part of the edge on the 0.048 um track grid, at two tracks (0.096 um) or
 more. The pins as built are listed in the following table (run
-floorplan_outline).
+outline_54).
 
 ==========================  =====  =============  ==========  ===============
 Edge part                   Pins   Length         Pitch       Share of the
                                                               two-track slots
 ==========================  =====  =============  ==========  ===============
-West, each band             25     4.231 um       0.144 um    67%
+West, each band             25     4.096 um       0.144 um    67%
 West, beside the strip      32     86.0 um        2.64 um     4%
-East, each band             27     4.231 um       0.144 um    67%
+East, each band             27     4.096 um       0.144 um    67%
 East, beside the strip      813    86.0 um        0.096 um    100%
 North, register port        100    21.6 um        0.192 um    50%
 North, clk, rst_n,          4      1.08 um        0.240 um    40%
 scan_en, scan_mode
-North, scan chains          64     36.5 um        0.528 um    18%
+North, scan chains          64     34.4 um        0.528 um    18%
 ==========================  =====  =============  ==========  ===============
 
 The west edge carries 832 pins, the east edge 1,677 and the north edge 168.
