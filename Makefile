@@ -54,12 +54,20 @@ endef
 # Tests
 # ----------------------------------------------------------------------------
 
-.PHONY: help test
+.PHONY: help test bench-bad register-port
 help:
-	@echo "make test | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
+	@echo "make test | bench-bad | register-port | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
+
+# Testbench runs on copies of the RTL with one fault patched in each
+bench-bad:
+	tests/cases/bench_bad/run.sh
+
+# Flush written against a register-file reset, with two writes outstanding
+register-port:
+	tests/register_port/run.sh
 
 # ----------------------------------------------------------------------------
 # Synthesis

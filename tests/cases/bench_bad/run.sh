@@ -1,0 +1,60 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : testbench runs on patched copies of the RTL
+# ============================================================================
+#
+# Usage: tests/cases/bench_bad/run.sh [name ...], from any folder. Each
+# patch names its runs on a "Run:" line and the failure it must cause on an
+# "Expect:" line (an extended regular expression).
+
+set -eu
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+CASES=$ROOT/tests/cases/bench_bad
+OUT=${OUT:-$ROOT/build/bench_bad}
+
+if [ $# -eq 0 ]; then
+  set -- $(cd "$CASES" && ls *.patch | sed 's/\.patch$//')
+fi
+
+missed=""
+for name in "$@"; do
+  copy=$OUT/$name
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$ROOT/design.json" "$ROOT/rtl" "$ROOT/tb" "$copy/"
+  patch -s -d "$copy" -p1 < "$CASES/$name.patch"
+
+  # The behavioural clock gate stands in for the kit's ICG cell
+  rtl=$(cd "$copy" && python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/clock_gate.sv"))')
+  (cd "$copy" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+    --x-initial unique --x-assign unique --top-module menkar_zc_tb --Mdir obj -o bench \
+    "$ROOT/tests/pipe/clock_gate.sv" tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+    $rtl tb/menkar_zc_ref.sv tb/menkar_zc_tb.sv > build.log 2>&1) || { tail -20 "$copy/build.log"; exit 1; }
+
+  expect=$(sed -n 's/^Expect: //p' "$CASES/$name.patch")
+  caught=0
+  index=0
+  sed -n 's/^Run: //p' "$CASES/$name.patch" > "$copy/runs.txt"
+  while read -r arguments; do
+    index=$((index + 1))
+    (cd "$ROOT" && "$copy/obj/bench" $arguments +period_ns=0.909) > "$copy/run_$index.log" 2>&1 || true
+    echo "$name: $arguments: $(grep -h '^BENCH' "$copy/run_$index.log" | tail -n 1)"
+    lines=$(grep -E "^BENCH FAIL edge [0-9]+: ($expect)" "$copy/run_$index.log" || true)
+    if [ -n "$lines" ]; then
+      echo "$lines" | head -n 2
+      caught=1
+    fi
+  done < "$copy/runs.txt"
+  if [ $caught -eq 1 ]; then
+    echo "$name: caught"
+  else
+    echo "$name: NOT CAUGHT"
+    missed="$missed $name"
+  fi
+done
+
+if [ -n "$missed" ]; then
+  echo "bench bad: missed:$missed"
+  exit 1
+fi
+echo "bench bad: every patch caught"
