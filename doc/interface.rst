@@ -160,11 +160,12 @@ Offset   Name                Type  Reset      Fields
                                               pending
 =======  ==================  ====  =========  =================================
 
-STATUS.flush busy reads 1 from the first read accepted after the write
-response of a flush until the flush has evicted every dirty entry and
-invalidated every tag. A flush written while one is in progress is merged
-into it. A flush written while a miss is served starts after the fill has been
-installed. STATUS.miss pending is 1 while a miss is being served.
+STATUS.flush busy reads 1 from the first read accepted after the write response
+of a flush until the flush has evicted every dirty entry and invalidated every
+tag. A flush that a core reset drops or abandons (section 9) reads 0 once the
+reset has acted. A flush written while one is in progress is merged into it. A
+flush written while a miss is served starts after the fill has been installed.
+STATUS.miss pending is 1 while a miss is being served.
 
 4 Entry format
 ==============
@@ -356,14 +357,15 @@ repeated, so a tile held across a flush misses and is fetched again.
 reset. Its minimum length is 4 cycles of ``clk``. A core reset discards every
 tile in the block without a result, drops every cache entry without an evict,
 restores the 2 credits and the slot phase, and then invalidates the 256 tag
-words, during which ``in_ready`` stays low. ``in_ready`` is high at an H0 edge
-at most 300 cycles after ``rst_n`` rises. ``in_ready``, ``out_valid`` and
-``l2_req_valid`` are low from the third edge after ``rst_n`` falls until the
-end of the tag invalidation, the first tile and the first request after the
-reset. ``l2_req_credit`` and ``l2_fill_valid`` are ignored from that edge
-until the tag invalidation ends. A flush in progress is abandoned and STATUS
-flush busy reads 0 once the core reset has acted. The register file keeps its
-contents.
+words, during which ``in_ready`` stays low. ``in_ready`` is low at every edge
+up to the 256th after ``rst_n`` rises, and high at an H0 edge at most 300
+cycles after it, unless a flush is served after the reset (section 9).
+``in_ready``, ``out_valid`` and ``l2_req_valid`` are low from the third edge
+after ``rst_n`` falls until the end of the tag invalidation, the first tile and
+the first request after the reset. ``l2_req_credit`` and ``l2_fill_valid`` are
+ignored from that edge until the tag invalidation ends. A flush in progress is
+abandoned and STATUS flush busy reads 0 once the core reset has acted. The
+register file keeps its contents.
 
 8.2 Register-file reset
 -----------------------
@@ -396,21 +398,43 @@ after it rises. Its minimum length is unchanged.
 The following table gives the outcome wherever requests meet on one address or
 resource.
 
-===============================================  ===========================================
-Case                                             Outcome
-===============================================  ===========================================
-Same-address tiles at any distance               as if processed one at a time in order
-Miss while older tiles of the set are in flight  served after they leave; results in order
-Fill or evict against traffic                    none: the west link is held during a miss
-Flush against traffic                            pipe empties first; held tiles refetched
-Flush between the halves of a tile               the tile is held, refetched after the flush
-Register write against a tile in flight          the tile uses the old or the new value of
-                                                 each register, the same for both halves;
-                                                 the order is free
-Register write completed before a tile's H0      the tile uses the new value
+=================================================  ============================================
+Case                                               Outcome
+=================================================  ============================================
+Same-address tiles at any distance                 as if processed one at a time in order
+Miss while older tiles of the set are in flight    served after they leave; results in order
+Fill or evict against traffic                      none: the west link is held during a miss
+Flush against traffic                              pipe empties first; held tiles refetched
+Flush between the halves of a tile                 the tile is held, refetched after the flush
+Register write against a tile in flight            the tile uses the old or the new value of
+                                                   each register, the same for both halves;
+                                                   the order is free
+Register write completed before a tile's H0        the tile uses the new value
 is accepted
-Core reset in mid-traffic                        tiles in flight lost, entries dropped
-Register-file reset in mid-traffic               tiles use old or reset values, as for a
-                                                 register write
-Fill with a wrong address                        dropped
-===============================================  ===========================================
+Read and write of one register (CLEAR_VALUE[n]     the read returns the value before the write,
+or MODE), the read's address taken at the same     which takes effect at the next edge with
+``axi_clk`` edge as the write's address and data   its response
+Read and write of one register, the read's         the value before the write
+address taken after the write's address and data
+but before ``axi_bvalid`` is high
+Read of a register whose write response is         the written value, since the write took
+pending (``axi_bvalid`` high, not yet taken)       effect at the edge that raised ``axi_bvalid``
+Core reset in mid-traffic                          tiles in flight lost, entries dropped
+CONTROL flush written while ``rst_n`` is low       the write completes with OKAY and the flush
+                                                   is dropped, since the reset drops every
+                                                   entry without an evict. STATUS.flush busy
+                                                   reads 0.
+CONTROL flush whose response is raised near a      dropped when raised from the second ``clk``
+core reset                                         edge at which ``rst_n`` is low to the first
+                                                   at which it is high again, abandoned when
+                                                   the reset acts if raised earlier, and
+                                                   served after the tag invalidation if raised
+                                                   later, with ``in_ready`` low until it ends
+Register-file reset in mid-traffic                 tiles use old or reset values, as for a
+                                                   register write
+CONTROL flush whose address and data were taken    served, with or without its response
+before a register-file reset
+Register access during a core reset or in the      served as at any other time, since the
+first ``axi_clk`` cycle after it                   register file keeps running
+Fill with a wrong address                          dropped
+=================================================  ============================================

@@ -1078,13 +1078,17 @@ test=flush          flushes with the link idle, against traffic, between the
                     halves of a tile and while a miss is served
 test=gaps           gaps on the west link between halves and between tiles
 test=core_reset     core reset in mid-traffic, in mid-miss with the stale fill
-                    after it, between the halves of a tile and during misses
+                    after it, between the halves of a tile and during misses,
+                    and an access on every port in the first cycle after it
 test=axi_reset      register-file reset in mid-traffic, during a write, with
-                    MODE changed and with a flush in progress
+                    MODE changed and with a flush in progress, and accesses in
+                    the first cycle after it
 test=min_reset      both resets at their minimum length, alone and together,
-                    in each phase of a transfer between the clocks
+                    in each phase of a transfer between the clocks, and swept
+                    across the flush request
 test=registers      reset values, byte strobes, unmapped addresses, write
-                    order, register writes against tiles in flight
+                    order, reads that meet a write on one register, register
+                    writes against tiles in flight
 test=fit            each fitting rule, each residue of the gradients of plane
                     B, anchors and predictions out of range, stored states
 test=random         random traffic, opcodes, coverage and register writes

@@ -21,11 +21,13 @@ match one of them.
 
 The testbench drives every port. Its L2 end is reset with ``rst_n``, returns
 each fill from its own copy of the entries and returns credits after a random
-delay. Idle buses, the ignored fields of H1 and the data of idle L2 and AXI4
-channels carry random values, so that the RTL cannot depend on them.
-``axi_clk`` toggles at every rising edge of ``clk``, which gives exactly twice
-the period with coinciding edges. Every variable of the testbench is set at
-start, because the gate-level runs also start it from random values.
+delay. Its AXI4-Lite master is reset with ``axi_rst_n`` and drives its valid
+and ready signals low while that reset is low. It runs one transfer at a
+time, and a second reader can issue a read beside a write, so that a read and
+a write meet on one register. Idle buses, the ignored fields of H1 and the
+data of idle L2 and AXI4 channels carry random values, so that the RTL cannot
+depend on them. ``axi_clk`` toggles at every rising edge of ``clk``, which
+gives exactly twice the period with coinciding edges.
 
 Each run is selected by ``+test=`` and ``+seed=``, builds its cases from the
 seed and prints ``BENCH PASS`` as its last line only when no check failed.
@@ -34,8 +36,19 @@ the Menkar-ZC testbench cases, sections 2 to 4. The latency of every tile is
 measured as the Menkar-ZC interface, section 6.3, defines it, and must be at
 most 13 cycles in every run.
 
+The runs on the RTL (bench, coverage and mutants of the sign-off command)
+start from a state of zeros, since Verilator is not asked for random
+initial values there. The gate-level runs of the sign-off command repeat
+every run on the synthesized and on the final netlist, from three random
+start states and from all ones, with the memories and the testbench's own
+uninitialised variables filled the same way. Every variable of the testbench
+is therefore set at start.
+
 2 Runs
 ======
+
+2.1 Contents
+------------
 
 The 12 runs of the design description are listed in the following table
 with what each covers.
@@ -48,29 +61,45 @@ workload           sustained hits at full rate with every tile kind, the tile
                    dirty victims
 forward            same-address tiles 1 to 6 slots apart, chains of one
                    address, the pattern A, B, C, D, A, idle slots
-miss               victim order, held tiles whose entry a fill evicts, credits
-                   held back, slow fills, fills with a wrong address or none
-                   outstanding
+miss               victim order, held tiles whose entry a fill evicts,
+                   credits held back, slow fills, fills with a wrong address
+                   or none outstanding
 flush              flushes idle, against traffic, between the halves of a
                    tile and during a miss
 gaps               every pair of gaps of 0 to 5 cycles before H0 and H1
-core_reset         core reset in mid-traffic, mid-miss with a stale fill,
-                   between the halves of a tile, with stray credits, during a
-                   flush
-axi_reset          register-file reset in mid-traffic, during a held write
-                   response, with MODE at 0, with a flush in progress
-min_reset          both resets at 4 cycles, alone, in each phase of a transfer
-                   and overlapping, and a core reset in scan capture mode
+core_reset         starts with the core reset alone at 4 cycles and then the
+                   register-file reset alone at 4 cycles; core reset in
+                   mid-traffic, mid-miss with a stale fill, between the
+                   halves of a tile, with stray credits, during a flush; an
+                   H0, a credit and a fill at the first edge after the reset,
+                   and a read, a write and a flush at the first ``axi_clk``
+                   edge after it
+axi_reset          starts with the register-file reset alone and then the
+                   core reset alone, both at 4 cycles; register-file reset in
+                   mid-traffic, during a held write response, with MODE at 0,
+                   with a flush in progress; a read, a write and a flush at
+                   the first ``axi_clk`` edge after the reset
+min_reset          starts with both resets together at 4 cycles; a core reset
+                   starting at each of six ``clk`` edges of a write and of a
+                   read, a register-file reset in each phase of a transfer,
+                   both resets overlapping at four offsets; each reset and
+                   both swept over 9 ``clk`` edges across the flush request;
+                   a core reset in scan capture mode
 registers          reset values, strobes, unmapped addresses, handshake order,
-                   register writes against tiles in flight, every MODE
+                   a read meeting a write on each of the 17 registers that
+                   can be read and written, register writes against tiles in
+                   flight, every MODE
 fit                every fitting rule and range limit, every residue of plane
                    B, stored states of every kind, clears of every index
 random (seed 1,    a seeded mix of all of the above
 seed 2)
 =================  ===========================================================
 
-All 12 runs pass at commit 9bcd040 (run bench_first). Their counts are listed
-in the following table.
+2.2 Counts
+----------
+
+All 12 runs pass at commit f0615d0 (run bench_resets). Their counts are
+listed in the following table.
 
 ===================  ======  =======  ======  ========  =======  ======
 Run                  Tiles   Results  Evicts  Fill      Flushes  Cycles
@@ -81,80 +110,132 @@ forward              392     392      12      12        1        2,432
 miss                 83      83       22      68        0        2,516
 flush                137     137      69      86        5        6,998
 gaps                 218     218      32      32        1        3,124
-core_reset           189     177      9       105       1        5,447
-axi_reset            334     334      14      24        1        2,916
-min_reset            174     165      0       43        0        3,603
-registers            351     351      1       11        0        2,446
+core_reset           228     216      9       131       2        7,897
+axi_reset            384     384      28      37        2        4,391
+min_reset            356     347      36      186       22       22,167
+registers            351     351      1       11        0        4,118
 fit                  204     204      3       34        0        1,618
 random, seed 1       322     321      32      34        1        3,498
 random, seed 2       271     270      60      79        2        5,984
 ===================  ======  =======  ======  ========  =======  ======
 
-Tiles that the core resets discard give no result, which is why three runs
-have fewer results than tiles. The workload run measures a tile interval of
-2.000 cycles over its window of hits, and the worst latency of every run is
-13 cycles, against the locked goals of 2 and 13.
+Tiles that the core resets discard give no result, which is why four runs
+have fewer results than tiles. Five of the 22 flushes of min_reset are
+written during a core reset and dropped. The workload run measures a tile
+interval of 2.000 cycles over its window of hits, and the worst latency of
+every run is 13 cycles, against the locked goals of 2 and 13.
+
+2.3 Resets and meetings on the register port
+--------------------------------------------
+
+The reset cases and the requests that meet on one register are mapped to the
+run and case that cover them in the following table. Each case was also run
+on a copy of the RTL with a fault patched in, and the column on the right
+names the patch of the testbench cases (``tests/cases/bench_bad``) whose run
+failed in that case. The gate-level runs of a whole sign-off repeat every
+row from three random start states and from all ones.
+
+===============================  ===============  ============================  ====================
+Case                             Run              Case in the run               Seen to fail with
+===============================  ===============  ============================  ====================
+Read with the write's address    registers        a read meeting a write,       read_bypass
+and data at one ``axi_clk``                       read offset 0, 17 registers
+edge
+Read after the write's address   registers        read offset 1, address or     early_update
+and data, before its response                     data late by 2 or 3 cycles
+Read while the write response    registers        read offsets 2 to 5           late_update
+is pending
+CONTROL flush written during a   min_reset        ``rst_n`` sweep, shifts -2    held_acknowledge
+core reset                                        to 2 (flush dropped)
+``rst_n`` alone in mid-traffic   core_reset       mid-traffic, mid-miss,        existing case; no new
+                                                  between halves, during a      patch
+                                                  flush
+``axi_rst_n`` alone in           axi_reset        mid-traffic, held write       existing case; no new
+mid-traffic                                       response, flush in progress   patch
+H0 at the first edge after       core_reset       first cycle on every port     sweep_lookup (the
+``rst_n`` rises                                                                 check, at the run's
+                                                                                first reset)
+Credit at that edge              core_reset       first cycle on every port     early_credit
+Fill at that edge                core_reset       first cycle on every port     held_fill
+Read, write and flush at the     core_reset       first cycle on every port     sweep_drops_flush
+first ``axi_clk`` edge after
+``rst_n`` rises
+Write and flush at the first     axi_reset        first ``axi_clk`` edge        late_write_ready,
+``axi_clk`` edge after                            after the reset               stretched_mask
+``axi_rst_n`` rises
+Both resets at 4 cycles,         min_reset        start of the run              lost_flush_reset
+together                                                                        (random start)
+Core reset alone at 4 cycles,    core_reset       start of the run              lost_flush_reset
+then the register-file reset                                                    (random start)
+Register-file reset alone at     axi_reset        start of the run              lost_flush_reset
+4 cycles, then the core reset                                                   (random start)
+``rst_n`` swept over the flush   min_reset        ``rst_n`` sweep, 9 shifts     held_acknowledge,
+request                                                                         sweep_drops_flush
+``axi_rst_n`` swept over the     min_reset        ``axi_rst_n`` sweep, 9        port_mask,
+flush request                                     shifts                        stretched_mask
+Both swept over the flush        min_reset        both resets, 9 shifts         sweep_drops_flush
+request
+===============================  ===============  ============================  ====================
+
+The shifts of the sweeps place the edge that raises the flush's write
+response from 2 ``clk`` edges before the fall of the reset to 6 edges after
+it, so that the request's ``axi_clk`` cycle and the ``clk`` edge that takes
+it each meet the fall, the held reset and the rise. The RTL runs of the
+sign-off command start from zeros. All 12 runs were also run on the RTL from
+all ones and from three random start states (Verilator's random initial
+values, seeds 1 to 3), and all 48 pass (run bench_random_start). The patch
+lost_flush_reset was caught that way, and not by a run of the sign-off
+command.
 
 3 Coverage
 ==========
 
-Coverage was measured on the RTL at commit 687622b (run bench_first). The
-results are listed in the following table.
+Coverage of the RTL is measured by the sign-off command over all 12 runs.
+The results are listed in the following table.
 
-============  =======  ============  ==========================================
-Measure       Bar      Result        Not reached
-============  =======  ============  ==========================================
-Lines         90%      99.5%         the default arm of the miss engine state
-                       (440 of 442)  machine, which no state code reaches
-Branches      90%      99.0%         the default arm above, and the scan-mode
-                       (200 of 202)  arm of the reset synchronizer
-============  =======  ============  ==========================================
-
-The scan-mode arm is taken by the core reset in scan capture mode that the
-min_reset run gained at commit 9bcd040. Coverage has not been measured again
-since.
+============  =======  ====================  ====================  ==================================
+Measure       Bar      signoff_port_modes    bench_resets          Not reached
+                       (commit 3e4df0f)      (commit f0615d0)
+============  =======  ====================  ====================  ==================================
+Lines         90%      99.6% (446 of 448)    99.6% (446 of 448)    the default arm of the miss engine
+                                                                   state machine, which no state code
+                                                                   reaches
+Branches      90%      99.5% (201 of 202)    99.5% (201 of 202)    the same arm
+============  =======  ====================  ====================  ==================================
 
 4 Mutants
 =========
 
 The mutant draws of the sign-off command are caught as listed in the following
-table. Three mutants of the draw over all modules were set aside by rule and
-redrawn, because each changes only idle RAM pins, unused reads, the order of
-words or scan mode. One control mutant was proved to change no output and was
-replaced.
+table. Two mutants of the draw over all modules are set aside by rule and
+redrawn, because one changes only a read that no output uses and the other
+inverts one address bit of the tag RAM at every access. One control mutant is
+proved to change no output and is replaced.
 
-====================  ========  ===============  ===============
-Draw                  Bar       Commit 687622b   Commit 9bcd040
-====================  ========  ===============  ===============
-All modules           26 of 30  29 of 30         29 of 30
-Control logic         14 of 20  17 of 20         18 of 20
-====================  ========  ===============  ===============
+====================  ========  ====================  ====================
+Draw                  Bar       signoff_port_modes    bench_resets
+                                (commit 3e4df0f)      (commit f0615d0)
+====================  ========  ====================  ====================
+All modules           26 of 30  30 of 30              30 of 30
+Control logic         14 of 20  18 of 20              18 of 20
+====================  ========  ====================  ====================
 
-The survivors are weaknesses of the testbench, or changes that no output can
-show. They are listed in the following table.
+The two survivors are listed in the following table.
 
-==========================  ====================  ============================
-Mutant                      Commit 9bcd040        Reason
-==========================  ====================  ============================
-``engine.entry_read``       survives              only adds a read of the
-stuck at 1 in the entry                           other way's RAM, which no
-RAM enable                                        output uses
-(``rtl/menkar_zc.sv:317``)
-reset lost on               survives              the valid chain shifts in
-``pipe.gather_valid_q``                           zeros from the stages that
-and ``pipe.mrg_valid_q``                          are reset, and every allowed
-(``rtl/tile_pipe.sv:94``)                         reset lasts at least 4
-                                                  cycles, so no allowed reset
-                                                  shows the loss
-``reset_n`` stuck at 1 in   caught by min_reset   the testbench held
-the scan bypass of the                            ``scan_mode`` low until the
-core reset synchronizer                           scan-mode reset case was
-(``rtl/reset_sync.sv:21``)                        added
-==========================  ====================  ============================
+==========================  ===================================================
+Mutant                      Reason
+==========================  ===================================================
+reset lost on               the valid chain shifts in zeros from the stages
+``pipe.gather_valid_q``     that are reset, and every allowed reset lasts at
+(``rtl/tile_pipe.sv:94``)   least 4 cycles, so no allowed reset shows the loss
+reset lost on               the same
+``pipe.mrg_valid_q``
+(``rtl/tile_pipe.sv:94``)
+==========================  ===================================================
 
-Neither survivor left can be caught at the ports. The first changes no
-output, and the second shows only after a reset shorter than the
-specification allows.
+Neither can be caught at the ports. The chain refills with zeros during any
+allowed reset, whatever the start state, so the random starts do not show
+them either.
 
 5 Other checks
 ==============
@@ -164,26 +245,47 @@ rule of the Menkar-ZC protocol models, section 6, reproduces its
 counterexample when it is turned off (M-5 only together with M-6). Their
 findings are summarized in the Menkar-ZC specification, section 14.3.
 
-Two scripts of the project simulate the design. The scan shift simulation
-passes all 32 chains of the placed netlist (run place_first), with 128 bits
-compared on each. The four-state reset simulation of the RTL does not run,
-because Icarus does not elaborate the RTL (``lookup_valid`` is used in
-``rtl/ingress.sv`` before its declaration). It counts as a failed check until
-the RTL elaborates in Icarus.
+The whole sign-off of run signoff_port_modes (commit 3e4df0f) passed the
+gate-level runs of every testbench run on the synthesized and final
+netlists, equivalence, and the clock-domain crossings. Its power estimate
+from the activity of the workload run is 57.3 mW. Run signoff_trunk, on the
+same clock tree before the port-register steps, gave the clock network
+8.2 mW of 57.2 mW.
+
+The project's own checks passed on the final database of run port_modes
+(commit 3e4df0f). The scan shift simulation passes all 32 chains with 128
+bits compared on each. The four-state reset simulation
+(``scripts/reset_xprop.sh``) leaves no control output unknown over 320
+cycles of ``clk`` after both resets at their minimum length, from an unknown
+start and from two random ones.
+
+The 12 patches of the testbench cases (``tests/cases/bench_bad``) are applied
+to copies of the RTL by their own script (``make bench-bad``), outside CI.
+Every patch made its runs fail on the line that it names (run bench_bad).
+The failing lines are listed in the Menkar-ZC testbench cases, section 5.
+
+A directed bench of the register port (``tests/register_port``) fails. With
+two writes outstanding, a flush written while the response of a
+CLEAR_VALUE write waits, and the master taking that response at the first
+``axi_clk`` edge at which ``axi_rst_n`` is low, the flush's response is raised
+at the next edge and then taken, and the flush is never served. The
+interface requires a flush whose address and data were taken before a
+register-file reset to be served. The core ignores a change of the request
+bit while the synchronized register-file reset is high, and that reset rises
+at the same ``axi_clk`` edge that toggles the bit. The miss stands in
+signoff/pending.
 
 6 Not checked
 =============
 
 The following are not checked by the testbench or by any run so far.
 
-- Gate-level runs of the testbench on the synthesized and final netlists,
-  equivalence and clock-domain crossings. These run in the full sign-off,
-  which has not been made.
 - ``scan_out`` and every test-mode behaviour other than the one core reset
   in scan capture mode. The scan chains are covered by the scan shift
   simulation only.
 - The exact edge at which ``in_ready`` rises after a miss or a flush. Only
-  the latency that follows from it is judged.
+  the latency that follows from it, and the low ``in_ready`` during the
+  tag invalidation, are judged.
 - STATUS.miss pending outside the window of a fill.
 - Victim choice and residency after a flush that meets traffic, since the
   reference model stops following the tag arrays exactly until the next core
@@ -191,5 +293,13 @@ The following are not checked by the testbench or by any run so far.
 - The edge at which a register-file reset reaches the register port. The
   interface does not give it, and the testbench takes the third ``axi_clk``
   edge after ``axi_rst_n`` falls, as for the core reset.
-- The activity of the workload run has not yet been used for a power
-  estimate.
+- More than one register transfer outstanding in the main testbench, and an
+  AXI4-Lite master that keeps its signals active while ``axi_rst_n`` is low.
+  Only the directed bench of the register port tries two writes.
+- A credit or a fill in the first cycle after a core reset can only be
+  counted when the reset synchronizer's tail, the sweep's gate and the reset
+  of the input registers all fail, so the case caught only a patch with two
+  faults (early_credit) or a held fill register (held_fill).
+- Random start states in the runs that count coverage and mutants. The
+  start-up cases see them only in the gate-level runs of a whole sign-off,
+  which has not been made on this testbench.

@@ -135,4 +135,10 @@ port_modes                        3e4df0f  ECO rounds and   +31.1   \-       +5.
 signoff_port_modes                3e4df0f  whole sign-off   +31.0   0        +5.2    \-        0       12,815  SIGNOFF PASS, 28 checks; port
                                                                                                                registers 27.7 ps in both
                                                                                                                modes; own checks 7 of 7
+bench_resets                      f0615d0  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs with the reset
+                                                                                                               and register-port cases; 30
+                                                                                                               of 30 and 18 of 20 mutants
+bench_bad                         f0615d0  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 patches caught; the
+                                                                                                               register-port bench loses a
+                                                                                                               flush (design fault)
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================

@@ -21,7 +21,7 @@ whole `signoff run` on that GDS, in both modes at SS, TT and FF (run
 signoff_port_modes), ended in SIGNOFF PASS: 28 checks pass, lock and goals
 among them, and frozen, antenna, rebuilt, levels, faults and record have
 nothing to judge (run record *Run: port registers within 30 ps*, section
-4). signoff/pending is empty. The project's seven own checks (`make
+4). The project's seven own checks (`make
 own-checks`) pass on the same database. The targets and the measured
 figures are listed below, each with the run that gave it (table *Menkar-ZC
 runs*) and its commit.
@@ -69,6 +69,16 @@ four-state reset, utilization, clock figures, Vt mix, clock-path slew and
 slice bands).
 
 What is open, with the reason:
+
+- A fault of the RTL was found after that sign-off, and signoff/pending
+  holds it. With two register writes outstanding, a flush whose write
+  response is raised at the `axi_clk` edge at which the synchronized
+  register-file reset rises is never served, because the core ignores a
+  change of the flush request bit while that reset is high. The directed bench
+  `tests/register_port` (`make register-port`) fails on it, and the main
+  testbench, whose master runs one transfer at a time, cannot reach it (run
+  record *Run: reset and register-port cases*). The RTL is frozen, so it
+  has not been mended.
 
 - The clone of a clock gate takes its gate's test-enable net in the
   clock-tree stage, so that a stage's clones share one branch of the
