@@ -22,8 +22,10 @@ The RTL was not changed.
 - Run bench_resets, commit f0615d0: the testbench with the new cases.
 - Run bench_random_start, commit f0615d0: the 12 runs on the RTL from all
   ones and from three random start states.
-- Run bench_bad, commit f0615d0: ``make bench-bad``, 12 patched copies of
-  the RTL, and ``make register-port``.
+- Run bench_bad, commit b36c482 (the testbench of f0615d0): ``make
+  bench-bad``, 12 patched copies of the RTL, and ``make register-port``. The
+  unpatched RTL, built the same way with the behavioural clock gate, passes
+  all 12 runs.
 
 The first two are ``signoff run signoff/menkar_zc.toml --only
 design,bench,coverage,mutants -j 4``, each with its own output folder, on a

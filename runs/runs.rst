@@ -138,7 +138,7 @@ signoff_port_modes                3e4df0f  whole sign-off   +31.0   0        +5.
 bench_resets                      f0615d0  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs with the reset
                                                                                                                and register-port cases; 30
                                                                                                                of 30 and 18 of 20 mutants
-bench_bad                         f0615d0  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 patches caught; the
+bench_bad                         b36c482  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 patches caught; the
                                                                                                                register-port bench loses a
                                                                                                                flush (design fault)
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
