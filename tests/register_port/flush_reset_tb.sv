@@ -120,7 +120,6 @@ module flush_reset_tb;
   endtask
 
   initial begin
-    logic [31:0] status;
     axi_edge(8);
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
