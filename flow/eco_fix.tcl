@@ -336,6 +336,58 @@ if {[sta::worst_slack -max -scene slow] < $setup_target_ps} {
     -skip_last_gasp -repair_tns 100 -verbose
 }
 
+# A pin still over the slew limit behind a register gets a buffer at the
+# register's output pin, which then drives the long wire to the pin alone. The
+# registers keep their cells, the slice registers so that they stay in
+# their bands, and the repair above leaves such a net as it is: in run
+# outline_54 pipe.mrg_tile_q[6]/SI stood at 335.6 ps behind
+# pipe.fit_tile_q[1], an SDFHx1, through both rounds.
+set slew_buffer BUFx4_ASAP7_75t_R
+set slew_report $reports_dir/${round}_slew_pins.rpt
+report_check_types -scenes slow -max_slew -violators > $slew_report
+set slew_buffers 0
+set stream [open $slew_report]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $line -> pin_name slew]} {
+    utl::error FLW 823 "Unparsed line in the slew report: $line"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [db_name [string range $pin_name 0 [expr {$slash - 1}]]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![is_register_master [[$driver getMaster] getName]] || [drives_clock $driver]} {
+    continue
+  }
+  set pin [get_pins [db_name $pin_name]]
+  set setup_slack [get_property $pin slack_max]
+  if {[string is double -strict $setup_slack] && $setup_slack < $setup_target_ps + $hold_step_slow_ps} {
+    utl::warn FLW 824 [format "%s: slew %.1f ps behind %s, setup slack too small for a buffer." \
+      $pin_name $slew [$driver getName]]
+    continue
+  }
+  set box [[$net getFirstOutput] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  insert_buffer -buffer_cell $slew_buffer -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slewfix -net_name slewfix_net
+  incr slew_buffers
+  utl::info FLW 825 [format "%s: slew %.1f ps behind %s; a %s at the register now drives it, %.1f ps estimated." \
+    $pin_name $slew [$driver getName] $slew_buffer [get_property $pin slew_max]]
+}
+close $stream
+utl::info FLW 826 "$slew_buffers slew buffers at their registers."
+
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
