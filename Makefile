@@ -149,6 +149,13 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 
+# The README's picture of the final layout, 600 x 800 px, from the one that
+# the finish stage writes (ImageMagick)
+.PHONY: picture
+picture:
+	convert $(FLOW_DIR)/reports/final.png -resize 600x800 -strip PNG8:runs/route_small.png
+	cp $(FLOW_DIR)/reports/final.png runs/route.png
+
 # The whole sign-off command, then the project's own checks of the final
 # layout, on a database rebuilt from this checkout through the ECO rounds.
 signoff: eco-fix do-gds

@@ -43,8 +43,8 @@ the following table.
 =========  ===================================================================
 Clock      Insertion delay at SS
 =========  ===================================================================
-clk        to be filled from the first routed database
-axi_clk    to be filled from the first routed database
+clk        255.6 to 391.7 ps, the SRAM clock pins latest (run outline_54)
+axi_clk    284.3 to 326.0 ps (run outline_54)
 =========  ===================================================================
 
 3 Resets
@@ -160,7 +160,7 @@ North    168    ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``axi_*``,
                 ``scan_*``
 =======  =====  ==============================================================
 
-The west and east edges are divided into 32 sample bands of 3.51 um below the
+The west and east edges are divided into 32 sample bands of 4.096 um below the
 84 um SRAM strip. Sample i of a half lies in band i, counted from the north,
 on both edges: ``in_depth[24i+23:24i]`` and ``in_cover[i]`` on the west edge,
 and ``out_depth[24i+23:24i]``, ``out_byte_mask[3i+2:3i]`` and bits i and
@@ -177,8 +177,10 @@ continues. The top level routes no signal over the block on M1 to M7.
 =======
 
 The block has one supply, VDD and VSS. Its power on the sustained workload is
-estimated at about 66 mW at the typical corner, with 14 mW in the SRAMs (3 mW
-for each 256x128 and 2 mW for the 256x64). The static IR drop inside the
+57.3 mW at the typical corner (run signoff_outline_54), 8.2 mW of it in the
+clock network and 29.5 mW in the macros as sign-off reports them. The SRAM
+power rests on the stated 3 mW for each 256x128 and 2 mW for the 256x64, so
+the figure is an estimate. The static IR drop inside the
 block must stay within 3% of the supply per rail, measured from its M9
 straps. This is the block's share of the IR budget of the chip, and the drop
 of the top grid down to those straps adds to it. The block's figure assumes
@@ -269,20 +271,20 @@ placement mode on ``build/flow/3_1_scan.odb``, and it writes
 FLW-0210 when a slice register, a clone or a resized cell lies outside its
 band or spine. The check reads the boxes from ``slices.tsv`` in
 ``FLOW_DIR``, which ``make views`` does not copy. On the final database of
-run port_modes, all 15,292 slice registers lie inside their bands.
+run outline_54, all 15,292 slice registers lie inside their bands.
 
-The sizes of the views of run port_modes (commit 3e4df0f) are listed in the
-following table.
+The sizes of the views of run outline_54 (commit 6fdfe19), as ``make
+views`` wrote them, are listed in the following table.
 
 ==================================  ==========  ==================================
 File                                Size        Content
 ==================================  ==========  ==================================
-menkar_zc.gds                       154.3 MB    167.70 x 223.60 um
-menkar_zc.lef                       4.6 MB      2,679 pins (2,677 signal pins, VDD
+menkar_zc.gds                       150.5 MB    165.60 x 220.80 um
+menkar_zc.lef                       4.5 MB      2,679 pins (2,677 signal pins, VDD
                                                 and VSS)
-menkar_zc.v                         10.5 MB     86,972 standard cells and 5 SRAMs
-spef/menkar_zc_slow.spef            161.7 MB    88,756 nets
-spef/menkar_zc_fast.spef            161.7 MB    88,756 nets
+menkar_zc.v                         10.5 MB     86,756 standard cells and 5 SRAMs
+spef/menkar_zc_slow.spef            159.2 MB    88,491 nets
+spef/menkar_zc_fast.spef            159.2 MB    88,491 nets
 sdc/menkar_zc_func.sdc              4.0 kB
 sdc/menkar_zc_shift.sdc             3.0 kB
 sdc/menkar_zc_func_routed.sdc       1.1 MB      5,350 port delays

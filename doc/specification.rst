@@ -29,8 +29,8 @@ Throughput             one tile in 2 cycles, 32 samples per cycle
 Latency                at most 13 cycles (section 4)
 Cache                  2 ways of 256 sets, 512 tiles
 Memories               one fakeram_256x64, four fakeram_256x128
-Cells                  76,378 synthesized (synth_first), 91,398 routed
-                       (signoff_route)
+Cells                  76,209 synthesized, 86,756 placed
+                       (signoff_outline_54)
 Core                   163.404 x 217.080 um, sized for 54% utilization
                        of the routed layout (section 8.1)
 Modes                  func, shift
@@ -836,7 +836,10 @@ extraction, the SDC had picked a reference register 38 ps ahead of the
 one sign-off picks at SS, so that the round timed the ``in_valid`` path to
 a clock-gate enable at +6.2 ps where sign-off found -10.6 ps (run
 signoff_swaps), and it repaired the input hold paths against too early a
-budget.
+budget. The clock-tree and routing stages likewise read the SDC after
+their wire estimates: at global route the hold slack then read -4.9 ps
+instead of -24.1 ps, and the repair there added 112 hold buffers instead
+of 346 (run outline_54 against run trunk).
 
 Routing every net again moves the paths the round judged: in run
 signoff_swaps 13 endpoints missed hold at FF after it. One of them
@@ -864,9 +867,12 @@ round's routes and extraction and routes only what it changes:
   for shift mode (4,666 in functional mode).
 - Each clock gate whose test enable is over 280 ps of slew takes the
   scan-enable net of the nearest of its own registers, another branch of
-  the scan_en tree: the clock-tree stage gives a clone its gate's
-  test-enable net, so that a stage's clones down its column share one
-  branch (run trunk: 151 gates moved, section 10.4).
+  the scan_en tree. The clock-tree stage already connects every gate and
+  clone so (section 10.4), and the round moved none in run outline_54
+  (151 in run trunk, before the stage did it).
+- Each pin over the slew limit at SS whose driver is a register, whose
+  cell the round keeps, gets a BUFx4 at the register's output that drives
+  that pin alone (one scan input in run outline_54).
 - The SDC is read again, since the edits move the mean. Slew is repaired
   with a 5% margin, setup with 5 ps by buffer removal, Vt swaps and
   buffering only.
@@ -902,7 +908,11 @@ the strip's (north of the bands), and each group is halved along its longer
 side until it has at most 20 registers within 20 um (width plus height).
 Every group but the first gets a clone, an ICGx5 for more than 12
 registers and an ICGx3 for fewer, with the gate's enable and test enable;
-the gate itself, resized the same way, keeps the first. A register up to
+the gate itself, resized the same way, keeps the first. Each gate and
+clone then takes the scan-enable net of the nearest of its own registers,
+once buffers are seen to lead from that net back to ``scan_en``, so that
+the clones of a stage do not share the one branch of the scan_en tree
+that their gate was on. A register up to
 5 um north of the bands counts to the northernmost band, and so do a
 band gate's registers in the strip when they are fewer than 4 (the stages'
 half flags, such as ``pipe.in_half_q``, which alone on its gate in the
@@ -913,10 +923,9 @@ on the cloned netlist. The stage makes 1,298 clones of the 28 gates (run
 trunk). Registers that no gate drives hang in groups of the same size on a
 pair of buffers (BUFx4, then BUFx8), which stands in for a clone's delay.
 A stage's enable then reaches 64 to 68 gates and clones down its column,
-and the stage's repair buffers it. The test enables stay on the gate's
-branch of the scan_en tree until the last-violation round moves them
-(section 10.3); giving each clone the scan-enable net of its own registers
-in this stage is not done yet.
+and the stage's repair buffers it. On the outline of run outline_54 the
+stage makes 1,302 clones, and 1,310 gates and clones change their test
+enable.
 
 Trunk and bands. The port drives a BUFx24 at the north edge, which drives
 the strip buffer and the spine head at the north end of the bands. Below
@@ -950,13 +959,29 @@ FF, with the port registers within 33.3 ps of the mean at SS and 21.0 ps
 at TT and FF (39.7 and 40.5 ps in run signoff_fix), and a clock skew of
 70.6 ps (109.9 ps).
 
-The tree leaves the core reset synchronizer (in the strip) 33.3 ps and the
+The tree left the core reset synchronizer (in the strip) 33.3 ps and the
 ten stage valid registers (in a band) 31.3 to 42.0 ps after the mean at SS
-(runs trunk and port_offset). The last-violation round steps six clock
-buffers above them from LVT to SLVT, and the whole sign-off of that layout
-(run signoff_port_modes) puts every port register of clk within 27.7 ps of
-the mean at SS and 21.0 ps at TT and FF, in both modes, with +31.0 ps of
-setup at SS, +5.2 ps of hold at FF and a clock skew of 56.3 ps.
+(runs trunk and port_offset), and the last-violation round stepped six
+clock buffers above them from LVT to SLVT (run signoff_port_modes).
+
+Port registers. Once the tree is final and its wires estimated, the stage
+measures every register on a port path of clk, traced with the scan
+controls free, against the mean arrival at SS and FF. A register more
+than 18 ps from the mean moves to a leaf of its own kind within 20 um
+(another clone of its own gate, or another ungated leaf) whose registers
+lie nearest the mean, and at least 5 ps nearer than it; a late ungated
+register may instead hang one level up, on the net that drives its leaf
+buffer. No leaf takes more than 24 registers, and three passes are made.
+The 18 ps leave room for routing and extraction. In run outline_54 the
+stage moved 45 port registers (the core reset synchronizer and seven
+stage valid registers among them) and left the worst at 22.8 ps on its
+estimate. The extraction then read five registers on two leaves of the
+strip's tree 31.0 to 40.2 ps late, which the estimate had put at 0.4 to
+15.2 ps, and the last-violation round stepped five clock cells for them.
+The whole sign-off of that layout (run signoff_outline_54) puts every port
+register of clk within 27.5 ps of the mean at SS and 21.9 ps at TT and FF,
+in both modes, with +33.9 ps of setup at SS, +6.3 ps of hold at FF and a
+clock skew of 62.3 ps.
 
 11 Power grid
 =============

@@ -194,8 +194,8 @@ Coverage of the RTL is measured by the sign-off command over all 12 runs.
 The results are listed in the following table.
 
 ============  =======  ====================  ====================  ==================================
-Measure       Bar      signoff_port_modes    bench_resets          Not reached
-                       (commit 3e4df0f)      (commit f0615d0)
+Measure       Bar      signoff_outline_54    bench_resets          Not reached
+                       (commit 6fdfe19)      (commit f0615d0)
 ============  =======  ====================  ====================  ==================================
 Lines         90%      99.6% (446 of 448)    99.6% (446 of 448)    the default arm of the miss engine
                                                                    state machine, which no state code
@@ -213,8 +213,8 @@ inverts one address bit of the tag RAM at every access. One control mutant is
 proved to change no output and is replaced.
 
 ====================  ========  ====================  ====================
-Draw                  Bar       signoff_port_modes    bench_resets
-                                (commit 3e4df0f)      (commit f0615d0)
+Draw                  Bar       signoff_outline_54    bench_resets
+                                (commit 6fdfe19)      (commit f0615d0)
 ====================  ========  ====================  ====================
 All modules           26 of 30  30 of 30              30 of 30
 Control logic         14 of 20  18 of 20              18 of 20
@@ -245,15 +245,15 @@ rule of the Menkar-ZC protocol models, section 6, reproduces its
 counterexample when it is turned off (M-5 only together with M-6). Their
 findings are summarized in the Menkar-ZC specification, section 14.3.
 
-The whole sign-off of run signoff_port_modes (commit 3e4df0f) passed the
-gate-level runs of every testbench run on the synthesized and final
-netlists, equivalence, and the clock-domain crossings. Its power estimate
-from the activity of the workload run is 57.3 mW. Run signoff_trunk, on the
-same clock tree before the port-register steps, gave the clock network
-8.2 mW of 57.2 mW.
+The whole sign-off of run signoff_outline_54 (commit 6fdfe19), on the
+testbench with the reset and register-port cases, passed the gate-level
+runs of every testbench run on the synthesized and final netlists (24 of
+24 items, from random start states and from all ones), equivalence, and
+the clock-domain crossings. Its power estimate from the activity of the
+workload run is 57.3 mW, 8.2 mW of it in the clock network.
 
-The project's own checks passed on the final database of run port_modes
-(commit 3e4df0f). The scan shift simulation passes all 32 chains with 128
+The project's own checks passed on the final database of run outline_54
+(commit 6fdfe19). The scan shift simulation passes all 32 chains with 128
 bits compared on each. The four-state reset simulation
 (``scripts/reset_xprop.sh``) leaves no control output unknown over 320
 cycles of ``clk`` after both resets at their minimum length, from an unknown
@@ -301,5 +301,5 @@ The following are not checked by the testbench or by any run so far.
   of the input registers all fail, so the case caught only a patch with two
   faults (early_credit) or a held fill register (held_fill).
 - Random start states in the runs that count coverage and mutants. The
-  start-up cases see them only in the gate-level runs of a whole sign-off,
-  which has not been made on this testbench.
+  start-up cases see them only in the gate-level runs of a whole sign-off
+  (run signoff_outline_54 passed them).

@@ -116,8 +116,8 @@ cases, section 5.
   lost resets of the gather and merge valid bits, which no allowed reset
   can show, and the new cases do not change that.
 - The random start of the new start-up cases was run by hand, and not by a
-  check. The gate-level runs of a whole sign-off will repeat it on the
-  netlists, but no whole sign-off has been made on this testbench.
+  check. The gate-level runs of a whole sign-off repeat it on the
+  netlists, and those of run signoff_outline_54 passed (24 of 24 items).
 - A credit or a fill in the first cycle after a core reset failed only on
   patches that remove two protections at once (early_credit) or hold the
   fill register (held_fill).

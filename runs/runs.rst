@@ -141,6 +141,21 @@ bench_resets                      f0615d0  RTL testbench    \-      \-       \- 
 bench_bad                         b36c482  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 patches caught; the
                                                                                                                register-port bench loses a
                                                                                                                flush (design fault)
+outline_54_first, clock tree      18d594a  clock tree       +11.3   0        +9.2    \-        \-      \-      45 port registers moved, worst
+                                                                                                               22.8 ps (estimate); 5,176 hold
+                                                                                                               buffers
+outline_54_first, global route    18d594a  global route     -13.8   -244     -4.9    7         \-      \-      SDC after the estimates; 112
+                                                                                                               hold buffers, then +22.1 and
+                                                                                                               +5.1
+outline_54_first                  18d594a  ECO rounds       +33.9   \-       +6.3    \-        0       \-      stopped: 1 scan input at
+                                                                                                               335.6 ps slew; script edited
+                                                                                                               while running
+outline_54                        6fdfe19  ECO rounds and   +33.9   \-       +6.3    \-        0       12,942  die 165.60 x 220.80 um; 0
+                                           GDS                                                                 test enables moved, 5 clock
+                                                                                                               cells stepped, 1 slew buffer
+signoff_outline_54                6fdfe19  whole sign-off   +33.9   0        +6.3    \-        0       12,942  SIGNOFF PASS, 28 checks, die
+                                                                                                               area among the goals; 54.30%;
+                                                                                                               own checks 7 of 7
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

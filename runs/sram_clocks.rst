@@ -112,6 +112,30 @@ an input port to an SRAM input, from an SRAM output to an output port, or
 from an input port through an SRAM (``No paths found.`` for each), so no
 port path of the block crosses an SRAM.
 
+2.1 Layout of run outline_54
+----------------------------
+
+``make report-sram-clocks`` at commit 6fdfe19 on the final database of run
+outline_54, with the SPEF files of its sign-off (run signoff_outline_54),
+gives the figures of the following table (ps; slack figures are
+estimates). The register mean is 307.2 ps at SS and 190.6 ps at FF.
+
+==================  ===========  ===========  ========  =========  =======  ========
+SRAM                Offset, SS   Offset, FF   Setup     Setup out  Hold in  Hold out
+                                              in, SS    SS         FF       FF
+==================  ===========  ===========  ========  =========  =======  ========
+tag_ram             +45.4        +19.1        +228.7    +53.9      +11.1    +200.5
+entry_ram_0         +47.7        +14.6        +111.5    +41.3      +9.6     +235.0
+entry_ram_1         +48.1        +15.0        +112.8    +33.9      +8.1     +224.0
+entry_ram_2         +59.2        +26.3        +144.4    +66.9      +7.1     +241.9
+entry_ram_3         +59.1        +26.2        +144.9    +91.7      +7.0     +231.0
+==================  ===========  ===========  ========  =========  =======  ========
+
+The block's worst setup path, +33.9 ps at SS, is the one out of
+``entry_ram_1`` (``rd_out[2]`` to ``pipe.pc_clear_q[20]``). The SRAM
+clocks stay 45 to 59 ps after the register mean at SS, as on the earlier
+layout.
+
 3 Bad inputs
 ============
 
@@ -152,4 +176,4 @@ with status 2.
   FLW-0575) were not driven by a bad input. A renamed SRAM also breaks the
   SPEF's match, so FLW-0573 would stop such a copy first.
 - The report is not part of ``make own-checks`` or ``make signoff``, and
-  must be run again by hand on the layout at the new outline.
+  is run by hand (section 2.1 for the layout of run outline_54).
