@@ -152,3 +152,28 @@ Gather of the fit decision                 about 480 ps (estimate)
 
 The IR drop and the Vt mix were not shown to fail. They are measured in the
 first full pass of the flow.
+
+5 Covering runs
+===============
+
+Each finding's covering test or check was last run on the layout at the
+specification's outline, as listed in the following table. The testbench
+runs are those of the whole sign-off, on RTL and on the synthesized and
+final netlists.
+
+=============================  ============================  ==========================================
+Findings                       Run, commit                   Result
+=============================  ============================  ==========================================
+DR-1 to DR-5, DR-9 to DR-12    signoff_outline_54, 6fdfe19   every testbench run passes (bench 16 of 16,
+(testbench runs)                                             gate-level 24 of 24 items)
+DR-4 (link model)              ``make model``, bf4610e       both models pass, and each rule turned off
+                                                             fails, outside CI
+DR-6 (utilization)             outline_54, 6fdfe19           51.6% placed, 55.6% with the allowance for
+                                                             the tree and hold buffers; 54.30% routed
+DR-7 (band routing)            outline_54, 6fdfe19           7 overflows at global route, 0 router
+                                                             violations after detailed routing
+DR-8 (scan chains)             outline_54, 6fdfe19           32 chains, every one shifts on the final
+                                                             netlist
+IR drop and Vt mix             signoff_outline_54 and        1.97% IR drop at worst, 10.56% SLVT
+                               outline_54, 6fdfe19
+=============================  ============================  ==========================================
