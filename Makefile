@@ -54,9 +54,9 @@ endef
 # Tests
 # ----------------------------------------------------------------------------
 
-.PHONY: help test bench-bad register-port
+.PHONY: help test bench-bad register-port register-port-bad
 help:
-	@echo "make test | bench-bad | register-port | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
+	@echo "make test | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
@@ -68,6 +68,10 @@ bench-bad:
 # Flush written against a register-file reset, with two writes outstanding
 register-port:
 	tests/register_port/run.sh
+
+# The same bench on patched copies of the RTL, each of which it must fail
+register-port-bad:
+	tests/register_port/run_bad.sh
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -95,12 +95,13 @@ synchronizer. A path from clk into the register file has one clk period,
 because it can be launched at the clk edge between two axi_clk edges. A signal
 from the register file to the core changes only at axi_clk edges and is seen
 by the core for two clk cycles. The flush request therefore crosses as a
-toggle. The register file inverts a request bit for each new flush, and the
-core compares it with an acknowledge bit in the clk domain. The core turns a
-change of the request bit into a pending flush at the next clk edge, and it
-copies the request bit into the acknowledge bit while the register file is in
-reset. A register-file reset, which clears the request bit, then neither
-starts a flush nor loses one. The levels that the core returns (flush busy,
+pulse of one axi_clk cycle. The register file raises a request bit for the
+axi_clk cycle after the edge that takes a new flush, and the core copies it
+into an acknowledge bit in the clk domain and turns a rising edge of the
+request bit (request high, acknowledge low) into a pending flush at the next
+clk edge. A register-file reset only lowers the request bit, so that it
+neither starts a flush nor loses one taken at the edge where the reset
+begins. The levels that the core returns (flush busy,
 miss pending) are read by the register file at axi_clk edges.
 
 3.2 Resets

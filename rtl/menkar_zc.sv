@@ -208,7 +208,6 @@ module menkar_zc (
     .pipe_busy        (pipe_busy),
     .lookup_enable    (lookup_enable),
     .flush_request    (flush_request),
-    .register_reset   (axi_reset),
     .flush_busy       (flush_busy),
     .miss_pending     (miss_pending),
     .tag_enable       (engine_tag_enable),

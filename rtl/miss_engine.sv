@@ -14,7 +14,6 @@ module miss_engine (
   output logic          lookup_enable,
 
   input  logic          flush_request,
-  input  logic          register_reset,
   output logic          flush_busy,
   output logic          miss_pending,
 
@@ -71,10 +70,9 @@ module miss_engine (
   // Flush handshake
   // ==========================================================================
 
-  // flush_request toggles in the register-file domain for each new flush and
-  // holds for two clk cycles. The acknowledge follows it one cycle behind, so
-  // a toggle is seen exactly once. The toggle made by a register-file reset,
-  // which clears the request, is ignored.
+  // flush_request is high for one axi_clk cycle (two clk cycles) for each new
+  // flush. The acknowledge follows it one cycle behind, so that its rising
+  // edge is seen exactly once. A register-file reset only lowers it.
   always_ff @(posedge clk) begin
     flush_acknowledge <= flush_request;
   end
@@ -82,7 +80,7 @@ module miss_engine (
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_pending <= 1'b0;
-    end else if ((flush_request != flush_acknowledge) && !register_reset) begin
+    end else if (flush_request && !flush_acknowledge) begin
       flush_pending <= 1'b1;
     end else if ((state == IDLE) && flush_pending) begin
       flush_pending <= 1'b0;

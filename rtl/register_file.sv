@@ -114,12 +114,16 @@ module register_file (
     end
   end
 
-  // A flush written while one is still running joins it
+  // flush_request is high for the axi_clk cycle after the edge that takes a
+  // CONTROL flush write, and the core counts its rising edge. This file's
+  // reset only lowers it, which the core does not count, so a flush taken at
+  // the edge where this reset begins is still served. A flush written while
+  // one is still running joins it.
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_request <= 1'b0;
-    end else if (write_now && (write_index == CONTROL_INDEX) && write_strobe[0] && write_data[0] && !flush_busy) begin
-      flush_request <= !flush_request;
+    end else begin
+      flush_request <= write_now && (write_index == CONTROL_INDEX) && write_strobe[0] && write_data[0] && !flush_busy;
     end
   end
 
