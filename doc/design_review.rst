@@ -157,23 +157,23 @@ first full pass of the flow.
 ===============
 
 Each finding's covering test or check was last run on the layout at the
-specification's outline, as listed in the following table. The testbench
-runs are those of the whole sign-off, on RTL and on the synthesized and
-final netlists.
+specification's outline built from the RTL of commit 4f5328f, as listed in
+the following table. The testbench runs are those of the whole sign-off,
+on RTL and on the synthesized and final netlists.
 
 =============================  ============================  ==========================================
 Findings                       Run, commit                   Result
 =============================  ============================  ==========================================
-DR-1 to DR-5, DR-9 to DR-12    signoff_outline_54, 6fdfe19   every testbench run passes (bench 16 of 16,
+DR-1 to DR-5, DR-9 to DR-12    signoff_flush_pulse, 4f5328f  every testbench run passes (bench 16 of 16,
 (testbench runs)                                             gate-level 24 of 24 items)
 DR-4 (link model)              ``make model``, bf4610e       both models pass, and each rule turned off
                                                              fails, outside CI
-DR-6 (utilization)             outline_54, 6fdfe19           51.6% placed, 55.6% with the allowance for
-                                                             the tree and hold buffers; 54.30% routed
-DR-7 (band routing)            outline_54, 6fdfe19           7 overflows at global route, 0 router
+DR-6 (utilization)             flush_pulse, 4f5328f          51.7% placed, 55.7% with the allowance for
+                                                             the tree and hold buffers; 54.32% routed
+DR-7 (band routing)            flush_pulse, 4f5328f          0 overflows at global route, 0 router
                                                              violations after detailed routing
-DR-8 (scan chains)             outline_54, 6fdfe19           32 chains, every one shifts on the final
+DR-8 (scan chains)             flush_pulse, 4f5328f          32 chains, every one shifts on the final
                                                              netlist
-IR drop and Vt mix             signoff_outline_54 and        1.97% IR drop at worst, 10.56% SLVT
-                               outline_54, 6fdfe19
+IR drop and Vt mix             signoff_flush_pulse and       2.68% IR drop at worst, 11.04% SLVT
+                               flush_pulse, 4f5328f
 =============================  ============================  ==========================================

@@ -43,8 +43,8 @@ the following table.
 =========  ===================================================================
 Clock      Insertion delay at SS
 =========  ===================================================================
-clk        255.6 to 391.7 ps, the SRAM clock pins latest (run outline_54)
-axi_clk    284.3 to 326.0 ps (run outline_54)
+clk        256.1 to 392.4 ps, the SRAM clock pins latest (run flush_pulse)
+axi_clk    283.5 to 326.4 ps (run flush_pulse)
 =========  ===================================================================
 
 3 Resets
@@ -177,7 +177,7 @@ continues. The top level routes no signal over the block on M1 to M7.
 =======
 
 The block has one supply, VDD and VSS. Its power on the sustained workload is
-57.3 mW at the typical corner (run signoff_outline_54), 8.2 mW of it in the
+57.4 mW at the typical corner (run signoff_flush_pulse), 8.2 mW of it in the
 clock network and 29.5 mW in the macros as sign-off reports them. The SRAM
 power rests on the stated 3 mW for each 256x128 and 2 mW for the 256x64, so
 the figure is an estimate. The static IR drop inside the
@@ -271,20 +271,23 @@ placement mode on ``build/flow/3_1_scan.odb``, and it writes
 FLW-0210 when a slice register, a clone or a resized cell lies outside its
 band or spine. The check reads the boxes from ``slices.tsv`` in
 ``FLOW_DIR``, which ``make views`` does not copy. On the final database of
-run outline_54, all 15,292 slice registers lie inside their bands.
+run flush_pulse, all 15,292 slice registers lie inside their bands.
 
-The sizes of the views of run outline_54 (commit 6fdfe19), as ``make
-views`` wrote them, are listed in the following table.
+The sizes of the views of run flush_pulse (commit 4f5328f), as ``make
+views`` wrote them, are listed in the following table. ``make views``
+printed one line for each of the nine files that it checks, from
+``views: menkar_zc.gds`` to ``views: sdc/menkar_zc_shift_routed.sdc``, and
+none was missing.
 
 ==================================  ==========  ==================================
 File                                Size        Content
 ==================================  ==========  ==================================
-menkar_zc.gds                       150.5 MB    165.60 x 220.80 um
-menkar_zc.lef                       4.5 MB      2,679 pins (2,677 signal pins, VDD
+menkar_zc.gds                       149.8 MB    165.60 x 220.80 um
+menkar_zc.lef                       4.6 MB      2,679 pins (2,677 signal pins, VDD
                                                 and VSS)
-menkar_zc.v                         10.5 MB     86,756 standard cells and 5 SRAMs
-spef/menkar_zc_slow.spef            159.2 MB    88,491 nets
-spef/menkar_zc_fast.spef            159.2 MB    88,491 nets
+menkar_zc.v                         10.5 MB     86,734 standard cells and 5 SRAMs
+spef/menkar_zc_slow.spef            159.1 MB    88,463 nets
+spef/menkar_zc_fast.spef            159.1 MB    88,463 nets
 sdc/menkar_zc_func.sdc              4.0 kB
 sdc/menkar_zc_shift.sdc             3.0 kB
 sdc/menkar_zc_func_routed.sdc       1.1 MB      5,350 port delays

@@ -29,8 +29,8 @@ Throughput             one tile in 2 cycles, 32 samples per cycle
 Latency                at most 13 cycles (section 4)
 Cache                  2 ways of 256 sets, 512 tiles
 Memories               one fakeram_256x64, four fakeram_256x128
-Cells                  76,209 synthesized, 86,756 placed
-                       (signoff_outline_54)
+Cells                  76,122 synthesized, 86,734 placed
+                       (signoff_flush_pulse)
 Core                   163.404 x 217.080 um, sized for 54% utilization
                        of the routed layout (section 8.1)
 Modes                  func, shift
@@ -983,6 +983,17 @@ The whole sign-off of that layout (run signoff_outline_54) puts every port
 register of clk within 27.5 ps of the mean at SS and 21.9 ps at TT and FF,
 in both modes, with +33.9 ps of setup at SS, +6.3 ps of hold at FF and a
 clock skew of 62.3 ps.
+
+The same flow on the RTL of commit 4f5328f (run flush_pulse) moved 53
+port registers at the stage and left the worst at 22.8 ps on its
+estimate. The extraction read the write-data registers of the L2 link,
+behind three strip clones of the link's clock gate, up to 42.1 ps late, and
+the last-violation round stepped six clock cells for them and one
+fill-address register. Its sign-off (run signoff_flush_pulse) puts every
+port register of clk within 28.5 ps of the mean at SS and 26.8 ps at TT and
+FF, in both modes, with +19.2 ps of setup at SS, +4.2 ps of hold at FF and
+a clock skew of 80.5 ps. The stage's estimate of the strip's leaves thus
+remains the weak point of its moves.
 
 11 Power grid
 =============

@@ -175,17 +175,23 @@ request                                                                         
 flush request                                     shifts                        stretched_mask
 Both swept over the flush        min_reset        both resets, 9 shifts         sweep_drops_flush
 request
+Flush whose response is raised   register port    leads 2 to -1 of the flush    toggle_request
+at the edge where the            (directed        against the reset, two        (make
+register-file reset begins,      bench)           writes outstanding            register-port-bad)
+two writes outstanding
 ===============================  ===============  ============================  ====================
 
 The shifts of the sweeps place the edge that raises the flush's write
 response from 2 ``clk`` edges before the fall of the reset to 6 edges after
 it, so that the request's ``axi_clk`` cycle and the ``clk`` edge that takes
 it each meet the fall, the held reset and the rise. The RTL runs of the
-sign-off command start from zeros. All 12 runs were also run on the RTL from
-all ones and from three random start states (Verilator's random initial
-values, seeds 1 to 3), and all 48 pass (run bench_random_start). The patch
-lost_flush_reset was caught that way, and not by a run of the sign-off
-command.
+sign-off command start from zeros. All 12 runs were also run on the RTL of
+commit 4f5328f from all ones and from three random start states
+(Verilator's random initial values, seeds 1 to 3), and all 48 pass (run
+bench_random_start_pulse, run record *Run: flush request as a pulse*). The
+patch lost_flush_reset was caught that way, and not by a run of the
+sign-off command. The patches of the table were run at commit 4f5328f, and
+each made its runs fail (runs bench_bad_pulse and register_port_bad).
 
 3 Coverage
 ==========
@@ -194,8 +200,8 @@ Coverage of the RTL is measured by the sign-off command over all 12 runs.
 The results are listed in the following table.
 
 ============  =======  ====================  ====================  ==================================
-Measure       Bar      signoff_outline_54    bench_resets          Not reached
-                       (commit 6fdfe19)      (commit f0615d0)
+Measure       Bar      signoff_flush_pulse   bench_resets          Not reached
+                       (commit 4f5328f)      (commit f0615d0)
 ============  =======  ====================  ====================  ==================================
 Lines         90%      99.6% (446 of 448)    99.6% (446 of 448)    the default arm of the miss engine
                                                                    state machine, which no state code
@@ -213,8 +219,8 @@ inverts one address bit of the tag RAM at every access. One control mutant is
 proved to change no output and is replaced.
 
 ====================  ========  ====================  ====================
-Draw                  Bar       signoff_outline_54    bench_resets
-                                (commit 6fdfe19)      (commit f0615d0)
+Draw                  Bar       signoff_flush_pulse   bench_resets
+                                (commit 4f5328f)      (commit f0615d0)
 ====================  ========  ====================  ====================
 All modules           26 of 30  30 of 30              30 of 30
 Control logic         14 of 20  18 of 20              18 of 20
@@ -245,15 +251,15 @@ rule of the Menkar-ZC protocol models, section 6, reproduces its
 counterexample when it is turned off (M-5 only together with M-6). Their
 findings are summarized in the Menkar-ZC specification, section 14.3.
 
-The whole sign-off of run signoff_outline_54 (commit 6fdfe19), on the
+The whole sign-off of run signoff_flush_pulse (commit 4f5328f), on the
 testbench with the reset and register-port cases, passed the gate-level
 runs of every testbench run on the synthesized and final netlists (24 of
 24 items, from random start states and from all ones), equivalence, and
 the clock-domain crossings. Its power estimate from the activity of the
-workload run is 57.3 mW, 8.2 mW of it in the clock network.
+workload run is 57.4 mW, 8.2 mW of it in the clock network.
 
-The project's own checks passed on the final database of run outline_54
-(commit 6fdfe19). The scan shift simulation passes all 32 chains with 128
+The project's own checks passed on the final database of run flush_pulse
+(commit 4f5328f). The scan shift simulation passes all 32 chains with 128
 bits compared on each. The four-state reset simulation
 (``scripts/reset_xprop.sh``) leaves no control output unknown over 320
 cycles of ``clk`` after both resets at their minimum length, from an unknown
@@ -261,19 +267,22 @@ start and from two random ones.
 
 The 12 patches of the testbench cases (``tests/cases/bench_bad``) are applied
 to copies of the RTL by their own script (``make bench-bad``), outside CI.
-Every patch made its runs fail on the line that it names (run bench_bad).
+Every patch made its runs fail on the line that it names (run
+bench_bad_pulse, commit 4f5328f).
 The failing lines are listed in the Menkar-ZC testbench cases, section 5.
 
-A directed bench of the register port (``tests/register_port``) fails. With
-two writes outstanding, a flush written while the response of a
-CLEAR_VALUE write waits, and the master taking that response at the first
-``axi_clk`` edge at which ``axi_rst_n`` is low, the flush's response is raised
-at the next edge and then taken, and the flush is never served. The
-interface requires a flush whose address and data were taken before a
-register-file reset to be served. The core ignores a change of the request
-bit while the synchronized register-file reset is high, and that reset rises
-at the same ``axi_clk`` edge that toggles the bit. The miss stands in
-signoff/pending.
+A directed bench of the register port (``tests/register_port``, ``make
+register-port``) puts two writes outstanding: a flush written while the
+response of a CLEAR_VALUE write waits, with the master taking that response
+at the edges around the first ``axi_clk`` edge at which ``axi_rst_n`` is
+low. It failed on the RTL of every layout before commit 4f5328f: the flush
+whose response was raised at the edge where the synchronized register-file
+reset rises was lost, because the core ignored a change of the request
+toggle while that reset was high. Since commit 4f5328f the request crosses
+as a pulse that the reset only lowers, and the bench passes (run
+register_port_pulse). ``make register-port-bad`` puts the toggle back in a
+copy of the RTL, and the bench fails on it (run register_port_bad). Both
+run outside CI.
 
 6 Not checked
 =============
@@ -295,11 +304,12 @@ The following are not checked by the testbench or by any run so far.
   edge after ``axi_rst_n`` falls, as for the core reset.
 - More than one register transfer outstanding in the main testbench, and an
   AXI4-Lite master that keeps its signals active while ``axi_rst_n`` is low.
-  Only the directed bench of the register port tries two writes.
+  Only the directed bench of the register port tries two writes, and only
+  against a register-file reset.
 - A credit or a fill in the first cycle after a core reset can only be
   counted when the reset synchronizer's tail, the sweep's gate and the reset
   of the input registers all fail, so the case caught only a patch with two
   faults (early_credit) or a held fill register (held_fill).
 - Random start states in the runs that count coverage and mutants. The
   start-up cases see them only in the gate-level runs of a whole sign-off
-  (run signoff_outline_54 passed them).
+  (run signoff_flush_pulse passed them).

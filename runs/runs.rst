@@ -156,6 +156,17 @@ outline_54                        6fdfe19  ECO rounds and   +33.9   \-       +6.
 signoff_outline_54                6fdfe19  whole sign-off   +33.9   0        +6.3    \-        0       12,942  SIGNOFF PASS, 28 checks, die
                                                                                                                area among the goals; 54.30%;
                                                                                                                own checks 7 of 7
+test_pulse                        4f5328f  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs with the flush
+                                                                                                               pulse; 30 of 30 and 18 of 20
+                                                                                                               mutants
+bench_bad_pulse                   4f5328f  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 patches caught; the
+                                                                                                               register-port bench passes,
+                                                                                                               and fails on the old toggle
+flush_pulse                       4f5328f  ECO rounds and   +19.2   \-       +4.2    0         0       12,948  every stage rebuilt; 53 port
+                                           GDS                                                                 registers moved, 6 clock
+                                                                                                               cells stepped
+signoff_flush_pulse               4f5328f  whole sign-off   +19.2   0        +4.2    \-        0       12,948  SIGNOFF PASS, 28 checks;
+                                                                                                               54.32%; own checks 7 of 7
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

@@ -136,6 +136,31 @@ The block's worst setup path, +33.9 ps at SS, is the one out of
 clocks stay 45 to 59 ps after the register mean at SS, as on the earlier
 layout.
 
+2.2 Layout of run flush_pulse
+-----------------------------
+
+``make report-sram-clocks`` at commit 4f5328f on the final database of run
+flush_pulse, with the SPEF files of its sign-off (run
+signoff_flush_pulse), gives the figures of the following table (ps; slack
+figures are estimates). The register mean is 306.9 ps at SS and 190.3 ps
+at FF.
+
+==================  ===========  ===========  ========  =========  =======  ========
+SRAM                Offset, SS   Offset, FF   Setup     Setup out  Hold in  Hold out
+                                              in, SS    SS         FF       FF
+==================  ===========  ===========  ========  =========  =======  ========
+tag_ram             +37.3        +13.3        +160.3    +56.8      +9.3     +189.7
+entry_ram_0         +48.1        +14.0        +128.1    +47.0      +10.7    +229.5
+entry_ram_1         +48.6        +14.5        +170.2    +81.1      +11.5    +218.8
+entry_ram_2         +60.3        +26.4        +194.8    +97.2      +10.9    +222.2
+entry_ram_3         +60.2        +26.3        +195.4    +122.5     +14.0    +211.1
+==================  ===========  ===========  ========  =========  =======  ========
+
+The SRAM clocks stay 37 to 60 ps after the register mean at SS. The worst
+SRAM path is now +47.0 ps, out of ``entry_ram_0``, and no longer the
+block's worst setup path, which is an output path of the L2 link (+19.2
+ps, runs/worst_paths.txt).
+
 3 Bad inputs
 ============
 
@@ -176,4 +201,5 @@ with status 2.
   FLW-0575) were not driven by a bad input. A renamed SRAM also breaks the
   SPEF's match, so FLW-0573 would stop such a copy first.
 - The report is not part of ``make own-checks`` or ``make signoff``, and
-  is run by hand (section 2.1 for the layout of run outline_54).
+  is run by hand (section 2.1 for the layout of run outline_54, section 2.2
+  for that of run flush_pulse).

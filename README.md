@@ -9,7 +9,7 @@ to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
 
 ![Routed layout of menkar_zc](runs/route_small.png)
 
-The routed layout after the ECO rounds (run outline_54, commit 6fdfe19, in
+The routed layout after the ECO rounds (run flush_pulse, commit 4f5328f, in
 the table *Menkar-ZC runs*; runs/route.png is the same picture at
 1200 x 1600 px): the SRAM strip along the north edge, and the 32 sample
 bands below it with their stage columns from west to east; the tree of
@@ -17,90 +17,83 @@ bands below it with their stage columns from west to east; the tree of
 each band.
 
 The layout is **signed off** at the specification's outline: `make signoff
-RECORD=1` built it from committed files at commit 6fdfe19 on a die of
-165.60 x 220.80 um (36,564 um2), through the two ECO rounds to GDS (run
-outline_54), and the whole `signoff run` on that GDS, in both modes at SS,
-TT and FF (run signoff_outline_54), ended in SIGNOFF PASS: 28 checks pass,
-lock and goals among them (the die area within 35,900 to 36,600 um2), and
-frozen, antenna, rebuilt, levels, faults and record have nothing to judge
-(run record *Run: outline at 54% of the routed areas*, section 6). The
-project's seven own checks (`make own-checks`) pass on the same database,
-and `make views` writes all nine hand-off views from it. The RTL has one
-open fault, found by a directed bench after the RTL freeze and listed in
-signoff/pending with the project's own key `register_port` (see the open
-list), so the block is not released. The targets and the measured figures
-are listed below, each with the run that gave it (table *Menkar-ZC runs*)
-and its commit. Figures that rest on the typical-only SRAM views or the
-stated SRAM power are estimates.
+RECORD=1 THREADS=12` built every stage from synthesis to GDS from the
+committed files at commit 4f5328f, the commit that mends the RTL fault
+that the register-port bench had found, on a die of 165.60 x 220.80 um
+(36,564 um2), through the two ECO rounds (run flush_pulse), and the whole
+`signoff run` on that GDS, in both modes at SS, TT and FF (run
+signoff_flush_pulse), ended in SIGNOFF PASS: 28 checks pass, lock and goals
+among them (the die area within 35,900 to 36,600 um2), and frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge (run
+record *Run: flush request as a pulse*, section 5). The project's seven own
+checks (`make own-checks`) pass on the same database, and `make views`
+writes all nine hand-off views from it. signoff/pending lists nothing. The
+targets and the measured figures are listed below, each with the run that
+gave it (table *Menkar-ZC runs*) and its commit. Figures that rest on the
+typical-only SRAM views or the stated SRAM power are estimates.
 
 | Target                          | Specification      | Measured                          | Run, commit                    |
 |---------------------------------|--------------------|-----------------------------------|--------------------------------|
-| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | +33.9 ps, from an SRAM output (estimate) | signoff_outline_54, 6fdfe19 |
-| Hold at FF                      | WNS >= 0           | +6.3 ps; +9.6 ps at TT, +7.7 ps at SS | signoff_outline_54, 6fdfe19 |
-| Shift mode at 200 MHz           | setup and hold >= 0 | +628.7 ps setup, +6.3 ps hold    | signoff_outline_54, 6fdfe19    |
-| Register-port clock (`axi_clk`) | 1818 ps            | +182.0 ps setup at SS, +9.8 ps hold at FF | signoff_outline_54, 6fdfe19 |
-| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 27.5 ps at SS, 21.9 ps at TT and FF, in both modes (4,665 registers in func, 4,752 in shift); `axi_clk` 2.0 ps | signoff_outline_54, 6fdfe19 |
-| Clock-pin slew at TT            | 60 ps              | 33.1 ps, 0 of 16,569 pins over    | signoff_outline_54, 6fdfe19    |
-| Signal slew                     | 320 ps             | 316.3 ps worst at SS, 0 pins over | signoff_outline_54, 6fdfe19    |
-| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_outline_54, 6fdfe19    |
-| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_outline_54, 6fdfe19    |
-| Cells (plan about 50,000)       | 100,000 locked     | 76,209 synthesized, 86,756 placed | signoff_outline_54, 6fdfe19    |
-| Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | signoff_outline_54, 6fdfe19 |
-| Utilization, routed             | 54% within 1 point | 54.30%                            | outline_54 (own checks), 6fdfe19 |
-| Static IR drop per rail         | 3% at most         | 1.80% VDD (12.6 mV), 1.97% VSS (13.8 mV) | signoff_outline_54, 6fdfe19 |
-| Power, workload activity        | none set           | 57.3 mW, clock network 8.2 mW (estimate) | signoff_outline_54, 6fdfe19 |
-| DRC and LVS                     | clean              | no marker beyond the rules that stock blocks break; LVS clean | signoff_outline_54, 6fdfe19 |
-| Router violations               | none               | 0 after the ECO rounds; routing check passes (0 markers, 939,031 vias) | outline_54 and signoff_outline_54, 6fdfe19 |
-| SLVT share of cells             | 32% at most        | 10.56%                            | outline_54 (own checks), 6fdfe19 |
-| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_outline_54, 6fdfe19    |
-| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_outline_54, 6fdfe19    |
-| Slice registers in their bands  | every one          | 15,292 of 15,292                  | outline_54 (own checks), 6fdfe19 |
-| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the final netlist | outline_54 (own checks), 6fdfe19 |
-| clk insertion delay at SS       | none set           | 255.6 to 391.7 ps at the register and SRAM clock pins | outline_54 (own checks), 6fdfe19 |
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | signoff_flush_pulse, 4f5328f |
+| Hold at FF                      | WNS >= 0           | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | signoff_flush_pulse, 4f5328f |
+| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold    | signoff_flush_pulse, 4f5328f   |
+| Register-port clock (`axi_clk`) | 1818 ps            | +138.3 ps setup at SS, +8.4 ps hold at FF | signoff_flush_pulse, 4f5328f |
+| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | signoff_flush_pulse, 4f5328f |
+| Clock-pin slew at TT            | 60 ps              | 35.3 ps, 0 of 16,569 pins over    | signoff_flush_pulse, 4f5328f   |
+| Signal slew                     | 320 ps             | 316.1 ps worst at SS, 0 pins over | signoff_flush_pulse, 4f5328f   |
+| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_flush_pulse, 4f5328f   |
+| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_flush_pulse, 4f5328f   |
+| Cells (plan about 50,000)       | 100,000 locked     | 76,122 synthesized, 86,734 placed | signoff_flush_pulse, 4f5328f   |
+| Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | signoff_flush_pulse, 4f5328f |
+| Utilization, routed             | 54% within 1 point | 54.32%                            | flush_pulse (own checks), 4f5328f |
+| Static IR drop per rail         | 3% at most         | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | signoff_flush_pulse, 4f5328f |
+| Power, workload activity        | none set           | 57.4 mW, clock network 8.2 mW (estimate) | signoff_flush_pulse, 4f5328f |
+| DRC and LVS                     | clean              | no marker beyond the rules that stock blocks break; LVS clean | signoff_flush_pulse, 4f5328f |
+| Router violations               | none               | 0 after the ECO rounds; routing check passes (0 markers, 932,511 vias) | flush_pulse and signoff_flush_pulse, 4f5328f |
+| SLVT share of cells             | 32% at most        | 11.04%                            | flush_pulse (own checks), 4f5328f |
+| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_flush_pulse, 4f5328f   |
+| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_flush_pulse, 4f5328f   |
+| Slice registers in their bands  | every one          | 15,292 of 15,292                  | flush_pulse (own checks), 4f5328f |
+| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the final netlist | flush_pulse (own checks), 4f5328f |
+| clk insertion delay at SS       | none set           | 256.1 to 392.4 ps at the register and SRAM clock pins | flush_pulse (own checks), 4f5328f |
 
-The clock skew that sign-off reports for `clk` is 62.3 ps (56.3 ps on the
-larger outline of run signoff_port_modes). The worst setup and hold paths
-are in runs/worst_paths.txt.
+The clock skew that sign-off reports for `clk` is 80.5 ps (62.3 ps on the
+layout of run signoff_outline_54, from the RTL before the flush fix). The
+worst setup and hold paths are in runs/worst_paths.txt.
 
 What is closed: the specification, interface and review table; the RTL and its
 testbench (12 runs, all passing, on a reference model, with the reset and
 register-port cases of the run record *Run: reset and register-port cases*);
-the two protocol models (`make model`); constraints for both modes;
-synthesis, the outline at 54% of the routed areas, floorplan, power grid,
-scan insertion (32 chains), slice placement, placement, clock tree, routing
-with no violation, the two ECO rounds, fill, GDS and the hand-off views
-(`make views`); the tree of `clk` as a trunk down the spine with a branch
-into each band; each clock gate and clone on the scan-enable net of its own
-registers, set by the clock-tree stage; the SDC read after the wire
-estimates in the clock-tree and routing stages; port registers within the
-specification's 30 ps of the mean arrival in both modes at SS, TT and FF;
-the whole sign-off (SIGNOFF PASS, run signoff_outline_54) and all seven of
-the project's own checks (`make own-checks`: scan shift, four-state reset,
-utilization, clock figures, Vt mix, clock-path slew and slice bands).
+the directed bench of the register port (`make register-port`), which
+passes since commit 4f5328f and fails on the old flush toggle (`make
+register-port-bad`); the two protocol models (`make model`); constraints
+for both modes; synthesis, the outline at 54% of the routed areas,
+floorplan, power grid, scan insertion (32 chains), slice placement,
+placement, clock tree, routing with no violation, the two ECO rounds, fill,
+GDS and the hand-off views (`make views`); the tree of `clk` as a trunk
+down the spine with a branch into each band; each clock gate and clone on
+the scan-enable net of its own registers, set by the clock-tree stage; the
+SDC read after the wire estimates in the clock-tree and routing stages;
+port registers within the specification's 30 ps of the mean arrival in
+both modes at SS, TT and FF; the whole sign-off (SIGNOFF PASS, run
+signoff_flush_pulse) and all seven of the project's own checks (`make
+own-checks`: scan shift, four-state reset, utilization, clock figures, Vt
+mix, clock-path slew and slice bands).
 
 What is open, with the reason:
 
-- The RTL has a fault that the directed bench `tests/register_port` (`make
-  register-port`) finds, and signoff/pending holds it. With two register
-  writes outstanding, a flush whose write response is raised at the
-  `axi_clk` edge at which the synchronized register-file reset rises is
-  never served, because the core ignores a change of the flush request bit
-  while that reset is high. The main testbench, whose master runs one
-  transfer at a time, cannot reach it (run record *Run: reset and
-  register-port cases*). The RTL is frozen and the signed layout is built
-  from it, so the fault is not mended in this layout. Mending it needs an
-  RTL change and a rebuild of every stage.
 - The clock-tree stage places the port registers on its placement
-  estimate, but at two ungated leaves of the strip's tree the extraction
-  reads five of them 31 to 40 ps late, where the estimate gave 0.4 to
-  15.2 ps, and the last-violation round steps five clock cells for them.
-  The margin of the worst port register at SS is 2.5 ps (run record *Run:
-  outline at 54% of the routed areas*, sections 3 and 5).
-- The SRAM clock pins lie 45 to 59 ps after the register mean at SS on
-  this layout, and the worst setup path of the block starts at an SRAM
-  output (`make report-sram-clocks` on run outline_54, run record *Run:
-  SRAM clock pins against the register mean*, section 2.1). The
-  SRAM views apply their own 50 ps setup time, not the 55 ps that the
+  estimate, but behind three strip clones of the L2 link's clock gate the
+  extraction reads the link's write-data registers up to 42.1 ps late, and
+  the last-violation round steps six clock cells for them. The margin of
+  the worst port register at SS is 1.5 ps against the specification's
+  30 ps (run record *Run: flush request as a pulse*, section 4.1).
+- Hold at FF is +4.2 ps, on an input of the L2 fill data, the least margin
+  of the layouts at this outline (+6.3 ps on run signoff_outline_54).
+- The SRAM clock pins lie 37 to 60 ps after the register mean at SS on
+  this layout (`make report-sram-clocks` on run flush_pulse, run record
+  *Run: SRAM clock pins against the register mean*, section 2.2). The SRAM
+  views apply their own 50 ps setup time, not the 55 ps that the
   specification's memory budget assumes.
 - The SDCs set no clock-path slew limit (set_max_transition -clock_path), so
   the project's clock-slew check reports not applicable in every mode and
@@ -111,15 +104,15 @@ What is open, with the reason:
 - The cell count is well above the plan's 50,000, because the sample path
   holds 16,569 flops, each ASAP7 flop has only a QN output with an inverter
   behind it, and hold repair adds thousands of buffers.
-- Release 1.0 is not made: `signoff run --release` must pass with nothing
-  open, and the RTL fault above is open.
+- `duplicates` lists four pairs of places in the testbench changes of the
+  reset and register-port cases (port lists and hookups of the same shape).
 
 ## RTL freeze
 
 The RTL is frozen at commit a1fe105, the last change to `rtl/` before the
 first whole sign-off. A later RTL change needs a reason from a report, a
-review or a failing test. One such change has been made since, at commit
-8be6bcb: the forward selects of the merge stage are held in four copies,
+review or a failing test. Two such changes have been made since. The first,
+at commit 8be6bcb: the forward selects of the merge stage are held in four copies,
 one for each group of eight samples. Its reason is the worst setup path of
 the routed layout of run eco_reroute (-58.5 ps at SS), on which one select
 register reached all 768 lanes through a three-level buffer tree
@@ -127,9 +120,21 @@ register reached all 768 lanes through a three-level buffer tree
 coverage and mutants), with coverage at 99.6% of lines and 99.5% of
 branches, and the coverage check runs in CI with the rest of `make test`.
 
+A second change was made at commit 4f5328f: the flush request crosses from
+the register file to the core as a pulse of one `axi_clk` cycle, which the
+register-file reset only lowers, in place of a toggle that the reset
+cleared. Its reason is the directed bench of the register port (`make
+register-port`), which failed on the toggle: with two writes outstanding,
+a flush whose write response was raised at the edge where the synchronized
+register-file reset rises was answered and never served. The bench passes
+on the pulse, fails on a copy with the toggle put back (`make
+register-port-bad`), and `make test`, `make bench-bad` and the four-state
+reset check pass on it (run record *Run: flush request as a pulse*).
+
 The outline is derived from the routed areas of run signoff_port_modes
 in the specification, section Outline: a die of 165.60 x 220.80 um, whose
-core of 163.404 x 217.080 um holds the layout of run outline_54 at 54.30%.
+core of 163.404 x 217.080 um holds the layout of run outline_54 at 54.30%
+and that of run flush_pulse at 54.32%.
 
 ## 1 Tools
 
@@ -175,7 +180,8 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make report-sram-clocks` | SRAM clock pins against the register mean, and SRAM path slack, at SS and FF |
 | `make picture`         | runs/route_small.png and runs/route.png from the final layout |
 | `make bench-bad`       | the testbench on copies of the RTL with one fault each, every one caught |
-| `make register-port`   | the directed bench of a flush against a register-file reset (fails, see the open list) |
+| `make register-port`   | the directed bench of a flush against a register-file reset, two writes outstanding |
+| `make register-port-bad` | the same bench on a copy of the RTL with the old flush toggle, which it must fail |
 | `make model`           | the Murphi models of the L2 link and the pipe (outside CI) |
 
 A stage runs again only when the content of its inputs changes. OpenROAD
