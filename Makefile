@@ -149,6 +149,8 @@ ci:
 	  fi; \
 	}; \
 	run test || true; \
+	run register-port || true; \
+	run register-port-bad || true; \
 	run synth && run floorplan && run pdn && run place && { run early || true; run check-floorplan || true; }; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"

@@ -172,7 +172,7 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make place`           | scan insertion and global placement                       |
 | `make early`           | constraints, taps, macros and supplies of the placed design |
 | `make check-floorplan` | floorplan targets of the placed design                    |
-| `make ci`              | the test and all the stages above, as CI runs them        |
+| `make ci`              | the test, the register-port bench and its bad copy, and all the stages above, as CI runs them |
 | `make cts`, `route`, `finish`, `eco`, `eco-fix` | clock tree, routing, fill, the first ECO round, the last-violation round and final database |
 | `make signoff`         | every stage to GDS, the whole `signoff` run and `make own-checks` |
 | `make own-checks`      | scan shift, four-state reset, utilization, clocks, Vt mix, clock slew, slice bands |
