@@ -167,6 +167,15 @@ flush_pulse                       4f5328f  ECO rounds and   +19.2   \-       +4.
                                                                                                                cells stepped
 signoff_flush_pulse               4f5328f  whole sign-off   +19.2   0        +4.2    \-        0       12,948  SIGNOFF PASS, 28 checks;
                                                                                                                54.32%; own checks 7 of 7
+release_1_0_first                 4f5328f  detailed route,  \-      \-       \-      0         \-      \-      clean clone; killed out of
+                                           stopped                                                             memory beside a sign-off
+release_1_0                       4f5328f  ECO rounds and   +19.2   \-       +4.2    0         0       12,948  clean clone; same stage
+                                           GDS                                                                 figures as flush_pulse
+signoff_release_1_0               c77378c  whole sign-off   +19.2   0        +4.2    \-        0       12,948  SIGNOFF PASS, 27 checks,
+                                                                                                               lock not applicable in the
+                                                                                                               clone; signoff.csv unchanged
+release_1_0_bars                  c77378c  release sign-    +19.2   0        +4.2    \-        0       12,948  --release: SIGNOFF PASS, 28
+                                           off                                                                 checks, record compared
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

@@ -27,7 +27,9 @@ among them (the die area within 35,900 to 36,600 um2), and frozen,
 antenna, rebuilt, levels, faults and record have nothing to judge (run
 record *Run: flush request as a pulse*, section 5). The project's seven own
 checks (`make own-checks`) pass on the same database, and `make views`
-writes all nine hand-off views from it. signoff/pending lists nothing. The
+writes all nine hand-off views from it. signoff/pending lists nothing.
+A clean clone rebuilt the same layout, and `signoff run --release` passed
+on it: this is **release 1.0** (section Release 1.0 below). The
 targets and the measured figures are listed below, each with the run that
 gave it (table *Menkar-ZC runs*) and its commit. Figures that rest on the
 typical-only SRAM views or the stated SRAM power are estimates.
@@ -106,6 +108,61 @@ What is open, with the reason:
   behind it, and hold repair adds thousands of buffers.
 - `duplicates` lists four pairs of places in the testbench changes of the
   reset and register-port cases (port lists and hookups of the same shape).
+
+## Release 1.0
+
+Release 1.0 is commit c77378c (tag `v1.0`). Its RTL, testbench,
+constraints and flow are those of commit 4f5328f, the last change to the
+inputs of a stage; the commits after it change records, documents and the
+CI target only. `signoff run signoff/menkar_zc.toml --release` passed on
+its layout with nothing open.
+
+The runs that support it (table *Menkar-ZC runs*, run record *Run: release
+1.0 from a clean clone*):
+
+- Run release_1_0: a clone of the project with an empty build folder, at
+  commit 4f5328f, ran `make eco-fix do-gds THREADS=12`, every stage from
+  synthesis to GDS. Its first attempt (run release_1_0_first) was killed
+  out of memory in detailed routing while the sign-off of run flush_pulse
+  ran beside it, and the clone's make then took up the stages from
+  routing.
+- Run signoff_release_1_0: the clone at commit c77378c, `make signoff
+  RECORD=1 THREADS=12`, which kept every stage and ran the whole sign-off
+  and the own checks: SIGNOFF PASS with 27 checks, the lock check not
+  applicable in the clone (it has no lock copy beside it; `signoff lock`
+  passes in the project's checkout at the same commit), and all seven own
+  checks pass. The figures that it wrote to runs/signoff.csv are those
+  already committed.
+- Run release_1_0_bars: `signoff run signoff/menkar_zc.toml --release` in
+  the clone on the same database: SIGNOFF PASS with 28 checks, the record
+  check among them (14 figures compared with runs/signoff.csv, each equal).
+- `make views` in the clone wrote all nine views; the netlist, the
+  abstract LEF and both Liberty views equal those of run flush_pulse byte
+  for byte.
+- Runs flush_pulse and signoff_flush_pulse built and signed off the same
+  layout in the project's checkout, and the test runs of the run record
+  *Run: flush request as a pulse* cover the RTL change. CI from a clean
+  clone of c77378c with an empty HOME passed in 16 minutes.
+
+What the release contains:
+
+| Part           | Where                                        | Run or rebuilt by |
+|----------------|----------------------------------------------|-------------------|
+| RTL            | rtl/, design.json                            | `make synth` and every later stage |
+| Testbench      | tb/, tests/                                  | `make test`, `make register-port`, `make register-port-bad`, `make bench-bad` |
+| Constraints    | constraints/func.sdc, constraints/shift.sdc  | every stage and the sign-off |
+| Flow           | Makefile, flow/, scripts/                    | `make signoff`: every stage to GDS, the whole sign-off and the own checks |
+| Hand-off views | build/views, written by `make views`         | GDS, abstract LEF, netlist, SPEF at SS and FF, SDC of each mode, Liberty at SS and FF, slice placement script (Menkar-ZC integration notes, section 9) |
+| Documents      | doc/, runs/, README.md                       | specification, interface, integration notes, verification, design review, run records |
+
+What stays open is the list above, with its reasons: the port registers
+behind the strip clones of the L2 link's clock gate, which the
+last-violation round still steps six clock cells for (28.5 ps against
+30 ps); the hold margin of +4.2 ps at FF; the SRAM clock pins 37 to 60 ps
+after the register mean at SS; the clock-path slew limit missing from the
+SDCs; the typical-only SRAM views and the stated SRAM power, on which every
+figure that depends on them is an estimate; and the cell count above the
+plan. None of them is a failed check, and signoff/pending is empty.
 
 ## RTL freeze
 
