@@ -84,6 +84,10 @@ frozen, so the fault was not mended. It stands in signoff/pending. The main
 testbench cannot reach it, because its master runs one transfer at a time
 and drops its signals while ``axi_rst_n`` is low.
 
+Commit 4f5328f later mended the fault, with this bench failing as its
+reason, and the row left signoff/pending (run record *Run: flush request
+as a pulse*).
+
 3 Figures
 =========
 

@@ -27,7 +27,8 @@ among them (the die area within 35,900 to 36,600 um2), and frozen,
 antenna, rebuilt, levels, faults and record have nothing to judge (run
 record *Run: flush request as a pulse*, section 5). The project's seven own
 checks (`make own-checks`) pass on the same database, and `make views`
-writes all nine hand-off views from it. signoff/pending lists nothing.
+writes all nine hand-off views from it. Nothing is pending (there is no
+signoff/pending list).
 A clean clone rebuilt the same layout, and `signoff run --release` passed
 on it: this is **release 1.0** (section Release 1.0 below). The
 targets and the measured figures are listed below, each with the run that
@@ -162,7 +163,7 @@ last-violation round still steps six clock cells for (28.5 ps against
 after the register mean at SS; the clock-path slew limit missing from the
 SDCs; the typical-only SRAM views and the stated SRAM power, on which every
 figure that depends on them is an estimate; and the cell count above the
-plan. None of them is a failed check, and signoff/pending is empty.
+plan. None of them is a failed check, and nothing is pending.
 
 ## RTL freeze
 
