@@ -168,3 +168,4 @@ signoff: eco-fix do-gds
 	$(MAKE) --no-print-directory signoff-full
 
 -include model/model.mk
+-include eco/eco1.mk
