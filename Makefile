@@ -57,6 +57,7 @@ endef
 .PHONY: help test bench-bad register-port register-port-bad
 help:
 	@echo "make test | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
+	@echo "make eco1-src | eco1-test | eco1-ci | eco1-synth | eco1-logic | eco1 | eco1-signoff-full | eco1-own-checks | eco1-views"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
@@ -151,6 +152,7 @@ ci:
 	run test || true; \
 	run register-port || true; \
 	run register-port-bad || true; \
+	run eco1-ci || true; \
 	run synth && run floorplan && run pdn && run place && { run early || true; run check-floorplan || true; }; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
@@ -163,9 +165,14 @@ picture:
 	cp $(FLOW_DIR)/reports/final.png runs/route.png
 
 # The whole sign-off command, then the project's own checks of the final
-# layout, on a database rebuilt from this checkout through the ECO rounds.
-signoff: eco-fix do-gds
-	$(MAKE) --no-print-directory signoff-full
+# layout, on a database rebuilt from this checkout through the ECO rounds,
+# and the same for the layout of ECO 1 built on it. Both run, whichever
+# fails.
+signoff: eco-fix do-gds eco1
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-full || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-full || status=1; \
+	exit $$status
 
 -include model/model.mk
 -include eco/eco1.mk

@@ -92,21 +92,28 @@ the merge of the counters into the read data. The ECO stage adds those cells
 to the 1.0 database and connects them by query, in the following steps.
 
 1. Each input of the new logic is found by name or by structure in the 1.0
-   database: the output registers' nets behind the ports ``out_valid``,
-   ``out_half`` and ``out_spill``, the register port's buffered input nets,
-   the output nets of the register file's write and valid flops, and the
-   second stages of both reset synchronizers with ``scan_mode``, from which
-   the two resets are formed again.
+   database: the nets at the inputs of the output buffers of ``out_valid``,
+   ``out_half``, ``out_spill`` and ``axi_arready``, which carry the ports'
+   own polarity, the register port's buffered input nets, the QN nets of the
+   register file's write and valid flops, and the second stages of both
+   reset synchronizers with ``scan_mode``, from which the two resets are
+   formed again. Each of these nets takes one new buffer beside its driver,
+   which drives the new loads, so that a 1.0 net (a port path among them)
+   gains one pin and no new wire.
 2. Each of the 24 existing read-data flops takes a two-input OR in front of
    its data pin. The OR adds the selected counter bit, gated by the read
    load, to the flop's old next-state value, which is zero whenever one of
    the two new registers is addressed. The eight new read-data flops drive
    the output buffers of ``axi_rdata[31:24]`` in place of the tie cells,
    which stay in place, unconnected.
-3. Every new flop is a scan flop (SDFH). Its clock pin joins a leaf net of
-   its own clock, the nearest with few sinks. Its scan enable joins the
-   nearest branch of the ``scan_en`` tree, and it is stitched into the
-   chain of its clock domain nearest to it, behind the chain's nearest flop.
+3. Every new flop is a scan flop (SDFH). Its clock pin joins the nearest
+   leaf net of its own clock that no clock gate lies behind, with at most
+   four new flops on a leaf and fewer than 24 sinks in all, the most that
+   the clock-tree stage gives a leaf. Its scan enable joins the scan-enable
+   net of the nearest 1.0 scan flop. It is stitched into a chain of its clock
+   domain behind the nearest flop of that chain, and a ``clk`` chain takes at
+   most three new flops, so that the counters are spread over the chains
+   near them.
 
 4 Placement, routing and timing
 ===============================
@@ -118,25 +125,30 @@ north-west corner, and the counters sit between it and the east output
 register at the north-east corner. The three event nets cross the north edge
 of the block, about 150 um.
 
-The stage then routes the new and changed nets incrementally, repairs the
-timing of the new logic with buffers and sizing of the new cells only, fills
-the free sites and writes the views. Its budgets are listed in the following
-table. The figures are estimates until the ECO's first run gives them.
+The 1.0 database is filled, so the stage removes the fill cells first and
+fills the free sites again after routing. It then routes the new and changed
+nets incrementally, repairs the timing of the new logic where it fails, and
+writes the views. The budgets of the new paths, for logic and wire once the
+uncertainty, the clock-to-output and setup times and the derates are taken
+off, are listed in the following table. They are estimates until the ECO's
+first run gives the figures.
 
 =====================================  =========  =============================
 Path                                   Budget     Note
 =====================================  =========  =============================
-East output flop to counter            882 ps     one ``clk`` period less
-                                                  27 ps, 150 um of wire
-Clear request to ``clear_seen`` and    882 ps     ``axi_clk`` edge to the next
+East output flop to counter            760 ps     one ``clk`` period, about
+                                                  150 um of wire
+Clear request to ``clear_seen`` and    760 ps     ``axi_clk`` edge to the next
 counters                                          ``clk`` edge
-Counter to read-data flop              882 ps     ``clk`` edge to the next
+Counter to read-data flop              760 ps     ``clk`` edge to the next
                                                   ``axi_clk`` edge
-``axi_araddr`` to read-data flop       791 ps     after the 1,000 ps input
-                                                  delay; two more gates than
+``axi_araddr`` to read-data flop       730 ps     after the 1,000 ps input
+                                                  delay, two gates more than
                                                   in 1.0
-New read-data flop to ``axi_rdata``    791 ps     after the 1,000 ps output
+New read-data flop to ``axi_rdata``    695 ps     after the 1,000 ps output
                                                   delay
+``out_valid``, ``out_half``,           as 1.0     one buffer pin more on the
+``out_spill``, ``axi_arready``                    1.0 port path
 =====================================  =========  =============================
 
 5 Sign-off
@@ -146,5 +158,7 @@ The ECO layout is signed off under its own configuration, with the
 specification's limits and goals, the patched RTL resynthesized as the
 reference of the equivalence proof, and a frozen table that starts from the
 1.0 final database and keeps its ports, placement, pins, pin order and
-outline. Its own goals bound the cells added and the nets rerouted, and
-hold the cells removed and moved at zero.
+outline. Fill cells are not counted by the frozen comparison, so the fill
+that the stage removes and places again is neither a removed nor an added
+cell. Its own goals bound the cells added and the nets rerouted, and hold
+the cells removed and moved at zero.

@@ -155,10 +155,31 @@ Offset   Name                Type  Reset      Fields
 0x40     MODE                RW    0x3        bit 0 compression enable,
                                               bit 1 two-plane enable
 0x44     CONTROL             WO    0          bit 0 flush: writing 1 starts a
-                                              flush; reads as zero
+                                              flush; bit 1 clear: writing 1
+                                              zeroes STAT_TILES and
+                                              STAT_SPILLS; reads as zero
 0x48     STATUS              RO    0          bit 0 flush busy, bit 1 miss
                                               pending
+0x4C     STAT_TILES          RO    0          bits 31:0 tiles whose H0 beat
+                                              left on the east output
+0x50     STAT_SPILLS         RO    0          bits 31:0 of those, the tiles
+                                              with ``out_spill`` high
 =======  ==================  ====  =========  =================================
+
+STAT_TILES, STAT_SPILLS and CONTROL bit 1 were added by ECO 1 (release 1.1).
+In release 1.0, 0x4C and 0x50 read as zero and CONTROL bit 1 is ignored.
+
+STAT_TILES counts every tile whose H0 beat leaves on the east output, writes
+and clears alike, at the ``clk`` edge at which the receiver takes the beat.
+STAT_SPILLS counts those of them with ``out_spill`` high. Both counters are 32
+bits wide, saturate at 0xFFFF_FFFF and never wrap. A read returns the counts
+of every H0 beat taken before the ``axi_clk`` edge at which the read's
+address is taken. A write of CONTROL with bit 1 set and ``axi_wstrb[0]`` high
+zeroes both counters at the first ``clk`` edge after the ``axi_clk`` edge
+that raises its write response, and a beat taken at that ``clk`` edge is the
+first count after the clear. A write with bits 0 and 1 set starts a flush and
+clears the counters. The core reset zeroes both counters, and the
+register-file reset leaves them.
 
 STATUS.flush busy reads 1 from the first read accepted after the write response
 of a flush until the flush has evicted every dirty entry and invalidated every
@@ -364,15 +385,17 @@ cycles after it, unless a flush is served after the reset (section 9).
 after ``rst_n`` falls until the end of the tag invalidation, the first tile and
 the first request after the reset. ``l2_req_credit`` and ``l2_fill_valid`` are
 ignored from that edge until the tag invalidation ends. A flush in progress is
-abandoned and STATUS flush busy reads 0 once the core reset has acted. The
-register file keeps its contents.
+abandoned and STATUS flush busy reads 0 once the core reset has acted.
+STAT_TILES and STAT_SPILLS are zero from that same edge. The register file
+keeps its contents.
 
 8.2 Register-file reset
 -----------------------
 
 ``axi_rst_n`` is synchronized in the ``axi_clk`` domain and applied as a
 synchronous reset. Its minimum length is 4 cycles of ``axi_clk``. It returns
-every register to its reset value, abandons a transfer in progress without a
+every register but STAT_TILES and STAT_SPILLS to its reset value, leaves the
+two counters counting, abandons a transfer in progress without a
 response, and holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low
 until it has ended. The register port accepts a transfer at most 3 cycles of
 ``axi_clk`` after ``axi_rst_n`` rises. The core keeps running. A flush that
@@ -437,4 +460,19 @@ before a register-file reset
 Register access during a core reset or in the      served as at any other time, since the
 first ``axi_clk`` cycle after it                   register file keeps running
 Fill with a wrong address                          dropped
+H0 beat taken at the ``clk`` edge at which a       counted after the clear; a beat taken at the
+CONTROL clear takes effect                         response edge or earlier is cleared
+Read whose address is taken at the ``axi_clk``     the count before that beat, which the next
+edge at which an H0 beat is taken                  read includes
+CONTROL clear written while ``rst_n`` is low, or   the counters read zero after the reset, and
+whose response is raised near a core reset         the write completes with OKAY
+Read of a counter during a core reset              zero from the third ``clk`` edge after
+                                                   ``rst_n`` falls, the count before it
+Read of a counter near a register-file reset       the count, which the reset leaves; a read
+                                                   that the reset abandons has no response
+CONTROL clear whose response is raised before a    served
+register-file reset
+CONTROL clear whose address and data are taken     dropped without a response, since the
+but whose response is not raised before a          reset abandons the write
+register-file reset acts
 =================================================  ============================================

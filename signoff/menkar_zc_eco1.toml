@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/menkar_zc.limits.toml"
-design  = "build/eco1/src/design.json"
+design  = "build/eco1/design.json"
 
 # axi_clk is divided from the core clock's source outside the block, and its
 # rising edges coincide with those of clk

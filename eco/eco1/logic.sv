@@ -59,7 +59,7 @@ module eco1_logic (
     .araddr          (araddr),
     .rdata_next_old  (rdata_next_old),
     .rdata_next      (rdata_next),
-    .rdata_high      (rdata_high),
+    .axi_rdata       (rdata_high),
     .stat_clear      (stat_clear),
     .stat_tiles      (stat_tiles),
     .stat_spills     (stat_spills)

@@ -18,7 +18,7 @@ module eco1_registers (
 
   input  logic [23:0]  rdata_next_old,
   output logic [23:0]  rdata_next,
-  output logic [31:24] rdata_high,
+  output logic [31:24] axi_rdata,
 
   output logic         stat_clear,
   input  logic [31:0]  stat_tiles,
@@ -61,14 +61,10 @@ module eco1_registers (
   // addressed, so the counter bit is merged in by an OR.
   assign rdata_next = rdata_next_old | ({24{read_load}} & stat_value[23:0]);
 
-  logic [31:24] axi_rdata;
-
   always_ff @(posedge clk) begin
     if (read_load) begin
       axi_rdata <= stat_value[31:24];
     end
   end
-
-  assign rdata_high = axi_rdata;
 
 endmodule
