@@ -1,0 +1,82 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : ECO 1 checks on patched copies of the ECO RTL
+# ============================================================================
+#
+# Usage: eco/eco1/bad/run.sh [name ...], from any folder. Each patch is
+# applied after the ECO's rtl.patch and tb.patch. It names its runs on
+# "Run:" lines, either testbench plusargs or "proof" for eco/eco1/prove.sh,
+# and the failure it must cause on an "Expect:" line (an extended regular
+# expression).
+
+set -eu
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+ECO=$ROOT/eco/eco1
+CASES=$ECO/bad
+OUT=${OUT:-$ROOT/build/eco1/bad}
+
+if [ $# -eq 0 ]; then
+  set -- $(cd "$CASES" && ls *.patch | sed 's/\.patch$//')
+fi
+
+missed=""
+for name in "$@"; do
+  copy=$OUT/$name
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$ROOT/design.json" "$ROOT/rtl" "$ROOT/tb" "$copy/"
+  patch -s -d "$copy" -p1 < "$ECO/rtl.patch"
+  patch -s -d "$copy" -p1 < "$ECO/tb.patch"
+  patch -s -d "$copy" -p1 < "$CASES/$name.patch"
+
+  expect=$(sed -n 's/^Expect: //p' "$CASES/$name.patch")
+  sed -n 's/^Run: //p' "$CASES/$name.patch" > "$copy/runs.txt"
+  caught=0
+
+  # Saturation proof
+  if grep -qx proof "$copy/runs.txt"; then
+    OUT=$copy/prove "$ECO/prove.sh" "$copy" > "$copy/prove.log" 2>&1 || true
+    echo "$name: proof: $(grep -h 'DONE' "$copy/prove.log" | tail -n 1 | sed 's/.*DONE/DONE/')"
+    lines=$(grep -E "$expect" "$copy/prove/sby.log" || true)
+    if [ -n "$lines" ]; then
+      echo "$lines" | head -n 2
+      caught=1
+    fi
+  fi
+
+  # Testbench runs; the behavioural clock gate stands in for the kit's ICG cell
+  if grep -qvx proof "$copy/runs.txt"; then
+    rtl=$(cd "$copy" && python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/clock_gate.sv"))')
+    (cd "$copy" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+      --x-initial unique --x-assign unique --top-module menkar_zc_tb --Mdir obj -o bench \
+      "$ROOT/tests/pipe/clock_gate.sv" tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+      $rtl tb/menkar_zc_ref.sv tb/menkar_zc_tb.sv > build.log 2>&1) || { tail -20 "$copy/build.log"; exit 1; }
+    index=0
+    grep -vx proof "$copy/runs.txt" | while read -r arguments; do
+      index=$((index + 1))
+      (cd "$ROOT" && "$copy/obj/bench" $arguments +period_ns=0.909) > "$copy/run_$index.log" 2>&1 || true
+      echo "$name: $arguments: $(grep -h '^BENCH' "$copy/run_$index.log" | tail -n 1)"
+      lines=$(grep -E "^BENCH FAIL edge [0-9]+: ($expect)" "$copy/run_$index.log" || true)
+      if [ -n "$lines" ]; then
+        echo "$lines" | head -n 2
+        touch "$copy/caught"
+      fi
+    done
+    if [ -f "$copy/caught" ]; then
+      caught=1
+    fi
+  fi
+
+  if [ $caught -eq 1 ]; then
+    echo "$name: caught"
+  else
+    echo "$name: NOT CAUGHT"
+    missed="$missed $name"
+  fi
+done
+
+if [ -n "$missed" ]; then
+  echo "eco1 bad: missed:$missed"
+  exit 1
+fi
+echo "eco1 bad: every patch caught"
