@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================================
-# prove.sh : saturation proof of the ECO 1 counters
+# prove.sh : proofs of the ECO 1 counters and their read path
 # ============================================================================
 #
 # Usage: eco/eco1/prove.sh [copy], from any folder. The copy is a patched
@@ -13,7 +13,8 @@ OUT=${OUT:-$COPY/../prove}
 
 rm -rf "$OUT"
 mkdir -p "$OUT"
-cp "$COPY/rtl/statistics.sv" "$ROOT/eco/eco1/statistics_check.sv" "$ROOT/eco/eco1/statistics.sby" "$OUT/"
+cp "$COPY/rtl/statistics.sv" "$COPY/rtl/register_file.sv" "$OUT/"
+cp "$ROOT/eco/eco1/statistics_check.sv" "$ROOT/eco/eco1/register_read_check.sv" "$ROOT/eco/eco1/statistics.sby" "$OUT/"
 cd "$OUT"
 status=0
 sby -f statistics.sby > sby.log 2>&1 || status=$?

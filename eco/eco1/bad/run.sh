@@ -36,7 +36,7 @@ for name in "$@"; do
   # Saturation proof
   if grep -qx proof "$copy/runs.txt"; then
     OUT=$copy/prove "$ECO/prove.sh" "$copy" > "$copy/prove.log" 2>&1 || true
-    echo "$name: proof: $(grep -h 'DONE' "$copy/prove.log" | tail -n 1 | sed 's/.*DONE/DONE/')"
+    echo "$name: proof: $(grep -h 'DONE' "$copy/prove.log" | sed -E 's/.*\[statistics_([a-z]+)\] DONE/\1/' | tr '\n' ' ')"
     lines=$(grep -E "$expect" "$copy/prove/sby.log" || true)
     if [ -n "$lines" ]; then
       echo "$lines" | head -n 2
