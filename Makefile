@@ -57,7 +57,7 @@ endef
 .PHONY: help test bench-bad register-port register-port-bad
 help:
 	@echo "make test | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
-	@echo "make eco1-src | eco1-test | eco1-ci | eco1-synth | eco1-logic | eco1 | eco1-signoff-full | eco1-own-checks | eco1-views"
+	@echo "make eco1-src | eco1-test | eco1-ci | eco1-prove | eco1-bench-bad | eco1-synth | eco1-logic | eco1 | eco1-signoff-full | eco1-own-checks | eco1-views"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)

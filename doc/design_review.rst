@@ -177,3 +177,77 @@ DR-8 (scan chains)             flush_pulse, 4f5328f          32 chains, every on
 IR drop and Vt mix             signoff_flush_pulse and       2.68% IR drop at worst, 11.04% SLVT
                                flush_pulse, 4f5328f
 =============================  ============================  ==========================================
+
+6 Review of ECO 1
+=================
+
+The plan of ECO 1 (Menkar-ZC ECO 1: compression statistics), with its RTL
+patch and the new logic as it is wired onto the 1.0 netlist, was reviewed
+before the ECO stage was written, by one reviewer who received only the
+specification, the interface and the plan. The review simulated the new
+modules alone for its cycle cases. The faults that it found are listed in
+the following table.
+
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ID    | Severity   | Failing case                      | Fix                             | Covered by             |
++=======+============+===================================+=================================+========================+
+| ECO-1 | serious    | The event inputs were read as the | The taps of ``out_valid``,      | equivalence proof and  |
+|       |            | QN outputs of the output          | ``out_half``, ``out_spill`` and | gate-level testbench   |
+|       |            | registers, which count idle       | ``axi_arready`` are the nets at | runs of the ECO        |
+|       |            | cycles (STAT_TILES 101 after one  | the inputs of their ports'      | sign-off; port timing  |
+|       |            | tile and 100 idle cycles). Taken  | output buffers, of the ports'   | of the four ports in   |
+|       |            | behind the inverters instead, the | polarity, and every tap net     | that sign-off          |
+|       |            | taps put 150 um of new wire on    | takes one buffer beside its     |                        |
+|       |            | the 1.0 port paths.               | driver, which drives the new    |                        |
+|       |            |                                   | loads.                          |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ECO-2 | serious    | A new flop on a clock-gate clone  | A new flop joins only a leaf    | equivalence proof      |
+|       |            | of the strip misses the clear     | that no clock gate lies behind, | (clocks), gate-level   |
+|       |            | when its stage is idle (the tile  | with at most four new flops and | testbench runs, clock  |
+|       |            | count still 3 after a clear), and | fewer than 24 sinks on a leaf.  | and port-register      |
+|       |            | 65 flops on one leaf overload it. |                                 | checks of the ECO      |
+|       |            |                                   |                                 | sign-off               |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ECO-3 | serious    | The 1.0 database is filled and    | The stage removes the fill and  | frozen check of the    |
+|       |            | has no free site, and each fill   | places it again after routing.  | ECO sign-off           |
+|       |            | cell removed would count as a     | The frozen comparison does not  | (placement, cells      |
+|       |            | removed 1.0 cell.                 | count fill cells: the 1.0       | removed 0)             |
+|       |            |                                   | database refilled in a trial    |                        |
+|       |            |                                   | showed no change.               |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ECO-4 | minor      | The configuration held no goal of | Goals on cells added, cells     | goals check of the ECO |
+|       |            | its own, so an ECO that rerouted  | removed, cells moved and nets   | sign-off               |
+|       |            | every net passed.                 | rerouted.                       |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ECO-5 | minor      | The budgets of the new paths were | The table gives logic-and-wire  | timing of the ECO      |
+|       |            | the period less uncertainty, not  | budgets (760, 730 and 695 ps).  | sign-off               |
+|       |            | the logic-and-wire budget of the  |                                 |                        |
+|       |            | specification's method.           |                                 |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ECO-6 | minor      | The interface held neither        | The interface gains both        | test=registers and     |
+|       |            | register, nor CONTROL bit 1, nor  | registers, CONTROL bit 1, the   | test=min_reset of the  |
+|       |            | the meeting cases, so a bench     | counters under each reset and   | ECO testbench, with    |
+|       |            | written from it expects 0x4C to   | the new rows of the table of    | the directed cases of  |
+|       |            | read zero.                        | requests that meet.             | each new row           |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ECO-7 | minor      | Saturation takes 2^32 tiles and   | A proof of the counters from    | ``make eco1-prove``,   |
+|       |            | no bench run reaches it, so a     | any start value (SBY, smtbmc    | which fails on a       |
+|       |            | wrapping counter survives.        | with z3).                       | wrapping copy          |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+| ECO-8 | minor      | The 65 new ``clk`` flops all went | Each new flop follows a chain   | scan shift check on    |
+|       |            | into one chain, which grew by up  | flop of its own leaf, and a     | the ECO netlist        |
+|       |            | to 65 flops.                      | chain takes at most 40. With at |                        |
+|       |            |                                   | most three per chain, 60 of the |                        |
+|       |            |                                   | 74 would have followed flops of |                        |
+|       |            |                                   | other leaves, whose scan paths  |                        |
+|       |            |                                   | from gated leaves failed hold   |                        |
+|       |            |                                   | at FF by 8.4 ps in run          |                        |
+|       |            |                                   | eco1_first.                     |                        |
++-------+------------+-----------------------------------+---------------------------------+------------------------+
+
+The review also noted a point of release 1.0: the interface's row of a
+CONTROL flush whose address and data were taken before a register-file
+reset says that the flush is served, which does not hold when the reset
+acts at the edge after the one that took them, because the reset then wins
+over the flush request. No testbench run of release 1.0 covers that
+alignment, so the row is listed as open.

@@ -65,8 +65,8 @@ so that the output paths keep their timing, and a clear request from the
 register file.
 
 The clear request is a register of the register file, high for the one
-``axi_clk`` cycle after the edge that takes a CONTROL write with bit 1 set,
-and lowered by the register-file reset. The core counts its rising edge with
+``axi_clk`` cycle after the edge that raises the write response of a CONTROL
+write with bit 1 set, and lowered by the register-file reset. The core counts its rising edge with
 a flop of its own (``clear_seen``), as the miss engine counts the flush
 request, so the counters clear once although the request stays high for two
 ``clk`` cycles. A register-file reset only lowers the request, which the
@@ -111,9 +111,10 @@ to the 1.0 database and connects them by query, in the following steps.
    four new flops on a leaf and fewer than 24 sinks in all, the most that
    the clock-tree stage gives a leaf. Its scan enable joins the scan-enable
    net of the nearest 1.0 scan flop. It is stitched into a chain of its clock
-   domain behind the nearest flop of that chain, and a ``clk`` chain takes at
-   most three new flops, so that the counters are spread over the chains
-   near them.
+   domain behind the nearest chain flop on its own clock leaf, so that the
+   scan path between the two has no skew. Every ungated ``clk`` flop of the
+   north-west corner lies on chain 0 or 1, so those two chains take the
+   counters, at most 40 new flops each, under 8% of their length.
 
 4 Placement, routing and timing
 ===============================

@@ -258,8 +258,9 @@ runs of every testbench run on the synthesized and final netlists (24 of
 the clock-domain crossings. Its power estimate from the activity of the
 workload run is 57.4 mW, 8.2 mW of it in the clock network.
 
-The project's own checks passed on the final database of run flush_pulse
-(commit 4f5328f). The scan shift simulation passes all 32 chains with 128
+Six of the project's seven own checks passed on the final database of run
+flush_pulse (commit 4f5328f), and the clock-path slew check had nothing to
+judge, since the SDCs set no clock-path slew limit. The scan shift simulation passes all 32 chains with 128
 bits compared on each. The four-state reset simulation
 (``scripts/reset_xprop.sh``) leaves no control output unknown over 320
 cycles of ``clk`` after both resets at their minimum length, from an unknown

@@ -9,7 +9,7 @@ ECO1_SRC    := $(ECO1_DIR)/src
 ECO1_CONFIG := signoff/menkar_zc_eco1.toml
 ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(THREADS)
 
-.PHONY: eco1-src eco1-test eco1-ci
+.PHONY: eco1-src eco1-test eco1-ci eco1-prove eco1-bench-bad
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -34,6 +34,16 @@ eco1-test: eco1-src
 
 eco1-ci: eco1-src
 	$(ECO1_SIGNOFF) --only lock,design,bench $(call signoff_out,eco1_ci)
+
+# Saturation and the read path of bits 31:24, which no testbench run reaches,
+# proved on the patched copy (SBY, smtbmc with z3)
+eco1-prove: eco1-src
+	eco/eco1/prove.sh $(ECO1_SRC)
+
+# The testbench and the proofs on patched copies, each with one fault of the
+# counters, which they must fail
+eco1-bench-bad:
+	eco/eco1/bad/run.sh
 
 # ----------------------------------------------------------------------------
 # Syntheses

@@ -136,7 +136,8 @@ runs/worst_paths.txt; the SRAM's view is typical only.
 5 Own checks and views
 ======================
 
-``make own-checks`` passed all seven checks on the final database::
+``make own-checks`` ran its seven checks on the final database: six passed, and the clock-path
+slew check had nothing to judge, since the SDCs set no clock-path slew limit::
 
   SCAN PASS: 32 chains, 128 bits compared on each
   XPROP PASS: every control output known over 320 cycles of clk

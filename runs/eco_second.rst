@@ -86,8 +86,10 @@ The partial sign-off on the final database, in the tool's own lines::
     fail slew/func/TT: 72.525 ps (at most 60), pipe.pd_tile_q[6]$_DFF_P_/CLK; 1 of 16569 pins over
 
 The shift-mode items give the same hold and slew figures; port skew in
-shift mode and every axi_clk item pass. ``make own-checks`` passed all
-seven checks, the slice check among them::
+shift mode and every axi_clk item pass. ``make own-checks`` ran its
+seven checks, the slice check among them: six passed, and the clock-path
+slew check had nothing to judge, since the SDCs set no clock-path slew
+limit::
 
   [INFO FLW-0211] All 15292 slice registers lie inside their bands.
   [INFO FLW-0514] Utilization 54.10% within 54% +/- 2 points.

@@ -202,7 +202,8 @@ its reference register.
 6 Own checks and views
 ======================
 
-``make own-checks`` passed all seven checks on the final database::
+``make own-checks`` ran its seven checks on the final database: six passed, and the clock-path
+slew check had nothing to judge, since the SDCs set no clock-path slew limit::
 
   own-checks: every check passed
 

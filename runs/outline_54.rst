@@ -273,7 +273,7 @@ its goals and port-register items for ``clk``::
   port_skew/shift/TT/clk   0.021875 ns (at most 0.25), pipe.hold_valid_q$_SDFF_PP0_/CLK at 0.2551, mean 0.2332; 0 of 4752 port registers over
   port_skew/shift/FF/clk   0.019355 ns (at most 0.25), pipe.hold_valid_q$_SDFF_PP0_/CLK at 0.21, mean 0.1906; 0 of 4752 port registers over
 
-and the utilization check of ``make own-checks``, which passes 7 of 7
+and the utilization check of ``make own-checks``, which passes with 6 of 7 own checks passed and the clock-path slew check not applicable
 (every one of the 15,292 slice registers inside its band)::
 
   utilization                  54.30%   target 54% +/- 1 point

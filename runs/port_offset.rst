@@ -153,7 +153,8 @@ input ``in_valid`` to a clone of a slot's clock gate
 path at FF from ``pipe.out_plane0[27]`` to ``entry_ram_1`` input
 ``wd_in[33]`` (+5.2 ps), both in the worst-path excerpts of this run.
 
-``make own-checks`` passed all seven checks on the final database::
+``make own-checks`` ran its seven checks on the final database: six passed, and the clock-path
+slew check had nothing to judge, since the SDCs set no clock-path slew limit::
 
   SCAN PASS: 32 chains, 128 bits compared on each
   XPROP PASS: every control output known over 320 cycles of clk

@@ -73,7 +73,7 @@ eco_second, changed nets only     2fa1a17  ECO, stopped     \-      \-       \- 
 eco_second                        2fa1a17  ECO and GDS      +2.0    0        -35.0   \-        0       13,496  1,991 hold buffers, 7 slew
                                                                                                                pins, not in make signoff
 eco_second, partial sign-off      2fa1a17  slack,           -2.5    -2.5     -35.0   \-        \-      \-      87 hold endpoints, 6 slew
-                                           electrical                                                          pins; own checks 7 of 7
+                                           electrical                                                          pins; own 6 pass, 1 N/A
 cts_leaf_moves                    cfd07c4  clock tree and   +4.6    \-       -50.9   \-        \-      \-      trial, not committed: single-
                                            repair                                                              group drivers moved
 cts_leaf_merge                    fa3c000  clock tree and   +8.2    0        -32.6   \-        \-      13,154  45 leaves cut, 141 buffers,
@@ -91,7 +91,7 @@ signoff_merge                     fa3c000  whole sign-off   -10.6   \-       -13
 drc_stock_gcd                     fa3c000  drc deck         \-      \-       \-      \-        \-      \-      stock gcd block: none of the
                                                                                                                five rules
 eco_swaps                         f6232ce  ECO and GDS      +6.2    \-       -13.5   \-        0       13,518  Vt swaps applied before the
-                                                                                                               extraction; own checks 7 of 7
+                                                                                                               extraction; own 6 pass, 1 N/A
 signoff_swaps                     f6232ce  whole sign-off   -10.6   \-       -13.5   \-        0       13,363  FAIL on a stale drc pending
                                                                                                                row only; 24 checks pass
 signoff_drc                       f6232ce  drc alone        \-      \-       \-      \-        \-      \-      pass, no marker beyond the
@@ -101,7 +101,7 @@ eco_fix, first ECO round          c3a3fff  ECO              +7.8    \-       -5.
 eco_fix                           c3a3fff  ECO rounds and   +7.9    \-       +4.7    \-        0       13,327  last-violation round: 27
                                            GDS                                                                 cells, 52 nets routed again
 signoff_fix                       c3a3fff  whole sign-off   +7.9    0        +4.7    \-        0       13,327  SIGNOFF PASS, 28 checks;
-                                                                                                               own checks 7 of 7
+                                                                                                               own 6 pass, 1 N/A
 budgets_trial, global route       cdf9413  global route     -66.5   -1,450   -51.0   \-        \-      \-      trial, not committed: SDC read
                                                                                                                after estimates; +12.7 and
                                                                                                                -4.2 after repair, 1,025 hold
@@ -123,8 +123,8 @@ trunk, first ECO round            09957c6  ECO              +27.0   \-       -0.
 trunk                             9e6c02b  ECO rounds and   +28.9   \-       +5.1    \-        0       12,815  151 gate test enables moved;
                                            GDS                                                                 port offset 33.3 ps
 signoff_trunk                     9e6c02b  whole sign-off   +28.9   0        +4.9    \-        0       12,815  SIGNOFF PASS, 27 checks, lock
-                                                                                                               not applicable; own checks 7
-                                                                                                               of 7
+                                                                                                               not applicable; own checks 6
+                                                                                                               pass, 1 N/A
 port_offset                       9ae8ba6  ECO rounds and   +29.0   \-       +5.1    \-        0       12,815  port registers stepped over
                                            GDS                                                                 28 ps: 1 clock cell
 signoff_port_offset               9ae8ba6  whole sign-off   +29.0   0        +4.9    \-        0       12,815  SIGNOFF PASS, 28 checks; port
@@ -134,7 +134,7 @@ port_modes                        3e4df0f  ECO rounds and   +31.1   \-       +5.
                                            GDS                                                                 too: 6 clock cells stepped
 signoff_port_modes                3e4df0f  whole sign-off   +31.0   0        +5.2    \-        0       12,815  SIGNOFF PASS, 28 checks; port
                                                                                                                registers 27.7 ps in both
-                                                                                                               modes; own checks 7 of 7
+                                                                                                               modes; own 6 pass, 1 N/A
 bench_resets                      f0615d0  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs with the reset
                                                                                                                and register-port cases; 30
                                                                                                                of 30 and 18 of 20 mutants
@@ -155,7 +155,7 @@ outline_54                        6fdfe19  ECO rounds and   +33.9   \-       +6.
                                                                                                                cells stepped, 1 slew buffer
 signoff_outline_54                6fdfe19  whole sign-off   +33.9   0        +6.3    \-        0       12,942  SIGNOFF PASS, 28 checks, die
                                                                                                                area among the goals; 54.30%;
-                                                                                                               own checks 7 of 7
+                                                                                                               own 6 pass, 1 N/A
 test_pulse                        4f5328f  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs with the flush
                                                                                                                pulse; 30 of 30 and 18 of 20
                                                                                                                mutants
@@ -166,7 +166,7 @@ flush_pulse                       4f5328f  ECO rounds and   +19.2   \-       +4.
                                            GDS                                                                 registers moved, 6 clock
                                                                                                                cells stepped
 signoff_flush_pulse               4f5328f  whole sign-off   +19.2   0        +4.2    \-        0       12,948  SIGNOFF PASS, 28 checks;
-                                                                                                               54.32%; own checks 7 of 7
+                                                                                                               54.32%; own 6 pass, 1 N/A
 release_1_0_first                 4f5328f  detailed route,  \-      \-       \-      0         \-      \-      clean clone; killed out of
                                            stopped                                                             memory beside a sign-off
 release_1_0                       4f5328f  ECO rounds and   +19.2   \-       +4.2    0         0       12,948  clean clone; same stage

@@ -58,9 +58,10 @@ Clock pins over 60 ps, TT            147             10
 3 Own checks
 ============
 
-``make own-checks`` passed six of its seven checks (scan shift through 32
-chains, four-state reset, utilization 53.69%, clock figures, SLVT 9.77%,
-clock-path slew not applicable). The slice check failed::
+``make own-checks`` passed five of its seven checks (scan shift through 32
+chains, four-state reset, utilization 53.69%, clock figures, SLVT 9.77%),
+and the clock-path slew check had nothing to judge. The slice check
+failed::
 
   outside spine evl: pipe.evl_column\[274\]$_DFF_P_ at (99.468, 31.590) um
   [ERROR FLW-0210] 1 of 15292 slice registers lie outside their band.

@@ -91,7 +91,8 @@ and routing checks passed on that layout.
 3 Own checks and views
 ======================
 
-``make own-checks`` passed all seven checks on the final database::
+``make own-checks`` ran its seven checks on the final database: six passed, and the clock-path
+slew check had nothing to judge, since the SDCs set no clock-path slew limit::
 
   SCAN PASS: 32 chains, 128 bits compared on each
   XPROP PASS: every control output known over 320 cycles of clk

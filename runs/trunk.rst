@@ -214,7 +214,8 @@ runs/worst_paths.txt. The latest port register at SS is
 lies at a buffer of the strip's tree (``clkbuf_strip_tree_54``), and the
 clock network now takes 8.2 mW of the 57.2 mW.
 
-``make own-checks`` passed all seven checks on the final database::
+``make own-checks`` ran its seven checks on the final database: six passed, and the clock-path
+slew check had nothing to judge, since the SDCs set no clock-path slew limit::
 
   SCAN PASS: 32 chains, 128 bits compared on each
   XPROP PASS: every control output known over 320 cycles of clk

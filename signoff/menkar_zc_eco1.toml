@@ -63,3 +63,28 @@ reason = "address bits 1:0 are ignored, and no register has written bits above 2
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["ports", "placement", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------------
+
+# The synthesized new logic holds 874 cells and the stage adds a buffer at
+# each of its 27 taps; the bound leaves 5% for repair buffers. The nets
+# routed again are the new nets, the 1.0 nets whose pins change and those
+# that detailed routing moves beside them (1,246 in the first ECO run); the
+# bound leaves 20% for a rebuild of the 1.0 layout whose routes differ.
+[[goal]]
+figure = "cells_added"
+max    = 950
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500

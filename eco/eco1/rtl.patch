@@ -79,11 +79,12 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
  
    // ==========================================================================
    // Write channels
-@@ -127,6 +133,15 @@
+@@ -127,6 +133,16 @@
      end
    end
  
-+  // stat_clear follows the same rule, and the core counts its rising edge
++  // stat_clear rises with the write response of a CONTROL clear, whatever
++  // the flush state, and the core counts its rising edge
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      stat_clear <= 1'b0;
@@ -95,7 +96,7 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    // ==========================================================================
    // Read channel
    // ==========================================================================
-@@ -146,6 +161,10 @@
+@@ -146,6 +162,10 @@
        read_value = {30'd0, mode};
      end else if (read_index == STATUS_INDEX) begin
        read_value = {30'd0, miss_pending, flush_busy};
