@@ -26,4 +26,7 @@ Menkar-ZC protocol models        the Murphi models of the L2 link and the
                                  pipe, and what they found
 Menkar-ZC verification           testbench runs, coverage, mutants and the
                                  checks of the project's own scripts
+Menkar-ZC ECO 1: compression     the two event counters added to the 1.0
+statistics                       layout as a functional ECO, its logic, taps,
+                                 placement, timing budgets and sign-off
 ===============================  =============================================

@@ -314,3 +314,108 @@ The following are not checked by the testbench or by any run so far.
 - Random start states in the runs that count coverage and mutants. The
   start-up cases see them only in the gate-level runs of a whole sign-off
   (run signoff_flush_pulse passed them).
+
+7 ECO 1
+=======
+
+7.1 Testbench
+-------------
+
+ECO 1 (Menkar-ZC ECO 1: compression statistics) changes the testbench by a
+patch, which ``make eco1-src`` applies to a copy with the RTL patch. The
+reference model gains STAT_TILES and STAT_SPILLS, with the clear and the
+core reset at the edges that the Menkar-ZC interface gives in section 3.
+Every run reads both counters at random moments while tiles are in flight,
+from a random stream of its own, and again at its end, and compares them
+with the model exactly, with no window of tolerance. Checks that expected
+0x4C and 0x50 to read zero now compare with the model, and reads of 0x4E,
+0x53 and 0x54 are added. A write to either counter is checked to change
+nothing, and a CONTROL write with ``axi_wstrb[0]`` low to neither flush nor
+clear.
+
+The design file allows 12 runs, so the directed cases of the new rows of
+the interface's table of requests that meet sit inside existing runs, as
+listed in the following table.
+
+================================================  ===========  =================================
+Case                                              Run          Outcome checked
+================================================  ===========  =================================
+Clear at the edge of a counted beat, and a read   registers    beats one edge before and at
+at the edge of an increment, on both phases of                 each clear and read edge, each
+``clk`` against ``axi_clk``                                    combination seen (12, 12, 7 and
+                                                               6 clears; 65, 77, 38 and 45
+                                                               reads)
+Write of CONTROL with bits 0 and 1 set            registers    a flush and a clear
+Clear swept over 9 shifts against ``rst_n``       min_reset    counters zero after the reset
+                                                               in every shift
+Clear in the first ``axi_clk`` cycle after a      core_reset   served
+core reset
+Clear swept over 9 shifts against ``axi_rst_n``   min_reset    taken with its response, or not
+                                                               taken
+Reads swept against ``axi_rst_n``                 min_reset    3 abandoned, 5 answered, counts
+                                                               kept through the reset
+================================================  ===========  =================================
+
+The watchdogs of three runs were raised (registers 12,000, core_reset
+11,000 and min_reset 40,000 cycles) for the added cases.
+
+7.2 Proofs
+----------
+
+No run can count to 2^32, nor past 2^24 where bits 31:24 are set, so two
+proofs on the patched RTL cover them (``make eco1-prove``, SBY with smtbmc
+on z3, by k-induction). The first proves, from any start value, that each
+counter counts every H0 beat (spills only those with ``out_spill`` high),
+zeroes on the core reset, keeps the beat taken at the clear's own edge and
+holds at 0xFFFF_FFFF without wrapping. The second proves that every bit of
+both counters reaches ``axi_rdata`` at the read's address edge. Both passed
+(run eco1_prove, commit c564a1d).
+
+7.3 Patched copies
+------------------
+
+Each new check was seen to fail on a copy with one fault of the counters
+(``make eco1-bench-bad``, ``eco/eco1/bad``), as listed in the following
+table (run eco1_bench_bad, commit a78d306).
+
+====================  ===========================  ==========================================
+Patch                 Caught by                    First failing line
+====================  ===========================  ==========================================
+wrapping_count        counter proof                failed assertion at statistics_check.sv
+                                                   lines 74 and 80, step 3
+lost_clear_beat       registers                    read of 4c taken at edge 6761 beside a
+                                                   write of 44 returns 00000028, expected
+                                                   00000029
+spill_on_h1           registers                    STAT_SPILLS read at edge 3591 returns
+                                                   00000062, expected 00000063
+late_read             registers                    STAT_SPILLS read at edge 3591 returns
+                                                   00000062, expected 00000063
+clear_each_edge       registers                    STAT_SPILLS read at edge 6663 returns
+                                                   00000006, expected 00000007
+reset_by_axi          axi_reset, min_reset         STAT_SPILLS read at edge 759 returns
+                                                   00000010, expected 00000013
+clear_without_strobe  registers                    STAT_SPILLS read at edge 5085 returns
+                                                   00000001, expected 00000009
+high_bits_zero        read-path proof              failed assertion at
+                                                   register_read_check.sv line 46, step 2
+====================  ===========================  ==========================================
+
+7.4 Results and gaps
+--------------------
+
+On the patched RTL, the 12 runs pass with a tile interval of 2 cycles and a
+worst latency of 13 (run eco1_bench, commit 74e2e2a). Mutants of the ECO
+configuration, the new module among them, are caught 30 of 30 over all
+modules and 19 of 20 in the control logic; the survivor is the lost-reset
+mutant of ``tile_pipe.sv`` line 94 that release 1.0 lists. Coverage is
+99.58% of lines and 99.5% of branches, the miss engine's default arm missed
+as in 1.0.
+
+The testbench cannot reach saturation or bits 31:24, which rest on the
+proofs on the RTL and on the equivalence proof for the netlist. Inside a
+core reset the counters read zero whatever a clear does, so the sweep shows
+the outcome but cannot tell an ignored clear from an applied one. A response
+lost to a register-file reset never occurs with the testbench's master,
+which drops its valid signals during that reset. If a core reset ends while
+the clear request is still high, the counters clear once more, which cannot
+be seen, since no beat leaves during the tag invalidation that follows.

@@ -515,17 +515,21 @@ if {[llength $chains] != 32} {
   utl::error FLW 914 "The 1.0 chain list holds [llength $chains] chains, expected 32."
 }
 
-# Each new flop follows a flop of a chain of its own clock that has a
-# successor in the chain and is no synchronizer's first stage, the nearest
-# on its own clock leaf where there is one, so that the scan path between
-# the two has no skew. Behind the nearest flop of any leaf, a flop of the
-# strip whose leaf follows a clock gate launched 53 ps ahead of the new
-# flop's ungated leaf, and hold at FF failed by 8.4 ps on that scan path
-# (run eco1_first). Where the leaf offers no such flop, the nearest flop of
-# an ungated leaf is taken. Every ungated clk flop of the north-west strip lies on
-# chain 0 or 1, so those two chains take the counters; a chain takes at
-# most 40 new flops, which bounds its growth to under 8%. Flops that follow
-# the same flop are stitched in the order of the list.
+# Each new flop goes into a chain of its own clock, behind a flop that has a
+# successor in the chain and is no synchronizer's first stage: one on its
+# own clock leaf where there is one, so that the scan path between the two
+# has no skew, else one of an ungated leaf. Behind the nearest flop of any
+# leaf, a flop of the strip whose leaf follows a clock gate launched 53 ps
+# ahead of the new flop's ungated leaf, and hold at FF failed by 8.4 ps on
+# that scan path (run eco1_first). Among those, the link that the new flop
+# lengthens least is taken: behind the nearest flop alone, the link from a
+# counter bit to a successor 140 um away gave 494 ps of slew at global
+# route, so a flop of the own leaf is preferred only where the link grows by
+# under 40 um. Every ungated clk flop of the north-west strip lies on chain 0 or
+# 1, so those two chains take the counters, at most 40 new flops each,
+# under 8% of their length. Flops that follow the same flop are stitched in
+# the order of the list.
+
 # Lexical order of two lists of numbers
 proc key_less {a b} {
   foreach x $a y $b {
@@ -542,14 +546,17 @@ proc key_less {a b} {
 set anchors {}
 foreach chain $chains {
   lassign $chain index domain scan_in scan_out flops
-  foreach name [lrange $flops 0 end-1] {
+  for {set slot 0} {$slot < [llength $flops] - 1} {incr slot} {
+    set name [lindex $flops $slot]
     if {![string match *first_stage* $name]} {
       set flop [$block findInst $name]
-      lappend anchors [concat [list $name $index $domain [pin_net $flop CLK]] [inst_center $flop]]
+      set next [$block findInst [lindex $flops $slot+1]]
+      lappend anchors [concat [list $name $index $domain [pin_net $flop CLK]] [inst_center $flop] [inst_center $next]]
     }
   }
 }
 
+set detour_limit [expr {40 * $dbu}]
 set after [dict create]
 set chain_added [dict create]
 dict for {inst clock} $new_flops {
@@ -563,8 +570,10 @@ dict for {inst clock} $new_flops {
     if {$domain ne $clock || ($clock eq "clk" && [dict exists $chain_added $index] && [dict get $chain_added $index] >= 40)} {
       continue
     }
-    set key [list [expr {$anchor_leaf ne $leaf}] [expr {[dict get $leaf_port $anchor_leaf] eq ""}] \
-      [expr {abs($flop_x - $x) + abs($flop_y - $y)}]]
+    lassign [lrange $anchor 6 7] next_x next_y
+    set detour [expr {abs($flop_x - $x) + abs($flop_y - $y) + abs($next_x - $x) + abs($next_y - $y)
+                      - abs($next_x - $flop_x) - abs($next_y - $flop_y)}]
+    set key [list [expr {$anchor_leaf ne $leaf || $detour > $detour_limit}] [expr {[dict get $leaf_port $anchor_leaf] eq ""}] $detour]
     if {$best eq "" || [key_less $key $best_key]} {
       set best $name
       set best_chain $index
@@ -582,6 +591,7 @@ dict for {inst clock} $new_flops {
 }
 
 set stitched 0
+set stitched_successors {}
 set chain_list [open $eco_dir/scan_chains.txt w]
 puts $chain_list "# chain domain length scan_in scan_out, then the flops from scan_in to scan_out; each flop inverts"
 foreach chain $chains {
@@ -593,16 +603,17 @@ foreach chain $chains {
     if {![dict exists $after $name]} {
       continue
     }
-    set previous [$block findInst $name]
     set successor [[$block findInst [lindex $flops $slot+1]] findITerm SI]
+    set scan_net [$successor getNet]
     $successor disconnect
     foreach inst [dict get $after $name] {
-      [$inst findITerm SI] connect [pin_net $previous QN]
+      [$inst findITerm SI] connect $scan_net
       lappend order [$inst getName]
-      set previous $inst
+      set scan_net [pin_net $inst QN]
       incr stitched
     }
-    $successor connect [pin_net $previous QN]
+    $successor connect $scan_net
+    lappend stitched_successors $successor
   }
   puts $chain_list "chain $index $domain [llength $order] $scan_in $scan_out"
   foreach name $order {
@@ -615,12 +626,7 @@ if {$stitched != [dict size $new_flops]} {
 }
 utl::info FLW 916 "$stitched new flops stitched into the chains."
 
-# ECO1_NO_ROUTE stops the stage here, with the placed cells written, to
-# judge a placement before routing it.
 write_db $eco_dir/eco1_placed.odb
-if {[info exists ::env(ECO1_NO_ROUTE)]} {
-  exit
-}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -659,12 +665,25 @@ write_db $eco_dir/eco1_global.odb
 
 # Worst paths into the new flops, and the worst hold path
 set new_pins {}
+set scan_pins {}
 dict for {inst clock} $new_flops {
   lappend new_pins [get_pins [$inst getName]/D]
+  lappend scan_pins [get_pins [$inst getName]/SI]
+}
+foreach iterm $stitched_successors {
+  lappend scan_pins [get_pins "[[$iterm getInst] getName]/SI"]
 }
 report_checks -scenes slow -path_delay max -to $new_pins -group_path_count 5 -format end -digits 1
 report_checks -scenes fast -path_delay min -to $new_pins -group_path_count 5 -format end -digits 1
+report_checks -scenes fast -path_delay min -to $scan_pins -group_path_count 5 -format end -digits 1
 report_checks -scenes slow -path_delay max -to $new_pins -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+report_check_types -scenes slow -max_slew -max_capacitance -violators -max_count 20
+
+# ECO1_NO_ROUTE stops the stage here, to judge the placement on its global
+# route before detailed routing.
+if {[info exists ::env(ECO1_NO_ROUTE)]} {
+  exit
+}
 
 # Nets named in the router's markers lose their wires too and are routed
 # again, up to three times.
