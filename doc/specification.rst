@@ -1111,6 +1111,20 @@ Chains                  Flops per chain (run place_first)
 The scan shift simulation of the project passes every chain of the placed
 netlist, with 128 bits compared on each.
 
+The layout of ECO 1 (Menkar-ZC ECO 1: compression statistics) stitches its
+74 new flops into the chains of their own clocks, each behind a chain flop
+that its link grows least from, as listed in the following table (run
+eco1). A load or unload then takes 559 x 5 ns = 2.8 us.
+
+======================  ==================================================
+Chain                   Flops, 1.0 layout and ECO 1 layout
+======================  ==================================================
+chain 0, clk            519 and 559
+chain 1, clk            520 and 545
+chain 31, axi_clk       450 and 459
+other 29 chains         unchanged
+======================  ==================================================
+
 14 Verification
 ===============
 

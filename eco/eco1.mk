@@ -128,4 +128,5 @@ eco1-views:
 .PHONY: eco1-picture
 eco1-picture:
 	ECO1_DIR=$(abspath $(ECO1_DIR)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui eco/eco1_picture.tcl
+	convert $(ECO1_DIR)/reports/eco1_layout.png -draw "$$(cat $(ECO1_DIR)/reports/eco1_cells.mvg)" $(ECO1_DIR)/reports/eco1_cells.png
 	convert $(ECO1_DIR)/reports/eco1_cells.png -resize 600x800 -strip PNG8:runs/eco1_cells.png

@@ -79,9 +79,10 @@ the scan-enable net of its own registers, set by the clock-tree stage; the
 SDC read after the wire estimates in the clock-tree and routing stages;
 port registers within the specification's 30 ps of the mean arrival in
 both modes at SS, TT and FF; the whole sign-off (SIGNOFF PASS, run
-signoff_flush_pulse) and all seven of the project's own checks (`make
-own-checks`: scan shift, four-state reset, utilization, clock figures, Vt
-mix, clock-path slew and slice bands).
+signoff_flush_pulse) and the project's own checks (`make own-checks`: scan
+shift, four-state reset, utilization, clock figures, Vt mix and slice bands
+pass, and the clock-path slew check has nothing to judge, since the SDCs set
+no clock-path slew limit).
 
 What is open, with the reason:
 
@@ -112,7 +113,7 @@ What is open, with the reason:
 
 ## Release 1.0
 
-Release 1.0 is commit c77378c (tag `v1.0`). Its RTL, testbench,
+Release 1.0 is commit c77378c. Its RTL, testbench,
 constraints and flow are those of commit 4f5328f, the last change to the
 inputs of a stage; the commits after it change records, documents and the
 CI target only. `signoff run signoff/menkar_zc.toml --release` passed on
@@ -131,8 +132,9 @@ The runs that support it (table *Menkar-ZC runs*, run record *Run: release
   RECORD=1 THREADS=12`, which kept every stage and ran the whole sign-off
   and the own checks: SIGNOFF PASS with 27 checks, the lock check not
   applicable in the clone (it has no lock copy beside it; `signoff lock`
-  passes in the project's checkout at the same commit), and all seven own
-  checks pass. The figures that it wrote to runs/signoff.csv are those
+  passes in the project's checkout at the same commit). Six own checks
+  pass, and the clock-path slew check has nothing to judge, since the SDCs
+  set no clock-path slew limit. The figures that it wrote to runs/signoff.csv are those
   already committed.
 - Run release_1_0_bars: `signoff run signoff/menkar_zc.toml --release` in
   the clone on the same database: SIGNOFF PASS with 28 checks, the record
@@ -230,9 +232,16 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make place`           | scan insertion and global placement                       |
 | `make early`           | constraints, taps, macros and supplies of the placed design |
 | `make check-floorplan` | floorplan targets of the placed design                    |
-| `make ci`              | the test, the register-port bench and its bad copy, and all the stages above, as CI runs them |
+| `make ci`              | the test, the register-port bench and its bad copy, the ECO 1 checks on the patched copy, and all the stages above, as CI runs them |
 | `make cts`, `route`, `finish`, `eco`, `eco-fix` | clock tree, routing, fill, the first ECO round, the last-violation round and final database |
-| `make signoff`         | every stage to GDS, the whole `signoff` run and `make own-checks` |
+| `make signoff`         | every stage of both layouts to GDS, the whole `signoff` run of both configurations and the own checks of both final databases |
+| `make eco1-src`        | the patched copy of ECO 1 in `build/eco1/src`, with its design file `build/eco1/design.json` |
+| `make eco1-test`, `eco1-ci` | `signoff run signoff/menkar_zc_eco1.toml --only lock,design,bench,coverage,mutants` (or `lock,design,bench`) on the patched copy |
+| `make eco1-prove`      | the proofs of the counters' saturation and read path (SBY, smtbmc with z3) |
+| `make eco1-bench-bad`  | the ECO testbench and proofs on copies with one fault of the counters each, every one caught |
+| `make eco1-synth`, `eco1-logic` | the patched RTL synthesized whole (the equivalence reference) and the new logic alone (the ECO's cells) |
+| `make eco1`            | the ECO 1 layout from the 1.0 final database, in `build/eco1` |
+| `make eco1-signoff-full`, `eco1-own-checks`, `eco1-views`, `eco1-picture` | the ECO layout's sign-off, own checks, hand-off views in `build/eco1/views` and picture |
 | `make own-checks`      | scan shift, four-state reset, utilization, clocks, Vt mix, clock slew, slice bands |
 | `make views`           | hand-off views: GDS, abstract LEF, netlist, SPEF, SDC, Liberty at SS and FF |
 | `make report-sram-clocks` | SRAM clock pins against the register mean, and SRAM path slack, at SS and FF |
