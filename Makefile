@@ -57,7 +57,7 @@ endef
 .PHONY: help test bench-bad register-port register-port-bad
 help:
 	@echo "make test | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
-	@echo "make eco1-src | eco1-test | eco1-ci | eco1-prove | eco1-bench-bad | eco1-synth | eco1-logic | eco1 | eco1-signoff-full | eco1-own-checks | eco1-views"
+	@echo "make eco1-src | eco1-test | eco1-ci | eco1-prove | eco1-bench-bad | eco1-synth | eco1-logic | eco1 | eco1-fix | eco1-signoff-full | eco1-own-checks | eco1-views"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
@@ -168,7 +168,7 @@ picture:
 # layout, on a database rebuilt from this checkout through the ECO rounds,
 # and the same for the layout of ECO 1 built on it. Both run, whichever
 # fails.
-signoff: eco-fix do-gds eco1
+signoff: eco-fix do-gds eco1-fix
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff-full || status=1; \

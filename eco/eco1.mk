@@ -43,7 +43,7 @@ eco1-prove: eco1-src
 # The testbench and the proofs on patched copies, each with one fault of the
 # counters, which they must fail
 eco1-bench-bad:
-	eco/eco1/bad/run.sh
+	tests/cases/eco1_bad/run.sh
 
 # ----------------------------------------------------------------------------
 # Syntheses
@@ -99,6 +99,22 @@ do-eco1:
 	mkdir -p $(ECO1_DIR)/logs
 	$(ECO1_OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1.log
 	$(ECO1_FINISH) flow/finish.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1_finish.log
+	$(MAKE) --no-print-directory do-gds FLOW_DIR=$(ECO1_DIR)
+
+# Last violations of the ECO layout on its routed database: Vt swaps of the
+# clock leaves' drivers, then fill, views and GDS again (eco/eco1_fix.tcl).
+# The stage reads the extraction that the ECO stage's finish wrote, which a
+# Vt swap leaves valid, since no wire changes.
+.PHONY: eco1-fix do-eco1_fix
+
+eco1-fix: eco1
+	$(call stage,eco1_fix,$(ECO1_DIR)/eco1_route.odb eco/eco1_fix.tcl flow/finish.tcl flow/eco_lib.tcl $(BACKEND_SHARED),$(STREAM_GDS),$(ECO1_DIR)/eco1_fix.odb $(ECO1_DIR)/final.gds)
+
+do-eco1_fix:
+	$(ECO1_OPENROAD) eco/eco1_fix.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1_fix.log
+	FLOW_DIR=$(abspath $(ECO1_DIR)) FINISH_DB=$(abspath $(ECO1_DIR))/eco1_fix.odb \
+	  FINISH_FILL_DB=$(abspath $(ECO1_DIR))/eco1_fix_fill.odb QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(ECO1_THREADS) -gui flow/finish.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1_fix_finish.log
 	$(MAKE) --no-print-directory do-gds FLOW_DIR=$(ECO1_DIR)
 
 # ----------------------------------------------------------------------------
