@@ -245,6 +245,20 @@ the following table.
 |       |            |                                   | eco1_first.                     |                        |
 +-------+------------+-----------------------------------+---------------------------------+------------------------+
 
+The covering runs of these findings are listed in the following table.
+
+=============================  ============================  ==========================================
+Findings                       Run, commit                   Result
+=============================  ============================  ==========================================
+ECO-1, ECO-2, ECO-3, ECO-4,    signoff_eco1, a3e262a         SIGNOFF PASS of the ECO configuration,
+ECO-5, ECO-8                                                 with equivalence, frozen, goals, clocks,
+                                                             slack and the gate-level runs, and the
+                                                             scan shift check on the ECO netlist
+ECO-6                          eco1_test, c564a1d            12 of 12 runs of the ECO testbench pass
+ECO-7                          eco1_prove and                both proofs pass, and the wrapping copy
+                               eco1_bench_bad, c564a1d       fails the counter proof
+=============================  ============================  ==========================================
+
 The review also noted a point of release 1.0: the interface's row of a
 CONTROL flush whose address and data were taken before a register-file
 reset says that the flush is served, which does not hold when the reset

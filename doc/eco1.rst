@@ -111,10 +111,12 @@ to the 1.0 database and connects them by query, in the following steps.
    four new flops on a leaf and fewer than 24 sinks in all, the most that
    the clock-tree stage gives a leaf. Its scan enable joins the scan-enable
    net of the nearest 1.0 scan flop. It is stitched into a chain of its clock
-   domain behind the nearest chain flop on its own clock leaf, so that the
-   scan path between the two has no skew. Every ungated ``clk`` flop of the
-   north-west corner lies on chain 0 or 1, so those two chains take the
-   counters, at most 40 new flops each, under 8% of their length.
+   domain behind the chain flop whose link it lengthens least, one of its
+   own clock leaf where that link grows by under 40 um, so that the scan
+   path between the two has no skew, and else one of an ungated leaf.
+   Every ungated ``clk`` flop of the north-west corner lies on chain 0 or 1,
+   so those two chains take the counters, at most 40 new flops each, under
+   8% of their length.
 
 4 Placement, routing and timing
 ===============================
@@ -151,6 +153,11 @@ New read-data flop to ``axi_rdata``    695 ps     after the 1,000 ps output
 ``out_valid``, ``out_half``,           as 1.0     one buffer pin more on the
 ``out_spill``, ``axi_arready``                    1.0 port path
 =====================================  =========  =============================
+
+A last-violation stage on the routed ECO database swaps the driver of each
+clock leaf with a clock pin over 55 ps at SS one Vt faster, since the new
+flops load the leaves that they join. A Vt swap keeps the cell's footprint
+and pins, so no cell moves and no wire changes.
 
 5 Sign-off
 ==========

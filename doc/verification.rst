@@ -375,8 +375,8 @@ both counters reaches ``axi_rdata`` at the read's address edge. Both passed
 ------------------
 
 Each new check was seen to fail on a copy with one fault of the counters
-(``make eco1-bench-bad``, ``eco/eco1/bad``), as listed in the following
-table (run eco1_bench_bad, commit a78d306).
+(``make eco1-bench-bad``, ``tests/cases/eco1_bad``), as listed in the following
+table (run eco1_bench_bad, commit c564a1d).
 
 ====================  ===========================  ==========================================
 Patch                 Caught by                    First failing line
@@ -404,12 +404,12 @@ high_bits_zero        read-path proof              failed assertion at
 --------------------
 
 On the patched RTL, the 12 runs pass with a tile interval of 2 cycles and a
-worst latency of 13 (run eco1_bench, commit 74e2e2a). Mutants of the ECO
-configuration, the new module among them, are caught 30 of 30 over all
-modules and 19 of 20 in the control logic; the survivor is the lost-reset
-mutant of ``tile_pipe.sv`` line 94 that release 1.0 lists. Coverage is
-99.58% of lines and 99.5% of branches, the miss engine's default arm missed
-as in 1.0.
+worst latency of 13 (run eco1_test, ``make eco1-test``, commit c564a1d).
+Mutants of the ECO configuration, the new module among them, are caught 30
+of 30 over all modules and 19 of 20 in the control logic. The survivor is
+the reset lost on ``pipe.gather_valid_q`` (``rtl/tile_pipe.sv:94``), one of
+the two of section 4, which no allowed reset can show. Coverage is 99.58% of lines and 99.53% of branches, with the miss
+engine's default arm missed as in 1.0.
 
 The testbench cannot reach saturation or bits 31:24, which rest on the
 proofs on the RTL and on the equivalence proof for the netlist. Inside a

@@ -176,6 +176,38 @@ signoff_release_1_0               c77378c  whole sign-off   +19.2   0        +4.
                                                                                                                clone; signoff.csv unchanged
 release_1_0_bars                  c77378c  release sign-    +19.2   0        +4.2    \-        0       12,948  --release: SIGNOFF PASS, 28
                                            off                                                                 checks, record compared
+eco1_first                        196f145  ECO 1 stage      +17.6   \-       -8.4    \-        0       \-      874 cells added, 1,246 nets
+                                           and GDS                                                             rerouted; finish-script
+                                                                                                               timing, scan hold fails
+eco1_place_chain3                 c564a1d  ECO 1            \-      \-       \-      \-        \-      \-      three new flops a chain: 60
+                                           placement                                                           of 74 off their own leaf
+eco1_gr_leaf                      c564a1d  ECO 1 global     \-      \-       \-      0         \-      \-      12 pins over the slew limit,
+                                           route                                                               a scan link of 140 um
+eco1_gr_detour                    e279c9c  ECO 1 global     \-      \-       +6.3    0         \-      \-      no slew or capacitance over;
+                                           route                                                               hold of the new scan paths
+eco1_test                         c564a1d  ECO testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs; 30 of 30 and
+                                                                                                               19 of 20 mutants
+eco1_prove, eco1_bench_bad        c564a1d  ECO proofs and   \-      \-       \-      \-        \-      \-      both proofs pass; 8 of 8
+                                           copies                                                              patches caught
+eco1                              e279c9c  ECO 1 stage      +19.4   0        +1.4    0         0       13,056  clone of release_1_0; 901
+                                           and GDS                                                             cells added, 1,152 nets
+                                                                                                               rerouted
+signoff_release_1_1_base          e279c9c  whole sign-off   +19.2   0        +4.2    \-        0       12,948  1.0 configuration in the
+                                                                                                               clone: SIGNOFF PASS, 27
+                                                                                                               checks, lock not applicable
+signoff_eco1_first                e279c9c  whole sign-off   +19.4   0        +1.4    \-        0       13,056  SIGNOFF FAIL: clock-pin slew
+                                                                                                               60.5 ps at TT on 4 pins
+release_1_1_bars_base             e279c9c  release sign-    +19.2   0        +4.2    \-        0       12,948  1.0 --release: SIGNOFF PASS,
+                                           off                                                                 28 checks, record compared
+eco1_fix                          a3e262a  ECO 1 last       +19.4   \-       +4.5    \-        0       13,056  6 leaf drivers one Vt faster;
+                                           violations                                                          worst clock pin 80.0 to 70.9
+                                                                                                               ps at SS
+signoff_eco1                      a3e262a  whole sign-off   +19.2   0        +4.6    \-        0       13,056  SIGNOFF PASS, 28 checks, lock
+                                                                                                               not applicable; clock pins
+                                                                                                               58.8 ps at TT; own 6 pass, 1
+                                                                                                               N/A
+release_1_1_bars_eco1             a3e262a  release sign-    +19.2   0        +4.6    \-        0       13,056  --release: SIGNOFF PASS, 29
+                                           off                                                                 checks, record compared
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

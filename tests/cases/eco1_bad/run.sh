@@ -3,7 +3,7 @@
 # run.sh : ECO 1 checks on patched copies of the ECO RTL
 # ============================================================================
 #
-# Usage: eco/eco1/bad/run.sh [name ...], from any folder. Each patch is
+# Usage: tests/cases/eco1_bad/run.sh [name ...], from any folder. Each patch is
 # applied after the ECO's rtl.patch and tb.patch. It names its runs on
 # "Run:" lines, either testbench plusargs or "proof" for eco/eco1/prove.sh,
 # and the failure it must cause on an "Expect:" line (an extended regular
@@ -12,7 +12,7 @@
 set -eu
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 ECO=$ROOT/eco/eco1
-CASES=$ECO/bad
+CASES=$ROOT/tests/cases/eco1_bad
 OUT=${OUT:-$ROOT/build/eco1/bad}
 
 if [ $# -eq 0 ]; then
