@@ -7,62 +7,87 @@ SRAM macros, and sends each tile's new encoding, or on a spill the tile itself,
 to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
 `menkar_zc` for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
-![Routed layout of menkar_zc](runs/route_small.png)
+![Layout of release 1.1, the cells of ECO 1 in red](runs/eco1_cells.png)
 
-The routed layout after the ECO rounds (run flush_pulse, commit 4f5328f, in
-the table *Menkar-ZC runs*; runs/route.png is the same picture at
-1200 x 1600 px): the SRAM strip along the north edge, and the 32 sample
-bands below it with their stage columns from west to east; the tree of
-`clk` runs as a trunk down the spine at x = 85.1 um, with a branch into
-each band.
+The routed layout of release 1.1 (run eco1, commit e279c9c, in the table
+*Menkar-ZC runs*): the layout of release 1.0 with the 901 cells of ECO 1 in
+red, most of them in the north-west corner beside the register file, the
+others buffers at their taps. The SRAM strip lies along the north edge, and
+the 32 sample bands lie below it with their stage columns from west to
+east. The tree of `clk` runs as a trunk down the spine at x = 85.1 um, with
+a branch into each band. runs/route.png is the layout of release 1.0 (run
+flush_pulse) at 1200 x 1600 px.
 
-The layout is **signed off** at the specification's outline: `make signoff
-RECORD=1 THREADS=12` built every stage from synthesis to GDS from the
-committed files at commit 4f5328f, the commit that mends the RTL fault
-that the register-port bench had found, on a die of 165.60 x 220.80 um
-(36,564 um2), through the two ECO rounds (run flush_pulse), and the whole
-`signoff run` on that GDS, in both modes at SS, TT and FF (run
-signoff_flush_pulse), ended in SIGNOFF PASS: 28 checks pass, lock and goals
-among them (the die area within 35,900 to 36,600 um2), and frozen,
-antenna, rebuilt, levels, faults and record have nothing to judge (run
-record *Run: flush request as a pulse*, section 5). The project's seven own
-checks (`make own-checks`) pass on the same database, and `make views`
-writes all nine hand-off views from it. Nothing is pending (there is no
-signoff/pending list).
-A clean clone rebuilt the same layout, and `signoff run --release` passed
-on it: this is **release 1.0** (section Release 1.0 below). The
-targets and the measured figures are listed below, each with the run that
-gave it (table *Menkar-ZC runs*) and its commit. Figures that rest on the
-typical-only SRAM views or the stated SRAM power are estimates.
+The block is **signed off** in two layouts, each rebuilt by `make signoff`
+from the committed files and judged by the whole `signoff run` in both
+modes at SS, TT and FF.
 
-| Target                          | Specification      | Measured                          | Run, commit                    |
-|---------------------------------|--------------------|-----------------------------------|--------------------------------|
-| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0   | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | signoff_flush_pulse, 4f5328f |
-| Hold at FF                      | WNS >= 0           | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | signoff_flush_pulse, 4f5328f |
-| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold    | signoff_flush_pulse, 4f5328f   |
-| Register-port clock (`axi_clk`) | 1818 ps            | +138.3 ps setup at SS, +8.4 ps hold at FF | signoff_flush_pulse, 4f5328f |
-| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | signoff_flush_pulse, 4f5328f |
-| Clock-pin slew at TT            | 60 ps              | 35.3 ps, 0 of 16,569 pins over    | signoff_flush_pulse, 4f5328f   |
-| Signal slew                     | 320 ps             | 316.1 ps worst at SS, 0 pins over | signoff_flush_pulse, 4f5328f   |
-| Tile interval, sustained        | 2 cycles at most   | 2.000 cycles                      | signoff_flush_pulse, 4f5328f   |
-| Latency, first half to result   | 13 cycles at most  | 13 cycles, every tile             | signoff_flush_pulse, 4f5328f   |
-| Cells (plan about 50,000)       | 100,000 locked     | 76,122 synthesized, 86,734 placed | signoff_flush_pulse, 4f5328f   |
-| Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | signoff_flush_pulse, 4f5328f |
-| Utilization, routed             | 54% within 1 point | 54.32%                            | flush_pulse (own checks), 4f5328f |
-| Static IR drop per rail         | 3% at most         | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | signoff_flush_pulse, 4f5328f |
-| Power, workload activity        | none set           | 57.4 mW, clock network 8.2 mW (estimate) | signoff_flush_pulse, 4f5328f |
-| DRC and LVS                     | clean              | no marker beyond the rules that stock blocks break; LVS clean | signoff_flush_pulse, 4f5328f |
-| Router violations               | none               | 0 after the ECO rounds; routing check passes (0 markers, 932,511 vias) | flush_pulse and signoff_flush_pulse, 4f5328f |
-| SLVT share of cells             | 32% at most        | 11.04%                            | flush_pulse (own checks), 4f5328f |
-| Coverage, lines and branches    | 90%                | 99.6% and 99.5%                   | signoff_flush_pulse, 4f5328f   |
-| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20                | signoff_flush_pulse, 4f5328f   |
-| Slice registers in their bands  | every one          | 15,292 of 15,292                  | flush_pulse (own checks), 4f5328f |
-| Scan shift, every chain         | 32 chains          | 32 of 32 pass on the final netlist | flush_pulse (own checks), 4f5328f |
-| clk insertion delay at SS       | none set           | 256.1 to 392.4 ps at the register and SRAM clock pins | flush_pulse (own checks), 4f5328f |
+- **Release 1.0** (commit c77378c) is the layout of run flush_pulse, built
+  from synthesis to GDS at commit 4f5328f on a die of 165.60 x 220.80 um
+  (36,564 um2), through the two ECO rounds. Its sign-off (run
+  signoff_flush_pulse) ended in SIGNOFF PASS with 28 checks, lock and goals
+  among them (the die area within 35,900 to 36,600 um2), and frozen,
+  antenna, rebuilt, levels, faults and record had nothing to judge (run
+  record *Run: flush request as a pulse*, section 5).
+- **Release 1.1** (commit b47c899) adds ECO 1 (Menkar-ZC ECO 1:
+  compression statistics): the read-only counters STAT_TILES (0x4C) and
+  STAT_SPILLS (0x50) and CONTROL bit 1, which clears them, as a functional
+  ECO on the 1.0 final routed database. rtl/, constraints/, flow/, tb/ and
+  signoff/menkar_zc.toml are those of release 1.0, and the change is the
+  patches and the ECO stage in eco/. `signoff run
+  signoff/menkar_zc_eco1.toml` on the ECO's GDS (run signoff_eco1) ended in
+  SIGNOFF PASS with 28 checks (the lock not applicable in the clone where it
+  ran; `signoff lock` passes in the project's checkout), among them the equivalence proof
+  against the patched RTL resynthesized, the frozen ports, placement, pins,
+  pin order and outline of the 1.0 database (no 1.0 cell moved or removed),
+  and the ECO's own goals on the cells added and the nets rerouted.
 
-The clock skew that sign-off reports for `clk` is 80.5 ps (62.3 ps on the
-layout of run signoff_outline_54, from the RTL before the flush fix). The
-worst setup and hold paths are in runs/worst_paths.txt.
+Six of the project's seven own checks (`make own-checks`, `make
+eco1-own-checks`) pass on each final database, and the clock-path slew check
+has nothing to judge, since the SDCs set no clock-path slew limit. `make
+views` and `make eco1-views` write all nine hand-off views of each layout.
+Nothing is pending (there is no signoff/pending list). The targets and the
+measured figures are listed below, each with the run that gave it (table
+*Menkar-ZC runs*) and its commit. Figures that rest on the typical-only
+SRAM views or the stated SRAM power are estimates.
+
+The figures of release 1.0 come from run signoff_flush_pulse and the own
+checks of run flush_pulse (commit 4f5328f), and those of release 1.1 from
+run signoff_eco1 and its own checks (commit a3e262a, in the clone of run
+release_1_0).
+
+| Target                          | Specification      | Release 1.0                       | Release 1.1 (ECO 1)               |
+|---------------------------------|--------------------|-----------------------------------|-----------------------------------|
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0 | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | +19.2 ps, the same path; +31.5 ps to the same clock-gate enable |
+| Hold at FF                      | WNS >= 0 | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | +4.6 ps, the same input; +10.9 ps at TT, +7.9 ps at SS |
+| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold | +641.3 ps setup, +4.6 ps hold |
+| Register-port clock (`axi_clk`) | 1818 ps | +138.3 ps setup at SS, +8.4 ps hold at FF | +41.6 ps setup at SS (`axi_araddr` through the new read merge), +6.4 ps hold at FF |
+| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | 28.4 ps at SS, 26.6 ps at TT, 26.7 ps at FF (4,664 registers in func, 4,816 in shift); `axi_clk` 7.4 ps (72 registers) |
+| Clock-pin slew at TT            | 60 ps | 35.3 ps, 0 of 16,569 pins over | 58.8 ps, 0 of 16,643 pins over |
+| Signal slew                     | 320 ps | 316.1 ps worst at SS, 0 pins over | 316.1 ps worst at SS, 0 pins over |
+| Tile interval, sustained        | 2 cycles at most | 2.000 cycles | 2.000 cycles |
+| Latency, first half to result   | 13 cycles at most | 13 cycles, every tile | 13 cycles, every tile |
+| Cells (plan about 50,000)       | 100,000 locked | 76,122 synthesized, 86,734 placed | 76,747 synthesized (patched RTL), 87,635 placed |
+| Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | unchanged |
+| Utilization, routed             | 54% within 1 point | 54.32% | 54.62% |
+| Static IR drop per rail         | 3% at most | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | 2.73% VDD (19.1 mV), 2.33% VSS (16.3 mV) |
+| Power, workload activity        | none set | 57.4 mW, clock network 8.2 mW (estimate) | 57.6 mW, clock network 8.3 mW (estimate) |
+| DRC and LVS                     | clean | no marker beyond the rules that stock blocks break; LVS clean | the same |
+| Router violations               | none | 0 after the ECO rounds; routing check passes (0 markers, 932,511 vias) | 0 after the ECO stage; routing check passes (951,144 vias) |
+| SLVT share of cells             | 32% at most | 11.04% | 11.37% |
+| Coverage, lines and branches    | 90% | 99.6% and 99.5% | 99.6% and 99.5% (ECO testbench) |
+| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 |
+| Slice registers in their bands  | every one | 15,292 of 15,292 | 15,292 of 15,292 |
+| Scan shift, every chain         | 32 chains | 32 of 32 pass on the final netlist | 32 of 32 pass on the ECO netlist |
+| clk insertion delay at SS       | none set | 256.1 to 392.4 ps at the register and SRAM clock pins | 255.5 to 398.7 ps |
+| ECO cells added, removed, moved | goals: at most 950, 0, 0 | \- | 901 added (874 of logic, 27 tap buffers), 0 removed, 0 moved; 6 Vt swaps |
+| ECO nets routed again          | goal: at most 1,500 | \- | 1,152 |
+| Equivalence with the RTL        | proved             | proved (16,569 registers)         | proved against the patched RTL (16,643 registers) |
+
+The clock skew that sign-off reports for `clk` is 80.5 ps on release 1.0
+and 98.8 ps on release 1.1, where the new flops load 21 leaves of the
+ungated tree. The worst setup and hold paths of release 1.0 are in
+runs/worst_paths.txt.
 
 What is closed: the specification, interface and review table; the RTL and its
 testbench (12 runs, all passing, on a reference model, with the reset and
@@ -83,6 +108,13 @@ signoff_flush_pulse) and the project's own checks (`make own-checks`: scan
 shift, four-state reset, utilization, clock figures, Vt mix and slice bands
 pass, and the clock-path slew check has nothing to judge, since the SDCs set
 no clock-path slew limit).
+
+ECO 1 adds to the closed items: its plan, reviewed by one reviewer with
+only the specification and the plan (Menkar-ZC design review, section 6);
+the patched RTL, testbench and reference model, whose new cases each fail
+on a broken copy; the proofs of saturation and of the read path; the ECO
+stage and its last-violation stage on the 1.0 database; and the whole
+sign-off of the ECO layout (run signoff_eco1) with its own checks.
 
 What is open, with the reason:
 
@@ -167,6 +199,125 @@ SDCs; the typical-only SRAM views and the stated SRAM power, on which every
 figure that depends on them is an estimate; and the cell count above the
 plan. None of them is a failed check, and nothing is pending.
 
+Which stages repeat: on this machine every stage repeats exactly at its
+fixed thread count, so the clean clone of run release_1_0 gave the figures
+and views of run flush_pulse byte for byte. A clean clone of commit 5181ee3
+built with `make signoff THREADS=12` on another machine of the same kind
+(run rebuild_other_machine, whose figures are those that its log gave; its
+database is not kept here) repeated synthesis through global route
+exactly: the same 53 port registers moved and the same 5,054 hold buffers
+at the clock tree, and the same 71 hold buffers at global route. From
+detailed routing on it differed. Its first ECO round started at -18.5 ps of
+setup (run flush_pulse -19.6 ps), its last-violation round stepped 1 clock
+cell and added 3 hold buffers (6 and 15 here), and its sign-off ended in
+SIGNOFF PASS with 29 checks, the lock among them, and every own check
+passing, at +13.5 ps of setup at SS, +2.5 ps of hold at FF, 805,280 um of
+wire and 57.39 mW. Release 1.0 is therefore the layout of run flush_pulse
+as this machine builds it, and another machine builds a layout from
+detailed routing on that signs off with figures of its own.
+
+## Release 1.1
+
+Release 1.1 is commit b47c899. It holds release 1.0 unchanged and adds
+ECO 1 (Menkar-ZC ECO 1: compression statistics) on its final routed
+database: the counters STAT_TILES and STAT_SPILLS and CONTROL bit 1, whose
+behaviour the Menkar-ZC interface gives in sections 3, 8 and 9. The ECO's
+RTL, testbench and reference-model changes are patches in eco/eco1/, which
+`make eco1-src` applies to a copy in build/eco1/src, and its layout comes
+from `make eco1`, a scripted stage on the 1.0 final database
+(eco/eco1.tcl): it adds the 874 cells of the patched RTL's new logic
+synthesized alone, finds every tap by query, adds a buffer at each of its
+27 taps, places the new cells in free sites with every 1.0 cell locked,
+stitches the 74 new scan flops into chains 0, 1 and 31, routes the new
+and changed nets incrementally, fills and writes the views. It finds
+every object by name or structure, none by a route or a figure of one
+machine's build, so that it can run on any rebuild of the 1.0 database.
+It was run on this machine's build only, in the clone of run release_1_0,
+whose 1.0 database equals that of run flush_pulse byte for byte.
+
+The runs that support it (table *Menkar-ZC runs*, run record *Run: ECO 1
+on the 1.0 layout*):
+
+- Run eco1: the clone of the project whose build folder was started empty
+  for release 1.0 (run release_1_0), at commit e279c9c, ran `make signoff
+  RECORD=1 THREADS=12`. Every 1.0 stage was kept, the ECO stage built the
+  ECO layout (901 cells added, 1,152 nets routed again), the 1.0
+  configuration passed (run signoff_release_1_1_base: SIGNOFF PASS with 27
+  checks, the lock not applicable in the clone, its figures equal to those
+  committed), and the ECO configuration failed on the clock-pin slew alone
+  (run signoff_eco1_first: 60.5 ps at TT on four pins against 60 ps). The
+  own checks passed on both final databases (six of seven, the clock-path
+  slew check not applicable). `signoff run signoff/menkar_zc.toml
+  --release` then passed in the clone with 28 checks (run
+  release_1_1_bars_base).
+- Runs eco1_fix and signoff_eco1: the clone at commit a3e262a, which adds
+  the last-violation stage, ran `make eco1-fix` (six Vt swaps of leaf
+  drivers) and `make eco1-signoff-full RECORD=1 THREADS=12`: SIGNOFF PASS
+  with 28 checks, the lock not applicable in the clone, and the own checks
+  passing as above. Its 14 figures are those that runs/signoff.csv holds
+  for `menkar_zc_eco1`.
+- Run release_1_1_bars_eco1: `signoff run signoff/menkar_zc_eco1.toml
+  --release` in the clone on the same database: SIGNOFF PASS with 29
+  checks, the record check among them (the 14 figures of
+  `menkar_zc_eco1` in runs/signoff.csv compared, each within its bound).
+- `make eco1-views` in the clone wrote all nine views of the ECO layout.
+- Runs eco1_test, eco1_prove and eco1_bench_bad cover the ECO's RTL and
+  testbench (Menkar-ZC verification, section 7). CI from a clean clone of
+  commit a3e262a with an empty HOME passed in 18 minutes, with `make
+  eco1-ci` among its steps.
+
+The stage inputs of release 1.1 are those of commit a3e262a, and the
+commits after it change records, documents, runs/signoff.csv and the
+script of the patched copies only. `make signoff` was therefore not run
+again whole at one commit: its 1.0 part ran at e279c9c and its ECO part
+again at a3e262a, with the same 1.0 stage inputs.
+
+What changed against release 1.0:
+
+| Part           | Where                                        | Run or rebuilt by |
+|----------------|----------------------------------------------|-------------------|
+| RTL change     | eco/eco1/rtl.patch (new rtl/statistics.sv, register_file.sv, menkar_zc.sv, design.json) | `make eco1-src`, `make eco1-synth` |
+| New logic      | eco/eco1/logic.sv, eco/eco1/registers.sv, with the patched statistics.sv | `make eco1-logic`: the cells that the ECO stage adds |
+| Testbench      | eco/eco1/tb.patch, tests/cases/eco1_bad, the proofs in eco/eco1 | `make eco1-test`, `make eco1-prove`, `make eco1-bench-bad`; CI runs `make eco1-ci` |
+| ECO stage      | eco/eco1.tcl, eco/eco1.mk                    | `make eco1`, from build/flow/final.odb |
+| Sign-off       | signoff/menkar_zc_eco1.toml                  | `make eco1-signoff-full` (in `make signoff`) |
+| Hand-off views | build/eco1/views, written by `make eco1-views` | the nine views of release 1.0, of the ECO layout |
+| Documents      | doc/, runs/                                  | Menkar-ZC ECO 1: compression statistics (the plan); Menkar-ZC interface, sections 3, 8 and 9; Menkar-ZC design review, section 6; Menkar-ZC verification, section 7; run record *Run: ECO 1 on the 1.0 layout* |
+
+What stays open: the items of release 1.0 above, which ECO 1 leaves as they
+were, and the following.
+
+- The clock-pin slew at TT is 58.8 ps against the limit of 60 ps, and the
+  worst pin stays at 70.9 ps at SS after the last-violation stage, over
+  its own 55 ps target. The new flops joined two BUFx4 nets of the ungated
+  tree that also drive flops, one of them the clock buffer of
+  `entry_ram_0`. A leaf rule that keeps new flops on the BUFx8 leaf
+  drivers and off the nets that feed SRAM clock buffers would avoid it; it
+  was not run.
+- The `axi_clk` setup margin fell from +138.3 ps to +41.6 ps on the path
+  from `axi_araddr` through the read merge, and the clock skew of `clk`
+  grew from 80.5 ps to 98.8 ps.
+- The eight tie cells that drove `axi_rdata[31:24]` stay in place with
+  their outputs unconnected, since the ECO removes no cell.
+- Chains 0 and 1 grew to 559 and 545 flops, so a load or unload takes
+  2.8 us instead of 2.6 us.
+- The ECO stage ran on this machine's 1.0 database only. Another machine
+  builds a 1.0 layout that differs from detailed routing on (section
+  Release 1.0), and the stage, which finds its objects by query, was not
+  run on such a rebuild.
+- The testbench cannot reach saturation or bits 31:24 of the counters,
+  which rest on the proofs on the RTL and on the equivalence proof.
+- `duplicates` lists the procedures that the ECO stage shares with the
+  last-violation round of release 1.0 (net pins, unwiring and the router's
+  marker loop, in eco/eco1.tcl and flow/eco_fix.tcl), since flow/ stays as
+  released, and the runner of the ECO's patched copies, which follows that
+  of the 1.0 copies.
+- The design review of ECO 1 reasoned that the interface's row of a CONTROL
+  flush whose address and data were taken before a register-file reset,
+  a row of release 1.0, does not hold when the reset acts at the next
+  edge, because the reset then wins over the request. No testbench run
+  covers that alignment (Menkar-ZC design review, section 6).
+
 ## RTL freeze
 
 The RTL is frozen at commit a1fe105, the last change to `rtl/` before the
@@ -210,7 +361,9 @@ The following tools must be installed and on `PATH`.
 | GNU make, Python 3                  | the build                                    |
 | rumur                               | the protocol models (`make model`)           |
 | Icarus Verilog, KLayout             | the project's own checks and the GDS stream  |
-| ImageMagick (`convert`)             | the README's layout picture (`make picture`) |
+| ImageMagick (`convert`)             | the README's layout pictures (`make picture`, `make eco1-picture`) |
+| SBY with z3                         | the proofs of the ECO's counters (`make eco1-prove`) |
+| GNU patch                           | the ECO's patched copies (`make eco1-src`)   |
 
 ## 2 Test
 
@@ -218,7 +371,11 @@ The testbench and the design description are checked with
 
     signoff run signoff/menkar_zc.toml --only lock,design,bench,coverage,mutants
 
-which `make test` also runs.
+which `make test` also runs. The patched copy of ECO 1 is checked with
+
+    signoff run signoff/menkar_zc_eco1.toml --only lock,design,bench,coverage,mutants
+
+after `make eco1-src`, which `make eco1-test` runs together.
 
 ## 3 Build
 
