@@ -54,15 +54,20 @@ endef
 # Tests
 # ----------------------------------------------------------------------------
 
-.PHONY: help test bench-bad register-port register-port-bad
+.PHONY: help test prove bench-bad register-port register-port-bad
 help:
-	@echo "make test | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
-	@echo "make eco1-src | eco1-test | eco1-ci | eco1-prove | eco1-bench-bad | eco1-synth | eco1-logic | eco1 | eco1-fix | eco1-signoff-full | eco1-own-checks | eco1-views"
+	@echo "make test | prove | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
 
-# Testbench runs on copies of the RTL with one fault patched in each
+# Saturation of the statistics counters and the read path of bits 31:24,
+# which no testbench run reaches (SBY, smtbmc with z3)
+prove:
+	tests/statistics/prove.sh
+
+# Testbench runs and proofs on copies of the RTL with one fault patched in
+# each
 bench-bad:
 	tests/cases/bench_bad/run.sh
 
@@ -152,7 +157,7 @@ ci:
 	run test || true; \
 	run register-port || true; \
 	run register-port-bad || true; \
-	run eco1-ci || true; \
+	run prove || true; \
 	run synth && run floorplan && run pdn && run place && { run early || true; run check-floorplan || true; }; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
@@ -165,14 +170,8 @@ picture:
 	cp $(FLOW_DIR)/reports/final.png runs/route.png
 
 # The whole sign-off command, then the project's own checks of the final
-# layout, on a database rebuilt from this checkout through the ECO rounds,
-# and the same for the layout of ECO 1 built on it. Both run, whichever
-# fails.
-signoff: eco-fix do-gds eco1-fix
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-full || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-full || status=1; \
-	exit $$status
+# layout, on a database rebuilt from this checkout through the ECO rounds
+signoff: eco-fix do-gds
+	$(MAKE) --no-print-directory signoff-full
 
 -include model/model.mk
--include eco/eco1.mk

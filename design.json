@@ -15,6 +15,7 @@
     "rtl/fit_lane.sv",
     "rtl/fit_decide.sv",
     "rtl/tile_pipe.sv",
+    "rtl/statistics.sv",
     "rtl/menkar_zc.sv"
   ],
   "inc": [],

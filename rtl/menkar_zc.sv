@@ -99,6 +99,9 @@ module menkar_zc (
   logic         flush_request;
   logic         flush_busy;
   logic         miss_pending;
+  logic         stat_clear;
+  logic [31:0]  stat_tiles;
+  logic [31:0]  stat_spills;
 
   register_file registers (
     .clk           (axi_clk),
@@ -124,7 +127,10 @@ module menkar_zc (
     .mode          (mode),
     .flush_request (flush_request),
     .flush_busy    (flush_busy),
-    .miss_pending  (miss_pending)
+    .miss_pending  (miss_pending),
+    .stat_clear    (stat_clear),
+    .stat_tiles    (stat_tiles),
+    .stat_spills   (stat_spills)
   );
 
   // ==========================================================================
@@ -291,6 +297,21 @@ module menkar_zc (
     .out_select        (out_select),
     .out_depth         (out_depth),
     .out_byte_mask     (out_byte_mask)
+  );
+
+  // ==========================================================================
+  // Compression statistics
+  // ==========================================================================
+
+  statistics statistics (
+    .clk           (clk),
+    .rst           (core_reset),
+    .out_valid     (out_valid),
+    .out_half      (out_half),
+    .out_spill     (out_spill),
+    .clear_request (stat_clear),
+    .tiles         (stat_tiles),
+    .spills        (stat_spills)
   );
 
   // ==========================================================================

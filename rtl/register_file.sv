@@ -28,12 +28,18 @@ module register_file (
   output logic [1:0]    mode,
   output logic          flush_request,
   input  logic          flush_busy,
-  input  logic          miss_pending
+  input  logic          miss_pending,
+
+  output logic          stat_clear,
+  input  logic [31:0]   stat_tiles,
+  input  logic [31:0]   stat_spills
 );
 
   localparam logic [5:0] MODE_INDEX    = 6'h10;
   localparam logic [5:0] CONTROL_INDEX = 6'h11;
   localparam logic [5:0] STATUS_INDEX  = 6'h12;
+  localparam logic [5:0] TILES_INDEX   = 6'h13;
+  localparam logic [5:0] SPILLS_INDEX  = 6'h14;
 
   // ==========================================================================
   // Write channels
@@ -127,6 +133,16 @@ module register_file (
     end
   end
 
+  // stat_clear rises with the write response of a CONTROL clear, whatever
+  // the flush state, and the core counts its rising edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_clear <= 1'b0;
+    end else begin
+      stat_clear <= write_now && (write_index == CONTROL_INDEX) && write_strobe[0] && write_data[1];
+    end
+  end
+
   // ==========================================================================
   // Read channel
   // ==========================================================================
@@ -146,6 +162,10 @@ module register_file (
       read_value = {30'd0, mode};
     end else if (read_index == STATUS_INDEX) begin
       read_value = {30'd0, miss_pending, flush_busy};
+    end else if (read_index == TILES_INDEX) begin
+      read_value = stat_tiles;
+    end else if (read_index == SPILLS_INDEX) begin
+      read_value = stat_spills;
     end
   end
 

@@ -47,13 +47,12 @@ reason = "scan flops are swapped and stitched after synthesis by the flow's own 
 
 [[allow]]
 what   = "constant_output"
-names  = ["axi_bresp", "axi_rresp", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]",
-          "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
-reason = "every register-port response is OKAY, and bits 31:24 of every register read as zero"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every register-port response is OKAY"
 
 [[allow]]
 what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[24]", "axi_wdata[25]",
           "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
           "axi_wstrb[3]"]
-reason = "address bits 1:0 are ignored, and no register has bits above 23"
+reason = "address bits 1:0 are ignored, and no register has written bits above 23"

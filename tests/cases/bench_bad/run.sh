@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # Usage: tests/cases/bench_bad/run.sh [name ...], from any folder. Each
-# patch names its runs on a "Run:" line and the failure it must cause on an
+# patch names its runs on "Run:" lines, either testbench plusargs or "proof"
+# for tests/statistics/prove.sh, and the failure it must cause on an
 # "Expect:" line (an extended regular expression).
 
 set -eu
@@ -24,27 +25,41 @@ for name in "$@"; do
   cp -r "$ROOT/design.json" "$ROOT/rtl" "$ROOT/tb" "$copy/"
   patch -s -d "$copy" -p1 < "$CASES/$name.patch"
 
-  # The behavioural clock gate stands in for the kit's ICG cell
-  rtl=$(cd "$copy" && python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/clock_gate.sv"))')
-  (cd "$copy" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-    --x-initial unique --x-assign unique --top-module menkar_zc_tb --Mdir obj -o bench \
-    "$ROOT/tests/pipe/clock_gate.sv" tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
-    $rtl tb/menkar_zc_ref.sv tb/menkar_zc_tb.sv > build.log 2>&1) || { tail -20 "$copy/build.log"; exit 1; }
-
   expect=$(sed -n 's/^Expect: //p' "$CASES/$name.patch")
-  caught=0
-  index=0
   sed -n 's/^Run: //p' "$CASES/$name.patch" > "$copy/runs.txt"
-  while read -r arguments; do
-    index=$((index + 1))
-    (cd "$ROOT" && "$copy/obj/bench" $arguments +period_ns=0.909) > "$copy/run_$index.log" 2>&1 || true
-    echo "$name: $arguments: $(grep -h '^BENCH' "$copy/run_$index.log" | tail -n 1)"
-    lines=$(grep -E "^BENCH FAIL edge [0-9]+: ($expect)" "$copy/run_$index.log" || true)
+  caught=0
+
+  # Counter proofs
+  if grep -qx proof "$copy/runs.txt"; then
+    OUT=$copy/prove "$ROOT/tests/statistics/prove.sh" "$copy" > "$copy/prove.log" 2>&1 || true
+    echo "$name: proof: $(grep -h 'DONE' "$copy/prove.log" | sed -E 's/.*\[statistics_([a-z]+)\] DONE/\1/' | tr '\n' ' ')"
+    lines=$(grep -E "$expect" "$copy/prove/sby.log" || true)
     if [ -n "$lines" ]; then
       echo "$lines" | head -n 2
       caught=1
     fi
-  done < "$copy/runs.txt"
+  fi
+
+  # Testbench runs; the behavioural clock gate stands in for the kit's ICG cell
+  if grep -qvx proof "$copy/runs.txt"; then
+    rtl=$(cd "$copy" && python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/clock_gate.sv"))')
+    (cd "$copy" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+      --x-initial unique --x-assign unique --top-module menkar_zc_tb --Mdir obj -o bench \
+      "$ROOT/tests/pipe/clock_gate.sv" tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+      $rtl tb/menkar_zc_ref.sv tb/menkar_zc_tb.sv > build.log 2>&1) || { tail -20 "$copy/build.log"; exit 1; }
+    index=0
+    grep -vx proof "$copy/runs.txt" > "$copy/bench_runs.txt" || true
+    while read -r arguments; do
+      index=$((index + 1))
+      (cd "$ROOT" && "$copy/obj/bench" $arguments +period_ns=0.909) > "$copy/run_$index.log" 2>&1 || true
+      echo "$name: $arguments: $(grep -h '^BENCH' "$copy/run_$index.log" | tail -n 1)"
+      lines=$(grep -E "^BENCH FAIL edge [0-9]+: ($expect)" "$copy/run_$index.log" || true)
+      if [ -n "$lines" ]; then
+        echo "$lines" | head -n 2
+        caught=1
+      fi
+    done < "$copy/bench_runs.txt"
+  fi
   if [ $caught -eq 1 ]; then
     echo "$name: caught"
   else
