@@ -71,7 +71,8 @@ prove:
 bench-bad:
 	tests/cases/bench_bad/run.sh
 
-# Flush written against a register-file reset, with two writes outstanding
+# Flush writes against a register-file reset, with two writes outstanding
+# and at each alignment of a taken write with the reset
 register-port:
 	tests/register_port/run.sh
 

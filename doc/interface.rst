@@ -398,8 +398,9 @@ every register but STAT_TILES and STAT_SPILLS to its reset value, leaves the
 two counters counting, abandons a transfer in progress without a
 response, and holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low
 until it has ended. The register port accepts a transfer at most 3 cycles of
-``axi_clk`` after ``axi_rst_n`` rises. The core keeps running. A flush that
-was requested and not yet complete is completed.
+``axi_clk`` after ``axi_rst_n`` rises. The core keeps running. A flush whose
+write response was raised before the reset acts, and which is not yet
+complete, is completed.
 
 8.3 Both resets
 ---------------
@@ -455,8 +456,11 @@ core reset                                         edge at which ``rst_n`` is lo
                                                    later, with ``in_ready`` low until it ends
 Register-file reset in mid-traffic                 tiles use old or reset values, as for a
                                                    register write
-CONTROL flush whose address and data were taken    served, with or without its response
-before a register-file reset
+CONTROL flush whose response is raised before a    served, whether or not the master takes
+register-file reset acts                           its response
+CONTROL flush whose address and data are taken     dropped without a response, since the
+but whose response is not raised before a          reset abandons the write
+register-file reset acts
 Register access during a core reset or in the      served as at any other time, since the
 first ``axi_clk`` cycle after it                   register file keeps running
 Fill with a wrong address                          dropped

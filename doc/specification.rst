@@ -100,9 +100,11 @@ axi_clk cycle after the edge that takes a new flush, and the core copies it
 into an acknowledge bit in the clk domain and turns a rising edge of the
 request bit (request high, acknowledge low) into a pending flush at the next
 clk edge. A register-file reset only lowers the request bit, so that it
-neither starts a flush nor loses one taken at the edge where the reset
-begins. The levels that the core returns (flush busy,
-miss pending) are read by the register file at axi_clk edges.
+neither starts a flush nor loses one whose write response is raised at the
+edge where the synchronized reset rises, one edge before it acts. A flush
+write whose response is not raised before the reset acts is abandoned, and
+no flush is requested. The levels that the core returns (flush busy, miss
+pending) are read by the register file at axi_clk edges.
 
 3.2 Resets
 ----------
@@ -144,10 +146,10 @@ block ignores ``l2_req_credit`` and ``l2_fill_valid``, because pulses sent
 before the reset can still be on the link.
 
 The core and the register file keep running through the reset of the other
-domain. A flush that was requested before a register-file reset is completed,
-because the flush state is held in the clk domain. A core reset ends a flush
-in progress, since the entries are dropped in any case, and STATUS.flush busy
-then reads 0.
+domain. A flush whose write response was raised before a register-file reset
+acts is completed, because the flush state is held in the clk domain. A core
+reset ends a flush in progress, since the entries are dropped in any case,
+and STATUS.flush busy then reads 0.
 
 3.3 Modes
 ---------

@@ -179,6 +179,10 @@ Flush whose response is raised   register port    leads 2 to -1 of the flush    
 at the edge where the            (directed        against the reset, two        (make
 register-file reset begins,      bench)           writes outstanding            register-port-bad)
 two writes outstanding
+Flush taken one ``axi_clk``      register port    3 dirty entries, reset        serve_abandoned_flush
+edge before the register-file    (directed        acting 1 edge later, then 2   (make
+reset acts (dropped without a    bench)           (response taken or not) and   register-port-bad)
+response)                                         0 edges later
 ===============================  ===============  ============================  ====================
 
 The shifts of the sweeps place the edge that raises the flush's write
@@ -283,7 +287,11 @@ toggle while that reset was high. Since commit 4f5328f the request crosses
 as a pulse that the reset only lowers, and the bench passes (run
 register_port_pulse). ``make register-port-bad`` puts the toggle back in a
 copy of the RTL, and the bench fails on it (run register_port_bad). Both
-run outside CI.
+run outside CI. The bench also writes a flush over three dirty entries whose
+address and data are taken one ``axi_clk`` edge before a register-file reset
+acts, and checks that the reset drops it without a response and leaves the
+entries for the next flush. Its second patch, in which the reset no longer
+lowers the request bit, serves that flush and fails the bench.
 
 6 Not checked
 =============

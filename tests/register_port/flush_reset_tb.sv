@@ -8,9 +8,18 @@ module flush_reset_tb;
   logic         axi_clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         axi_rst_n = 1'b0;
+  logic         in_valid = 1'b0;
   logic         in_ready;
+  logic         in_half = 1'b0;
+  logic [23:0]  in_addr = '0;
   logic         out_valid;
+  logic         out_half;
   logic         l2_req_valid;
+  logic         l2_req_evict;
+  logic [23:0]  l2_req_addr;
+  logic         l2_req_credit = 1'b0;
+  logic         l2_fill_valid = 1'b0;
+  logic [23:0]  l2_fill_addr = '0;
   logic         axi_awvalid = 1'b0;
   logic         axi_awready;
   logic [7:0]   axi_awaddr = '0;
@@ -26,16 +35,18 @@ module flush_reset_tb;
   logic         axi_rready = 1'b0;
   logic [31:0]  axi_rdata;
   int           failures = 0;
+  int           results = 0;
+  int           evicts = 0;
 
   menkar_zc dut (
     .clk (clk), .axi_clk (axi_clk), .rst_n (rst_n), .axi_rst_n (axi_rst_n),
     .scan_en (1'b0), .scan_mode (1'b0), .scan_in ('0), .scan_out (),
-    .in_valid (1'b0), .in_ready (in_ready), .in_half (1'b0), .in_op (1'b0), .in_clear_index ('0),
-    .in_addr ('0), .in_cover ('0), .in_depth ('0),
-    .out_valid (out_valid), .out_half (), .out_addr (), .out_spill (), .out_state (), .out_clear_index (),
+    .in_valid (in_valid), .in_ready (in_ready), .in_half (in_half), .in_op (1'b1), .in_clear_index ('0),
+    .in_addr (in_addr), .in_cover ('1), .in_depth ('0),
+    .out_valid (out_valid), .out_half (out_half), .out_addr (), .out_spill (), .out_state (), .out_clear_index (),
     .out_plane0 (), .out_plane1 (), .out_select (), .out_depth (), .out_byte_mask (),
-    .l2_req_valid (l2_req_valid), .l2_req_evict (), .l2_req_addr (), .l2_req_data (),
-    .l2_req_credit (1'b0), .l2_fill_valid (1'b0), .l2_fill_addr ('0), .l2_fill_data ('0),
+    .l2_req_valid (l2_req_valid), .l2_req_evict (l2_req_evict), .l2_req_addr (l2_req_addr), .l2_req_data (),
+    .l2_req_credit (l2_req_credit), .l2_fill_valid (l2_fill_valid), .l2_fill_addr (l2_fill_addr), .l2_fill_data ('0),
     .axi_awvalid (axi_awvalid), .axi_awready (axi_awready), .axi_awaddr (axi_awaddr),
     .axi_wvalid (axi_wvalid), .axi_wready (axi_wready), .axi_wdata (axi_wdata), .axi_wstrb (4'hf),
     .axi_bvalid (axi_bvalid), .axi_bready (axi_bready), .axi_bresp (),
@@ -50,6 +61,16 @@ module flush_reset_tb;
     axi_clk = !axi_clk;
     #454;
     clk = 1'b0;
+  end
+
+  // L2 end, with a credit back one cycle after each request and a fill of a
+  // clear entry one cycle after each fill request
+  always @(posedge clk) begin
+    l2_req_credit <= l2_req_valid;
+    l2_fill_valid <= l2_req_valid && !l2_req_evict;
+    l2_fill_addr  <= l2_req_addr;
+    if (l2_req_valid && l2_req_evict) evicts++;
+    if (out_valid && !out_half) results++;
   end
 
   task automatic axi_edge(int count = 1);
@@ -68,6 +89,38 @@ module flush_reset_tb;
     value = axi_rdata;
     axi_edge();
     axi_rready = 1'b0;
+  endtask
+
+  // West link
+  task automatic send_half(logic half);
+    in_half  = half;
+    in_valid = 1'b1;
+    @(negedge clk);
+    while (!in_ready) @(negedge clk);
+    @(posedge clk);
+    #1;
+    in_valid = 1'b0;
+  endtask
+
+  // One clear tile to each of sets 1 to 3 leaves three dirty entries
+  task automatic make_dirty();
+    int expected;
+    expected = results + 3;
+    for (int set = 1; set <= 3; set++) begin
+      in_addr = {16'h0A50 + 16'(set), 8'(set)};
+      send_half(1'b0);
+      send_half(1'b1);
+    end
+    while (results < expected) axi_edge();
+    axi_edge(8);
+  endtask
+
+  task automatic wait_flush_done(output logic [31:0] status);
+    read_status(status);
+    while (status[0]) begin
+      axi_edge(20);
+      read_status(status);
+    end
   endtask
 
   // Two writes are outstanding: CLEAR_VALUE[2] with its response held, then
@@ -105,8 +158,11 @@ module flush_reset_tb;
     axi_bready = 1'b0;
 
     read_status(status);
-    if (responses < 2) begin
-      $display("flush lead %0d: flush response not given, flush %0s", lead, status[0] ? "served" : "not served");
+    if (responses < 2 && status[0]) begin
+      failures++;
+      $display("FLUSH FAIL lead %0d: the flush write was abandoned by the register-file reset, but STATUS.flush busy reads 1", lead);
+    end else if (responses < 2) begin
+      $display("flush lead %0d: flush response not given, flush not served", lead);
     end else if (!status[0]) begin
       failures++;
       $display("FLUSH FAIL lead %0d: the flush write was answered, but STATUS.flush busy reads 0 after the register-file reset", lead);
@@ -119,6 +175,114 @@ module flush_reset_tb;
     end
   endtask
 
+  task automatic write_flush();
+    axi_awaddr  = 8'h44;
+    axi_wdata   = 32'h1;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    axi_bready  = 1'b1;
+    while (!(axi_awready && axi_wready)) axi_edge();
+    axi_edge();
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    while (!axi_bvalid) axi_edge();
+    axi_edge();
+    axi_bready = 1'b0;
+  endtask
+
+  // A CONTROL flush whose address and data are offered for axi_clk edge E,
+  // with three dirty entries, against a register-file reset that first acts
+  // at edge E + shift. axi_rst_n is first sampled low two edges earlier,
+  // because of the synchronizer, and stays low for 4 edges. With take low
+  // the master never takes the response.
+  task automatic aligned_flush(int shift, logic take);
+    logic [31:0] status;
+    logic        served;
+    logic        expect_served;
+    int          expect_responses;
+    int          taken_edge;
+    int          reset_edge;
+    int          responses;
+    int          flush_evicts;
+    int          later_evicts;
+    string       name;
+
+    make_dirty();
+    flush_evicts = evicts;
+    axi_awaddr   = 8'h44;
+    axi_wdata    = 32'h1;
+    axi_bready   = take;
+    taken_edge   = -100;
+    reset_edge   = -100;
+    responses    = 0;
+
+    // edge_index is the coming axi_clk edge, with E at 0
+    for (int edge_index = -3; edge_index < 12; edge_index++) begin
+      if (edge_index == shift - 2) axi_rst_n = 1'b0;
+      if (edge_index == shift + 2) axi_rst_n = 1'b1;
+      if (edge_index == 0) begin
+        axi_awvalid = 1'b1;
+        axi_wvalid  = 1'b1;
+      end
+      if (axi_awvalid && axi_awready && axi_wvalid && axi_wready) taken_edge = edge_index;
+      if (!axi_arready && reset_edge < -3) reset_edge = edge_index;
+      if (axi_bvalid && axi_bready) responses++;
+      axi_edge();
+      if (taken_edge == edge_index) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+      end
+    end
+    axi_bready = 1'b0;
+
+    read_status(status);
+    served = status[0];
+    wait_flush_done(status);
+    axi_edge(50);
+    flush_evicts = evicts - flush_evicts;
+
+    // a flush that was dropped leaves the entries dirty for the next one
+    later_evicts = evicts;
+    if (!served) begin
+      write_flush();
+      wait_flush_done(status);
+    end
+    later_evicts = evicts - later_evicts;
+
+    name = $sformatf("E+%0d", shift);
+    if (!take) name = {name, " response not taken"};
+    $display("flush reset at %0s: reset acts at edge %0d, write taken at edge %0d, %0d responses, flush %0s, %0d evicts, %0d by the next flush",
+             name, reset_edge, taken_edge, responses, served ? "served" : "dropped", flush_evicts, later_evicts);
+
+    // With arvalid and rvalid low, arready falls only with the reset
+    if (reset_edge != shift) begin
+      failures++;
+      $display("FLUSH FAIL %0s: the reset acts at edge %0d", name, reset_edge);
+    end
+
+    // A flush write whose response is not raised before the reset acts is
+    // abandoned, and the flush with it. At shift 0 the port is held at E, and
+    // the write waits out the reset, which acts at edges 0 to 3.
+    expect_served    = shift != 1;
+    expect_responses = (expect_served && take) ? 1 : 0;
+    if ((shift == 0) ? (taken_edge < 4) : (taken_edge != 0)) begin
+      failures++;
+      $display("FLUSH FAIL %0s: the flush write was taken at edge %0d", name, taken_edge);
+    end
+    if (responses != expect_responses) begin
+      failures++;
+      $display("FLUSH FAIL %0s: %0d write responses, expected %0d", name, responses, expect_responses);
+    end
+    if (served != expect_served) begin
+      failures++;
+      $display("FLUSH FAIL %0s: the flush was %0s", name, served ? "served" : "dropped");
+    end
+    if (flush_evicts + later_evicts != 3 || (served && flush_evicts != 3)) begin
+      failures++;
+      $display("FLUSH FAIL %0s: %0d and %0d evicts of the 3 dirty entries", name, flush_evicts, later_evicts);
+    end
+  endtask
+
   initial begin
     axi_edge(8);
     rst_n     = 1'b1;
@@ -126,8 +290,12 @@ module flush_reset_tb;
     wait (in_ready);
     axi_edge(4);
     for (int lead = 2; lead >= -1; lead--) attempt(lead);
+    aligned_flush(1, 1'b1);
+    aligned_flush(2, 1'b1);
+    aligned_flush(2, 1'b0);
+    aligned_flush(0, 1'b1);
     if (failures == 0) $display("FLUSH PASS");
-    else $display("FLUSH FAIL: %0d answered flushes lost", failures);
+    else $display("FLUSH FAIL: %0d failures", failures);
     $finish;
   end
 
