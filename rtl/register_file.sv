@@ -122,9 +122,10 @@ module register_file (
 
   // flush_request is high for the axi_clk cycle after the edge that takes a
   // CONTROL flush write, and the core counts its rising edge. This file's
-  // reset only lowers it, which the core does not count, so a flush taken at
-  // the edge where this reset begins is still served. A flush written while
-  // one is still running joins it.
+  // reset only lowers it, which the core does not count, so a flush raised
+  // before this reset acts is still served. A write whose response the reset
+  // abandons raises no request. A flush written while one is still running
+  // joins it.
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_request <= 1'b0;
