@@ -54,9 +54,9 @@ endef
 # Tests
 # ----------------------------------------------------------------------------
 
-.PHONY: help test prove bench-bad register-port register-port-bad
+.PHONY: help test prove duty bench-bad register-port register-port-bad
 help:
-	@echo "make test | prove | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
+	@echo "make test | prove | duty | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
@@ -65,6 +65,10 @@ test:
 # which no testbench run reaches (SBY, smtbmc with z3)
 prove:
 	tests/statistics/prove.sh
+
+# Enable duty of the clock gates on the workload run
+duty:
+	tests/power/duty.sh
 
 # Testbench runs and proofs on copies of the RTL with one fault patched in
 # each

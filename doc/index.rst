@@ -29,4 +29,6 @@ Menkar-ZC verification           testbench runs, coverage, mutants and the
 Menkar-ZC ECO 1: compression     the two event counters added to the 1.0
 statistics                       layout as a functional ECO, its logic, taps,
                                  placement, timing budgets and sign-off
+Menkar-ZC power plan             where the workload power goes and the clock
+                                 and data gates of release 2.0
 ===============================  =============================================
