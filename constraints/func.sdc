@@ -21,6 +21,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# The specification's clock-pin slew, held on every pin of the clock paths
+# and at every corner, so that the tree is built to it at the slow corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

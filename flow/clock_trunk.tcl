@@ -16,6 +16,12 @@
 # first. A clone takes the gate's enable and test enable, so that each
 # register sees the same gated clock as before.
 #
+# A parent gate of the RTL (the pipe's front and back stage classes, the
+# ingress slots) drives only clock gates. It is cloned once for each band
+# that holds its children, at the band's node, and once for each group of
+# its children in the strip, so that the branch buffers of a class stop
+# with its gate.
+#
 # The tree of clk:
 #   clk port -> root buffer at the north edge
 #     -> strip buffer -> the strip's tree: its clock gates and buffer pairs
@@ -25,7 +31,9 @@
 #           each node at the middle of its bands, so that the wires from a
 #           node to its two children have the same length
 #           -> each band's node drives branch buffers, each at the middle of
-#              up to branch_max_gates of the band's clock pins
+#              up to branch_max_gates of the band's clock pins of one
+#              class, directly or through that band's clone of the
+#              class's parent gate
 #              -> the clones of that band, and buffer pairs for its
 #                 registers that no gate drives
 # The strip and the bands are then balanced by delay buffers ahead of the
@@ -241,20 +249,56 @@ proc group_scan_enable {group x y fallback} {
 }
 set test_enable_moves 0
 
-# band_sinks: {band half} -> clock pins (ICG CLK or register CLK) to hang on
-# that band's branch buffer
+# band_sinks: {band half class} -> clock pins (ICG CLK or register CLK) to
+# hang on that band's branch buffers of the class, where class is a parent
+# gate or clk; strip_class_pins: parent gate -> its children's pins in the
+# strip
 set band_sinks [dict create]
 set band_ungated [dict create]
 set strip_clone_pins {}
+set strip_class_pins [dict create]
 set clone_count 0
 set gates_cloned 0
 set gate_band_keys [dict create]
 
+# Gates by what they drive: a parent gate drives clock gates only, an SRAM
+# gate a macro's clock pin (cts.tcl hangs it), a stage gate registers.
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
 set gates {}
+set parent_gates {}
 foreach inst [$trunk_block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {![is_gate $inst]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      lappend loads [expr {[$load isBlock] ? "macro" : ([is_gate $load] ? "gate" : "register")}]
+    }
+  }
+  set loads [lsort -unique $loads]
+  if {$loads eq {macro}} {
+    continue
+  } elseif {$loads eq {gate}} {
+    lappend parent_gates $inst
+  } elseif {"gate" in $loads || "macro" in $loads} {
+    utl::error FLW 330 "[$inst getName] drives [join $loads { and }]."
+  } else {
     lappend gates $inst
   }
+}
+
+# The class of a stage gate: the parent gate that clocks it, or clk
+proc gate_class {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_gate [$driver getInst]]} {
+    return [[$driver getInst] getName]
+  }
+  return clk
 }
 
 foreach gate $gates {
@@ -291,6 +335,7 @@ foreach gate $gates {
   }
   set enable      [[$gate findITerm ENA] getNet]
   set test_enable [[$gate findITerm SE] getNet]
+  set class       [gate_class $gate]
   if {![on_scan_enable_tree $test_enable]} {
     utl::error FLW 328 "The test enable of [$gate getName] is not on the scan_en tree."
   }
@@ -318,7 +363,7 @@ foreach gate $gates {
         incr test_enable_moves
       }
       if {$key ne "strip"} {
-        dict set gate_band_keys [$gate getName] $key
+        dict set gate_band_keys [$gate getName] [concat $key [list $class]]
       }
       continue
     }
@@ -341,10 +386,12 @@ foreach gate $gates {
       $iterm connect $clone_net
     }
     trunk_place $clone $x $y
-    if {$key eq "strip"} {
+    if {$key eq "strip" && $class eq "clk"} {
       lappend strip_clone_pins [$clone findITerm CLK]
+    } elseif {$key eq "strip"} {
+      dict lappend strip_class_pins $class [list [$clone findITerm CLK] $x $y]
     } else {
-      dict lappend band_sinks $key [list [$clone findITerm CLK] $x $y]
+      dict lappend band_sinks [concat $key [list $class]] [list [$clone findITerm CLK] $x $y]
     }
     incr clone_count
   }
@@ -365,7 +412,9 @@ foreach iterm [$clk_net getITerms] {
   }
   set inst [$iterm getInst]
   lassign [trunk_center $inst] x y
-  if {[dict exists $gate_band_keys [$inst getName]]} {
+  if {$inst in $parent_gates} {
+    $iterm disconnect
+  } elseif {[dict exists $gate_band_keys [$inst getName]]} {
     dict lappend band_sinks [dict get $gate_band_keys [$inst getName]] [list $iterm $x $y]
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     lappend strip_sinks $iterm
@@ -379,6 +428,27 @@ foreach iterm $strip_sinks {
   $iterm disconnect
 }
 set strip_sinks [concat $strip_sinks $strip_clone_pins]
+
+# Children of each parent gate: its stage gates where the clone step left
+# them
+foreach parent $parent_gates {
+  if {[[$parent findITerm CLK] getNet] ne $clk_net} {
+    utl::error FLW 331 "Parent gate [$parent getName] is not clocked by clk."
+  }
+  foreach iterm [[[$parent findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [trunk_center $inst] x y
+    $iterm disconnect
+    if {[dict exists $gate_band_keys [$inst getName]]} {
+      dict lappend band_sinks [dict get $gate_band_keys [$inst getName]] [list $iterm $x $y]
+    } else {
+      dict lappend strip_class_pins [$parent getName] [list $iterm $x $y]
+    }
+  }
+}
 dict for {key sinks} $band_sinks {
   foreach sink $sinks {
     [lindex $sink 0] disconnect
@@ -408,9 +478,48 @@ proc ungated_pair {sinks} {
   return [list [$first findITerm A] $x $y]
 }
 dict for {key sinks} $band_ungated {
-  dict lappend band_sinks $key [ungated_pair $sinks]
+  dict lappend band_sinks [concat $key clk] [ungated_pair $sinks]
 }
 utl::info FLW 326 "$ungated_leaves buffer pairs for ungated band registers."
+
+# ----------------------------------------------------------------------------
+# Parent-gate clones
+# ----------------------------------------------------------------------------
+
+# A parent's clone drives branch buffers across a band or up to
+# branch_max_gates clock gates in the strip. The parent itself is the first
+# clone. Each clone takes the parent's enable and the scan-enable net of
+# the nearest of its children. Returns the clone and its output net.
+set parent_master ICGx5_ASAP7_75t_L
+set parent_used   [dict create]
+set parent_clones 0
+proc parent_clone {parent x y suffix sinks} {
+  global trunk_block parent_master parent_used parent_clones test_enable_moves
+  set test_enable [[$parent findITerm SE] getNet]
+  if {![dict exists $parent_used [$parent getName]]} {
+    dict set parent_used [$parent getName] 1
+    set clone $parent
+    $clone swapMaster [trunk_master $parent_master]
+    set net [[$clone findITerm GCLK] getNet]
+    $net setSigType CLOCK
+  } else {
+    set clone [odb::dbInst_create $trunk_block [trunk_master $parent_master] "[$parent getName]_$suffix"]
+    [$clone findITerm ENA] connect [[$parent findITerm ENA] getNet]
+    [$clone findITerm SE] connect $test_enable
+    set net [odb::dbNet_create $trunk_block clknet_parent_$parent_clones]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+  }
+  set group_enable [group_scan_enable $sinks $x $y $test_enable]
+  if {$group_enable ne [[$clone findITerm SE] getNet]} {
+    [$clone findITerm SE] disconnect
+    [$clone findITerm SE] connect $group_enable
+    incr test_enable_moves
+  }
+  trunk_place $clone $x $y
+  incr parent_clones
+  return [list $clone $net]
+}
 
 # ----------------------------------------------------------------------------
 # Root, strip and spine
@@ -451,6 +560,23 @@ foreach group [trunk_split $strip_registers $clone_max_loads $clone_max_span] {
   incr strip_pairs
 }
 
+# The strip's children of each parent gate hang in groups on clones of the
+# parent, which are leaf pins of the strip's tree.
+set strip_parent_clones 0
+dict for {name pins} $strip_class_pins {
+  set parent [$trunk_block findInst $name]
+  foreach group [trunk_split $pins $branch_max_gates $clone_max_span] {
+    set x [trunk_middle $group 1]
+    set y [trunk_middle $group 2]
+    lassign [parent_clone $parent $x $y strip$strip_parent_clones $group] clone net
+    foreach pin $group {
+      [lindex $pin 0] connect $net
+    }
+    lappend strip_leaf_pins [list [$clone findITerm CLK] $x $y]
+    incr strip_parent_clones
+  }
+}
+
 # The strip's tree is built by halving its leaf pins, along the longer side
 # of their bounding box, to the same depth on every branch, with a buffer at
 # the middle of each part; a last part has at most strip_leaf_pins pins.
@@ -476,8 +602,8 @@ proc strip_node {pins parent_net depth} {
   strip_node [lrange $sorted $half end] $net [expr {$depth - 1}]
 }
 strip_node $strip_leaf_pins $strip_net $strip_depth
-utl::info FLW 323 [format "Strip: %d clock gates and %d buffer pairs on a tree of %d buffers, %d levels, below %s at (%.1f, %.1f) um." \
-  [expr {[llength $strip_leaf_pins] - $strip_pairs}] $strip_pairs $strip_nodes [expr {$strip_depth + 1}] \
+utl::info FLW 323 [format "Strip: %d clock gates (%d parent clones) and %d buffer pairs on a tree of %d buffers, %d levels, below %s at (%.1f, %.1f) um." \
+  [expr {[llength $strip_leaf_pins] - $strip_pairs}] $strip_parent_clones $strip_pairs $strip_nodes [expr {$strip_depth + 1}] \
   [$strip_net getName] [expr {$strip_x / double($trunk_dbu)}] [expr {$strip_y / double($trunk_dbu)}]]
 
 # Spine head at the north end of the bands
@@ -498,27 +624,45 @@ proc spine_node {bands parent_net level} {
     spine_node [lrange $bands $half end] $net [expr {$level + 1}]
     return
   }
-  # A band's node drives its branch buffers, each at the middle of up to
-  # branch_max_gates of the band's clock pins.
-  global branch_max_gates
+  # A band's node drives the branch buffers of each class, each at the
+  # middle of up to branch_max_gates of the class's clock pins in the band:
+  # those of clk directly, those of a parent gate through the band's clone
+  # of the parent at the node.
+  global branch_max_gates parent_gates
   set band [lindex $bands 0]
-  set sinks {}
-  foreach side {w e} {
-    if {[dict exists $band_sinks [list $band $side]]} {
-      set sinks [concat $sinks [dict get $band_sinks [list $band $side]]]
+  foreach class [concat clk [lmap parent $parent_gates {$parent getName}]] {
+    set sinks {}
+    foreach side {w e} {
+      if {[dict exists $band_sinks [list $band $side $class]]} {
+        set sinks [concat $sinks [dict get $band_sinks [list $band $side $class]]]
+      }
     }
-  }
-  set sinks [lmap sink $sinks {list [lindex $sink 0] [lindex $sink 1] 0}]
-  foreach group [trunk_split $sinks $branch_max_gates] {
-    set branch_net [trunk_buffer $trunk_branch_master $net [trunk_middle $group 1] [band_center_y $band] branch]
-    foreach sink $group {
-      [lindex $sink 0] connect $branch_net
+    if {[llength $sinks] == 0} {
+      continue
     }
-    incr branch_buffers
+    set class_net $net
+    if {$class ne "clk"} {
+      set parent [[ord::get_db_block] findInst $class]
+      lassign [parent_clone $parent $x [band_center_y $band] band$band $sinks] clone class_net
+      [$clone findITerm CLK] connect $net
+    }
+    set sinks [lmap sink $sinks {list [lindex $sink 0] [lindex $sink 1] 0}]
+    foreach group [trunk_split $sinks $branch_max_gates] {
+      set branch_net [trunk_buffer $trunk_branch_master $class_net [trunk_middle $group 1] [band_center_y $band] branch]
+      foreach sink $group {
+        [lindex $sink 0] connect $branch_net
+      }
+      incr branch_buffers
+    }
   }
 }
 spine_node [lmap band $trunk_bands {lindex $band 0}] $head_net 0
-utl::info FLW 324 "Trunk down the spine at x = [format %.1f [expr {$spine_x / double($trunk_dbu)}]] um: $spine_nodes spine buffers, $branch_buffers branch buffers."
+utl::info FLW 324 "Trunk down the spine at x = [format %.1f [expr {$spine_x / double($trunk_dbu)}]] um: $spine_nodes spine buffers, $branch_buffers branch buffers, $parent_clones parent-gate clones."
+foreach parent $parent_gates {
+  if {![dict exists $parent_used [$parent getName]]} {
+    utl::error FLW 332 "Parent gate [$parent getName] has no children in the bands or the strip."
+  }
+}
 
 # The tree builder makes only the axi_clk tree. No gate or clone drives more
 # than clone_max_loads registers, so none needs a tree of its own.

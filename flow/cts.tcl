@@ -30,18 +30,23 @@ set_wire_rc -clock -resistance 0.0122 -capacitance 0.1616
 # ----------------------------------------------------------------------------
 
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well
-# ahead of the registers. Their clock pins are taken off here and hung on a
-# register leaf after the tree is built.
+# ahead of the registers. Each SRAM's clock gate (in its wrapper) is taken
+# off here and hung on a register leaf after the tree is built.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match fakeram_* [[$inst getMaster] getName]]} {
     continue
   }
   set iterm [$inst findITerm clk]
-  lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
-  $iterm disconnect
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 303 "[$inst getName] has no clock gate of its own."
+  }
+  set gate_clock [[$driver getInst] findITerm CLK]
+  lappend sram_clock_pins [list $iterm [[$gate_clock getNet] getName] [$driver getInst]]
+  $gate_clock disconnect
 }
-utl::info FLW 300 "[llength $sram_clock_pins] SRAM clock pins taken off the tree."
+utl::info FLW 300 "[llength $sram_clock_pins] SRAM clock gates taken off the tree."
 
 # ----------------------------------------------------------------------------
 # Clock-gate clones and trunk
@@ -269,13 +274,14 @@ proc driver_of {net} {
   return NULL
 }
 
-# Each SRAM gets a buffer of its own, a copy of the leaf buffer of the
-# nearest register on the ungated tree, driven from the same parent net and
-# placed at the SRAM clock pin. The SRAM then sits at leaf depth without
-# loading the registers' leaf net.
+# Each SRAM's clock gate takes the place of a leaf buffer: it is driven from
+# the parent net of the leaf buffer of the nearest register on the ungated
+# tree, and placed at the SRAM clock pin. The SRAM then sits at leaf depth
+# without loading the registers' leaf net.
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set sram_index 0
 foreach entry $sram_clock_pins {
-  lassign $entry sram_pin port
+  lassign $entry sram_pin port sram_gate
   set pin_box [$sram_pin getBBox]
   set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -315,18 +321,15 @@ foreach entry $sram_clock_pins {
          && [string match BUF* [[[[driver_of $parent_net] getInst] getMaster] getName]]} {
     set parent_net [[[[driver_of $parent_net] getInst] findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
-  set sram_net [odb::dbNet_create $block clknet_sram_$sram_index]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $sram_net
-  $sram_pin connect $sram_net
-  $buffer setLocation $sram_x [expr {$sram_y - [[$buffer getMaster] getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
+  $sram_gate swapMaster $sram_gate_master
+  [$sram_gate findITerm CLK] connect $parent_net
+  [[$sram_gate findITerm GCLK] getNet] setSigType CLOCK
+  $sram_gate setLocation $sram_x [expr {$sram_y - [$sram_gate_master getHeight] / 2}]
+  $sram_gate setPlacementStatus PLACED
   incr sram_index
 
   utl::info FLW 302 [format "%s clock from %s through %s, nearest register %.1f um away." \
-    [[$sram_pin getInst] getName] [$parent_net getName] [$buffer getName] \
+    [[$sram_pin getInst] getName] [$parent_net getName] [$sram_gate getName] \
     [expr {$best_distance / double($dbu)}]]
 }
 

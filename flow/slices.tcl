@@ -566,6 +566,34 @@ dict for {stage registers} $spine {
 }
 
 # ----------------------------------------------------------------------------
+# Statistics counters
+# ----------------------------------------------------------------------------
+# The counters are read only through the register file's read multiplexer,
+# so they are placed with the register file, west of tag_ram in the strip:
+# 64 bits in columns of counter_rows from counter_top down, tiles first.
+
+set counter_registers {statistics.tiles statistics.spills}
+set counter_west  2.0
+set counter_top   190.0
+set counter_rows  8
+set counter_pitch 1.404
+
+if {$mode eq "place"} {
+  set slot 0
+  set top_row [nearest_row [expr {round($counter_top * 1000)}]]
+  foreach register $counter_registers {
+    foreach entry [register_bits $register] {
+      set inst [lindex $entry 1]
+      set x [expr {[$core xMin] + round(($counter_west + ($slot / $counter_rows) * $counter_pitch) * 1000)}]
+      set row_index [expr {[lsearch -exact $row_ys $top_row] - ($slot % $counter_rows)}]
+      place_bit $inst $x [lindex $row_ys $row_index]
+      incr slot
+    }
+  }
+  utl::info FLW 213 "Placed $slot statistics counter bits west of tag_ram from y = $counter_top um down."
+}
+
+# ----------------------------------------------------------------------------
 # Report and records
 # ----------------------------------------------------------------------------
 

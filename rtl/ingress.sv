@@ -19,6 +19,7 @@ module ingress (
   input  logic [1:0]    mode,
   input  logic          lookup_enable,
 
+  output logic          lookup_valid,
   output logic          issue_valid,
   output logic [23:0]   issue_addr,
   output logic          issue_op,
@@ -111,7 +112,6 @@ module ingress (
   logic head_fresh;
   logic head_hit;
   logic hit;
-  logic lookup_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,19 +155,29 @@ module ingress (
   logic [1:0]   h0_clock;
   logic [1:0]   h1_clock;
 
+  // Parent of the slot gates, open while the link is ready
+  logic slot_clock;
+
+  clock_gate slot_gate (
+    .clk         (clk),
+    .enable      (in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
   for (genvar entry = 0; entry < 2; entry++) begin : slot
     assign h0_load[entry] = write_slot && in_ready && in_valid && (tail == 1'(entry));
     assign h1_load[entry] = !write_slot && in_ready && in_valid && (tail != 1'(entry));
 
     clock_gate h0_gate (
-      .clk         (clk),
+      .clk         (slot_clock),
       .enable      (h0_load[entry]),
       .test_enable (scan_en),
       .gated_clk   (h0_clock[entry])
     );
 
     clock_gate h1_gate (
-      .clk         (clk),
+      .clk         (slot_clock),
       .enable      (h1_load[entry]),
       .test_enable (scan_en),
       .gated_clk   (h1_clock[entry])

@@ -106,6 +106,7 @@ module menkar_zc (
   register_file registers (
     .clk           (axi_clk),
     .rst           (axi_reset),
+    .scan_en       (scan_en),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr[7:2]),
@@ -138,6 +139,7 @@ module menkar_zc (
   // ==========================================================================
 
   logic          lookup_enable;
+  logic          lookup_valid;
   logic          issue_valid;
   logic [23:0]   issue_addr;
   logic          issue_op;
@@ -174,6 +176,7 @@ module menkar_zc (
     .in_depth          (in_depth),
     .mode              (mode),
     .lookup_enable     (lookup_enable),
+    .lookup_valid      (lookup_valid),
     .issue_valid       (issue_valid),
     .issue_addr        (issue_addr),
     .issue_op          (issue_op),
@@ -244,12 +247,13 @@ module menkar_zc (
   // The engine owns the port only after the pipe has drained, so the last
   // tag rewrite of an issued tile has always landed before it takes over.
   tag_ram tag_ram (
-    .clk        (clk),
-    .enable     (engine_tag_enable || lookup_tag_enable),
-    .write      (engine_tag_enable ? engine_tag_write : lookup_tag_write),
-    .address    (engine_tag_enable ? engine_tag_address : lookup_tag_address),
-    .write_data ({27'd0, engine_tag_enable ? engine_tag_write_data : lookup_tag_write_data}),
-    .read_data  (tag_word)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (engine_tag_enable || lookup_tag_enable),
+    .write       (engine_tag_enable ? engine_tag_write : lookup_tag_write),
+    .address     (engine_tag_enable ? engine_tag_address : lookup_tag_address),
+    .write_data  ({27'd0, engine_tag_enable ? engine_tag_write_data : lookup_tag_write_data}),
+    .read_data   (tag_word)
   );
 
   // ==========================================================================
@@ -268,6 +272,7 @@ module menkar_zc (
     .clk               (clk),
     .rst               (core_reset),
     .scan_en           (scan_en),
+    .lookup_valid      (lookup_valid),
     .issue_valid       (issue_valid),
     .issue_addr        (issue_addr),
     .issue_op          (issue_op),
@@ -338,39 +343,43 @@ module menkar_zc (
   end
 
   entry_ram entry_ram_0 (
-    .clk        (clk),
-    .enable     (entry_enable[0]),
-    .write      (entry_write[0]),
-    .address    (entry_address),
-    .write_data (entry_write_data[127:0]),
-    .read_data  (entry_read_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (entry_enable[0]),
+    .write       (entry_write[0]),
+    .address     (entry_address),
+    .write_data  (entry_write_data[127:0]),
+    .read_data   (entry_read_data[0])
   );
 
   entry_ram entry_ram_1 (
-    .clk        (clk),
-    .enable     (entry_enable[1]),
-    .write      (entry_write[1]),
-    .address    (entry_address),
-    .write_data (entry_write_data[127:0]),
-    .read_data  (entry_read_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (entry_enable[1]),
+    .write       (entry_write[1]),
+    .address     (entry_address),
+    .write_data  (entry_write_data[127:0]),
+    .read_data   (entry_read_data[1])
   );
 
   entry_ram entry_ram_2 (
-    .clk        (clk),
-    .enable     (entry_enable[2]),
-    .write      (entry_write[2]),
-    .address    (entry_address),
-    .write_data (entry_write_data[255:128]),
-    .read_data  (entry_read_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (entry_enable[2]),
+    .write       (entry_write[2]),
+    .address     (entry_address),
+    .write_data  (entry_write_data[255:128]),
+    .read_data   (entry_read_data[2])
   );
 
   entry_ram entry_ram_3 (
-    .clk        (clk),
-    .enable     (entry_enable[3]),
-    .write      (entry_write[3]),
-    .address    (entry_address),
-    .write_data (entry_write_data[255:128]),
-    .read_data  (entry_read_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (entry_enable[3]),
+    .write       (entry_write[3]),
+    .address     (entry_address),
+    .write_data  (entry_write_data[255:128]),
+    .read_data   (entry_read_data[3])
   );
 
   // Way multiplexers

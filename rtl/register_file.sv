@@ -5,6 +5,7 @@
 module register_file (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   input  logic          axi_awvalid,
   output logic          axi_awready,
@@ -96,20 +97,32 @@ module register_file (
 
   logic [23:0] clear_value [16];
 
+  // Each clear value is clocked only by its reset and its own writes.
   for (genvar index = 0; index < 16; index++) begin : clear
-    always_ff @(posedge clk) begin
+    logic        value_clock;
+    logic [23:0] value;
+
+    clock_gate value_gate (
+      .clk         (clk),
+      .enable      (rst || (write_now && (write_index == 6'(index)))),
+      .test_enable (scan_en),
+      .gated_clk   (value_clock)
+    );
+
+    always_ff @(posedge value_clock) begin
       if (rst) begin
-        clear_value[index] <= 24'd0;
+        value <= 24'd0;
       end else if (write_now && (write_index == 6'(index))) begin
         for (int lane = 0; lane < 3; lane++) begin
           if (write_strobe[lane]) begin
-            clear_value[index][8*lane +: 8] <= write_data[8*lane +: 8];
+            value[8*lane +: 8] <= write_data[8*lane +: 8];
           end
         end
       end
     end
 
-    assign clear_values[24*index +: 24] = clear_value[index];
+    assign clear_value[index] = value;
+    assign clear_values[24*index +: 24] = value;
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@
 
 module tag_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,8 +12,18 @@ module tag_ram (
   output logic [63:0] read_data
 );
 
+  // The macro sees an edge only on an access cycle.
+  logic macro_clk;
+
+  clock_gate macro_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

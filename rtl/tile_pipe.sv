@@ -8,6 +8,7 @@ module tile_pipe (
   input  logic          scan_en,
 
   // issue
+  input  logic          lookup_valid,
   input  logic          issue_valid,
   input  logic [23:0]   issue_addr,
   input  logic          issue_op,
@@ -155,33 +156,48 @@ module tile_pipe (
   logic gather_tile_clk;
   logic fit_tile_clk;
   logic out_tile_clk;
+  logic hold_load;
+
+  // Stage classes. Each class gate is open whenever one of its stage gates
+  // may be: issue_valid implies lookup_valid, and every other stage gate
+  // opens on the valid flag of the stage before it.
+  logic front_clk;
+  logic back_clk;
+  logic front_on;
+  logic back_on;
+
+  assign front_on = lookup_valid | in_valid_q | lk_valid_q | pc_valid_q | dec_valid_q | mrg_valid_q | pair_valid_q;
+  assign back_on  = pd_valid_q | fpc_valid_q | evl_valid_q | gather_valid_q | fit_valid_q | out_valid_q;
+
+  clock_gate u_front_gate (.clk(clk), .enable(front_on), .test_enable(scan_en), .gated_clk(front_clk));
+  clock_gate u_back_gate  (.clk(clk), .enable(back_on),  .test_enable(scan_en), .gated_clk(back_clk));
 
   // half groups
-  clock_gate u_in_gate     (.clk(clk), .enable(in_load),        .test_enable(scan_en), .gated_clk(in_clk));
-  clock_gate u_lk_gate     (.clk(clk), .enable(in_valid_q),     .test_enable(scan_en), .gated_clk(lk_clk));
-  clock_gate u_pc_gate     (.clk(clk), .enable(lk_valid_q),     .test_enable(scan_en), .gated_clk(pc_clk));
-  clock_gate u_dec_gate    (.clk(clk), .enable(pc_valid_q),     .test_enable(scan_en), .gated_clk(dec_clk));
-  clock_gate u_mrg_gate    (.clk(clk), .enable(dec_valid_q),    .test_enable(scan_en), .gated_clk(mrg_clk));
-  clock_gate u_pair_gate   (.clk(clk), .enable(mrg_valid_q),    .test_enable(scan_en), .gated_clk(pair_clk));
-  clock_gate u_pd_gate     (.clk(clk), .enable(pair_valid_q),   .test_enable(scan_en), .gated_clk(pd_clk));
-  clock_gate u_fpc_gate    (.clk(clk), .enable(pd_valid_q),     .test_enable(scan_en), .gated_clk(fpc_clk));
-  clock_gate u_evl_gate    (.clk(clk), .enable(fpc_valid_q),    .test_enable(scan_en), .gated_clk(evl_clk));
-  clock_gate u_gather_gate (.clk(clk), .enable(evl_valid_q),    .test_enable(scan_en), .gated_clk(gather_clk));
-  clock_gate u_fit_gate    (.clk(clk), .enable(gather_valid_q), .test_enable(scan_en), .gated_clk(fit_clk));
-  clock_gate u_out_gate    (.clk(clk), .enable(fit_valid_q),    .test_enable(scan_en), .gated_clk(out_clk));
-  clock_gate u_hold_gate   (.clk(clk), .enable(out_valid_q),    .test_enable(scan_en), .gated_clk(hold_clk));
+  clock_gate u_in_gate     (.clk(front_clk), .enable(in_load),        .test_enable(scan_en), .gated_clk(in_clk));
+  clock_gate u_lk_gate     (.clk(front_clk), .enable(in_valid_q),     .test_enable(scan_en), .gated_clk(lk_clk));
+  clock_gate u_pc_gate     (.clk(front_clk), .enable(lk_valid_q),     .test_enable(scan_en), .gated_clk(pc_clk));
+  clock_gate u_dec_gate    (.clk(front_clk), .enable(pc_valid_q),     .test_enable(scan_en), .gated_clk(dec_clk));
+  clock_gate u_mrg_gate    (.clk(front_clk), .enable(dec_valid_q),    .test_enable(scan_en), .gated_clk(mrg_clk));
+  clock_gate u_pair_gate   (.clk(front_clk), .enable(mrg_valid_q),    .test_enable(scan_en), .gated_clk(pair_clk));
+  clock_gate u_pd_gate     (.clk(front_clk), .enable(pair_valid_q),   .test_enable(scan_en), .gated_clk(pd_clk));
+  clock_gate u_fpc_gate    (.clk(back_clk),  .enable(pd_valid_q),     .test_enable(scan_en), .gated_clk(fpc_clk));
+  clock_gate u_evl_gate    (.clk(back_clk),  .enable(fpc_valid_q),    .test_enable(scan_en), .gated_clk(evl_clk));
+  clock_gate u_gather_gate (.clk(back_clk),  .enable(evl_valid_q),    .test_enable(scan_en), .gated_clk(gather_clk));
+  clock_gate u_fit_gate    (.clk(back_clk),  .enable(gather_valid_q), .test_enable(scan_en), .gated_clk(fit_clk));
+  clock_gate u_out_gate    (.clk(back_clk),  .enable(fit_valid_q),    .test_enable(scan_en), .gated_clk(out_clk));
+  clock_gate u_hold_gate   (.clk(back_clk),  .enable(hold_load),      .test_enable(scan_en), .gated_clk(hold_clk));
 
   // tile groups
-  clock_gate u_in_tile_gate     (.clk(clk), .enable(issue_valid),                     .test_enable(scan_en), .gated_clk(in_tile_clk));
-  clock_gate u_pc_tile_gate     (.clk(clk), .enable(lk_valid_q & ~lk_half_q),         .test_enable(scan_en), .gated_clk(pc_tile_clk));
-  clock_gate u_dec_tile_gate    (.clk(clk), .enable(pc_valid_q & ~pc_half_q),         .test_enable(scan_en), .gated_clk(dec_tile_clk));
-  clock_gate u_mrg_tile_gate    (.clk(clk), .enable(dec_valid_q & ~dec_half_q),       .test_enable(scan_en), .gated_clk(mrg_tile_clk));
-  clock_gate u_pd_tile_gate     (.clk(clk), .enable(pair_valid_q & ~pair_half_q),     .test_enable(scan_en), .gated_clk(pd_tile_clk));
-  clock_gate u_fpc_tile_gate    (.clk(clk), .enable(pd_valid_q & ~pd_half_q),         .test_enable(scan_en), .gated_clk(fpc_tile_clk));
-  clock_gate u_evl_tile_gate    (.clk(clk), .enable(fpc_valid_q & ~fpc_half_q),       .test_enable(scan_en), .gated_clk(evl_tile_clk));
-  clock_gate u_gather_tile_gate (.clk(clk), .enable(evl_valid_q & ~evl_half_q),       .test_enable(scan_en), .gated_clk(gather_tile_clk));
-  clock_gate u_fit_tile_gate    (.clk(clk), .enable(gather_valid_q & ~gather_half_q), .test_enable(scan_en), .gated_clk(fit_tile_clk));
-  clock_gate u_out_tile_gate    (.clk(clk), .enable(fit_valid_q & ~fit_half_q),       .test_enable(scan_en), .gated_clk(out_tile_clk));
+  clock_gate u_in_tile_gate     (.clk(front_clk), .enable(issue_valid),                     .test_enable(scan_en), .gated_clk(in_tile_clk));
+  clock_gate u_pc_tile_gate     (.clk(front_clk), .enable(lk_valid_q & ~lk_half_q),         .test_enable(scan_en), .gated_clk(pc_tile_clk));
+  clock_gate u_dec_tile_gate    (.clk(front_clk), .enable(pc_valid_q & ~pc_half_q),         .test_enable(scan_en), .gated_clk(dec_tile_clk));
+  clock_gate u_mrg_tile_gate    (.clk(front_clk), .enable(dec_valid_q & ~dec_half_q),       .test_enable(scan_en), .gated_clk(mrg_tile_clk));
+  clock_gate u_pd_tile_gate     (.clk(front_clk), .enable(pair_valid_q & ~pair_half_q),     .test_enable(scan_en), .gated_clk(pd_tile_clk));
+  clock_gate u_fpc_tile_gate    (.clk(back_clk),  .enable(pd_valid_q & ~pd_half_q),         .test_enable(scan_en), .gated_clk(fpc_tile_clk));
+  clock_gate u_evl_tile_gate    (.clk(back_clk),  .enable(fpc_valid_q & ~fpc_half_q),       .test_enable(scan_en), .gated_clk(evl_tile_clk));
+  clock_gate u_gather_tile_gate (.clk(back_clk),  .enable(evl_valid_q & ~evl_half_q),       .test_enable(scan_en), .gated_clk(gather_tile_clk));
+  clock_gate u_fit_tile_gate    (.clk(back_clk),  .enable(gather_valid_q & ~gather_half_q), .test_enable(scan_en), .gated_clk(fit_tile_clk));
+  clock_gate u_out_tile_gate    (.clk(back_clk),  .enable(fit_valid_q & ~fit_half_q),       .test_enable(scan_en), .gated_clk(out_tile_clk));
 
   // ==========================================================================
   // IN: input register, entry read
@@ -344,9 +360,45 @@ module tile_pipe (
     dec_depth_q  <= pc_depth_q;
     dec_cover_q  <= pc_cover_q;
     dec_select_q <= (pc_half_q ? pc_select_q[63:32] : pc_select_q[31:0]) & {32{pc_state_q == 2'd2}};
-    dec_row_q    <= pc_row;
-    dec_column_q <= pc_column;
   end
+
+  // A lane reads plane 0's terms only in states one and two planes, and plane
+  // 1's only in state two planes, so each pair loads only then. The H1 rows
+  // are made from the H0 rows of the same tile, which the same state loaded.
+  logic dec_plane_0_clk;
+  logic dec_plane_1_clk;
+
+  clock_gate u_dec_plane_0_gate (
+    .clk         (front_clk),
+    .enable      (pc_valid_q & ((pc_state_q == 2'd1) | (pc_state_q == 2'd2))),
+    .test_enable (scan_en),
+    .gated_clk   (dec_plane_0_clk)
+  );
+
+  clock_gate u_dec_plane_1_gate (
+    .clk         (front_clk),
+    .enable      (pc_valid_q & (pc_state_q == 2'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (dec_plane_1_clk)
+  );
+
+  logic [3:0][25:0] dec_row_0_q;
+  logic [3:0][25:0] dec_row_1_q;
+  logic [3:0][25:0] dec_column_0_q;
+  logic [3:0][25:0] dec_column_1_q;
+
+  always_ff @(posedge dec_plane_0_clk) begin
+    dec_row_0_q    <= pc_row[0];
+    dec_column_0_q <= pc_column[0];
+  end
+
+  always_ff @(posedge dec_plane_1_clk) begin
+    dec_row_1_q    <= pc_row[1];
+    dec_column_1_q <= pc_column[1];
+  end
+
+  assign dec_row_q    = {dec_row_1_q, dec_row_0_q};
+  assign dec_column_q = {dec_column_1_q, dec_column_0_q};
 
   always_ff @(posedge dec_tile_clk) begin
     dec_use_plane_q <= pc_state_q[0] ^ pc_state_q[1];
@@ -400,9 +452,12 @@ module tile_pipe (
 
   // The result state of the tile four slots ahead is in the output register
   // while this tile's H0 leaves DEC, and so on for three, two and one slots.
+  logic mrg_forward_4_q;
+
   always_ff @(posedge mrg_tile_clk) begin
     mrg_tile_q       <= pc_tile_q;
     mrg_forward_q    <= pc_forward_q[3:1];
+    mrg_forward_4_q  <= pc_forward_q[4];
     mrg_prev_spill_q <= pc_forward_q[4] ? out_spill_q : pc_prev_spill_q;
   end
 
@@ -723,6 +778,12 @@ module tile_pipe (
   // ==========================================================================
   // HOLD: each half one more cycle, source at four slots
   // ==========================================================================
+
+  // HOLD is read only by a tile that takes forwarded samples from four slots
+  // ahead. Its H0 is in DEC when the older H0 leaves OUT, and in MRG when the
+  // older H1 does.
+  assign hold_load = out_valid_q & ((dec_valid_q & ~dec_half_q & pc_forward_q[4])
+                   | (mrg_valid_q & ~mrg_half_q & mrg_forward_4_q));
 
   always_ff @(posedge hold_clk) begin
     hold_depth_q <= out_depth_q;

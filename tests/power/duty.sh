@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================================
-# duty.sh : enable duty of planned clock gates on the workload run
+# duty.sh : enable duty of the clock gates on the workload run
 # ============================================================================
 #
 # Usage: tests/power/duty.sh [plusargs], from any folder (default

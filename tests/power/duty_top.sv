@@ -1,5 +1,5 @@
 // ============================================================================
-// duty_top.sv : enable duty of planned clock gates on a testbench run
+// duty_top.sv : enable duty of the clock gates on a testbench run
 // ============================================================================
 
 module duty_top;
@@ -44,17 +44,14 @@ module duty_top;
     tag_access += longint'(bench.dut.tag_ram.enable);
     way0_access += longint'(bench.dut.entry_ram_0.enable);
     way1_access += longint'(bench.dut.entry_ram_1.enable);
-    front_on += longint'(bench.dut.ingress.lookup_valid | bench.dut.pipe.in_valid_q | bench.dut.pipe.lk_valid_q
-                         | bench.dut.pipe.pc_valid_q | bench.dut.pipe.dec_valid_q | bench.dut.pipe.mrg_valid_q
-                         | bench.dut.pipe.pair_valid_q);
-    back_on += longint'(bench.dut.pipe.pd_valid_q | bench.dut.pipe.fpc_valid_q | bench.dut.pipe.evl_valid_q
-                        | bench.dut.pipe.gather_valid_q | bench.dut.pipe.fit_valid_q | bench.dut.pipe.out_valid_q);
+    front_on += longint'(bench.dut.pipe.front_on);
+    back_on += longint'(bench.dut.pipe.back_on);
     slot_on += longint'(bench.dut.in_ready);
     stage_on += longint'(bench.dut.pipe.pc_valid_q);
-    plane0_load += longint'(bench.dut.pipe.pc_valid_q && (bench.dut.pipe.pc_state_q == 2'd1 || bench.dut.pipe.pc_state_q == 2'd2));
-    plane1_load += longint'(bench.dut.pipe.pc_valid_q && bench.dut.pipe.pc_state_q == 2'd2);
+    plane0_load += longint'(bench.dut.pipe.u_dec_plane_0_gate.enable);
+    plane1_load += longint'(bench.dut.pipe.u_dec_plane_1_gate.enable);
     hold_load += longint'(bench.dut.pipe.out_valid_q);
-    hold_need += longint'(bench.dut.pipe.out_valid_q && bench.dut.pipe.dec_valid_q && bench.dut.pipe.pc_forward_q[4]);
+    hold_need += longint'(bench.dut.pipe.hold_load);
   end
 
   // Register clock
@@ -68,14 +65,14 @@ module duty_top;
     $display("DUTY tag_ram access %0d %.3f", tag_access, real'(tag_access) / cycles);
     $display("DUTY entry way 0 access %0d %.3f", way0_access, real'(way0_access) / cycles);
     $display("DUTY entry way 1 access %0d %.3f", way1_access, real'(way1_access) / cycles);
-    $display("DUTY front stages on %0d %.3f", front_on, real'(front_on) / cycles);
-    $display("DUTY back stages on %0d %.3f", back_on, real'(back_on) / cycles);
+    $display("DUTY front class on %0d %.3f", front_on, real'(front_on) / cycles);
+    $display("DUTY back class on %0d %.3f", back_on, real'(back_on) / cycles);
     $display("DUTY ingress slots on %0d %.3f", slot_on, real'(slot_on) / cycles);
     $display("DUTY one stage on %0d %.3f", stage_on, real'(stage_on) / cycles);
     $display("DUTY decode plane 0 loads %0d %.3f", plane0_load, real'(plane0_load) / cycles);
     $display("DUTY decode plane 1 loads %0d %.3f", plane1_load, real'(plane1_load) / cycles);
-    $display("DUTY hold loads %0d %.3f", hold_load, real'(hold_load) / cycles);
-    $display("DUTY hold needed %0d %.3f", hold_need, real'(hold_need) / cycles);
+    $display("DUTY hold loads before %0d %.3f", hold_load, real'(hold_load) / cycles);
+    $display("DUTY hold loads %0d %.3f", hold_need, real'(hold_need) / cycles);
     $display("DUTY axi_clk cycles %0d", axi_cycles);
     $display("DUTY clear value writes %0d %.4f", clear_value_write, real'(clear_value_write) / axi_cycles);
   end
