@@ -54,9 +54,9 @@ endef
 # Tests
 # ----------------------------------------------------------------------------
 
-.PHONY: help test prove duty bench-bad register-port register-port-bad
+.PHONY: help test prove duty gate-check gate-bad bench-bad register-port register-port-bad
 help:
-	@echo "make test | prove | duty | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
+	@echo "make test | prove | duty | gate-check | gate-bad | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
@@ -69,6 +69,14 @@ prove:
 # Enable duty of the clock gates on the workload run
 duty:
 	tests/power/duty.sh
+
+# Every testbench run with the clock and data gates checked at each edge
+gate-check:
+	tests/power/gate_check.sh
+
+# The gate checks on copies of the RTL with one gate closed early in each
+gate-bad:
+	tests/cases/gate_bad/run.sh
 
 # Testbench runs and proofs on copies of the RTL with one fault patched in
 # each
@@ -163,6 +171,7 @@ ci:
 	run register-port || true; \
 	run register-port-bad || true; \
 	run prove || true; \
+	run gate-check || true; \
 	run synth && run floorplan && run pdn && run place && { run early || true; run check-floorplan || true; }; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"

@@ -264,4 +264,72 @@ CONTROL flush whose address and data were taken before a register-file
 reset says that the flush is served, which does not hold when the reset
 acts at the edge after the one that took them, because the reset then wins
 over the flush request. No testbench run of release 1.0 covers that
-alignment, so the row is listed as open.
+alignment. The directed case of the register-port bench now drives exactly
+that alignment (reset acting at the edge after the one that took the write):
+the RTL drops the flush without a response, as it drops a CONTROL clear
+there, so the row was corrected to that outcome, and a copy of the RTL that
+serves the abandoned flush fails the bench (``make register-port-bad``).
+
+7 Review of the power plan
+==========================
+
+The power plan of release 2.0 (Menkar-ZC power plan) was reviewed before
+its RTL was written, by one reviewer who received only the requirements,
+the specification, the interface and the plan. The faults that it found
+are listed in the following table.
+
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| ID     | Severity | Failing case                        | Fix                               | Covered by             |
++========+==========+=====================================+===================================+========================+
+| PWR-1  | serious  | The plan named the classes by       | The plan names each class by the  | ``make prove`` (child  |
+|        |          | stage ranges that left the PD       | registers of its children: front  | enable implies parent  |
+|        |          | registers' gate (enabled by PAIR's  | takes the gates of IN to PD, whose| enable), and the gate  |
+|        |          | flag) under a back gate that PAIR   | enables are the flags of IN to    | bench, which fails on  |
+|        |          | does not open. A tile four or more  | PAIR and ``lookup_valid``; back   | a copy whose back gate |
+|        |          | slots behind its predecessor would  | takes the gates of FPC to HOLD,   | misses one flag        |
+|        |          | then leave PD stale.                | whose enables are the flags of PD |                        |
+|        |          |                                     | to OUT.                           |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-2  | serious  | The IN load is enabled by           | The plan defines ``lookup_valid`` | ``make prove`` and the |
+|        |          | ``issue_valid``, which comes from   | as the register of a tag read in  | gate bench (test=gaps  |
+|        |          | the tag compare. If the front       | flight, which ``issue_valid``     | with a late H1 among   |
+|        |          | enable did not cover every cycle    | requires, so the front enable     | its runs)              |
+|        |          | in which it can be high (a tile     | covers IN on every edge.          |                        |
+|        |          | whose H1 arrives late), IN would    |                                   |                        |
+|        |          | load stale data.                    |                                   |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-3  | minor    | The duty table measured other stage | The duties are measured on the    | run workload_duty      |
+|        |          | sets than the enables.              | RTL's own enables.                |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-4  | minor    | The P2 saving had no derivation and | It is derived from each branch    | the power check at     |
+|        |          | counted every branch buffer and     | buffer's share of each class, and | global route and at    |
+|        |          | clone pin as gated, without the new | the new clones and delay cells    | sign-off               |
+|        |          | clones.                             | are deducted (2.30 mW).           |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-5  | minor    | The P3 and P4 savings followed no   | One rule (one less the ratio of   | the power check at     |
+|        |          | stated rule.                        | the duties) with its arithmetic.  | sign-off               |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-6  | minor    | The total without P1 was 53.97 mW   | Corrected with the new sums.      | none needed            |
+|        |          | where the figures gave 53.91.       |                                   |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-7  | minor    | The hold-buffer split (0.67 + 0.31  | Split by the pin reached: 0.94 on | none needed            |
+|        |          | for 0.94) did not add up.           | D, 0.11 on scan links.            |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-8  | minor    | The tree had no rules for parent    | Parent clones take the nearest    | the clock checks and   |
+|        |          | clones (test-enable source, place,  | child's scan-enable net, stand at | slack at sign-off      |
+|        |          | balance), and cross-class paths     | the band node or the strip        |                        |
+|        |          | diverge at the band node.           | group's middle; the strip and the |                        |
+|        |          |                                     | bands are balanced as before; the |                        |
+|        |          |                                     | hold cost is budgeted.            |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-9  | minor    | Equivalence at sign-off cannot find | A proof of the enable implications| ``make prove``         |
+|        |          | a fault of the gated RTL itself.    | on the RTL, and the gate bench.   |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-10 | minor    | The hold-buffer saving (P6) rested  | P6 is dropped; hold buffers are   | hold-buffer counts in  |
+|        |          | on moving port registers off a mean | counted at each stage.            | the run records        |
+|        |          | that they themselves set.           |                                   |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+
+| PWR-11 | minor    | P5 and P1 add a gate level with no  | Each SRAM gate takes the place of | hold at FF at sign-off |
+|        |          | balance or hold cost.               | its SRAM's leaf buffer; the hold  |                        |
+|        |          |                                     | buffers of P5 are budgeted.       |                        |
++--------+----------+-------------------------------------+-----------------------------------+------------------------+

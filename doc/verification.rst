@@ -323,36 +323,26 @@ The following are not checked by the testbench or by any run so far.
   start-up cases see them only in the gate-level runs of a whole sign-off
   (run signoff_flush_pulse passed them).
 
-7 ECO 1
-=======
+7 Statistics counters
+=====================
 
 7.1 Testbench
 -------------
 
-ECO 1 (Menkar-ZC ECO 1: compression statistics) changes the testbench by a
-patch, which ``make eco1-src`` applies to a copy with the RTL patch. The
-reference model gains STAT_TILES and STAT_SPILLS, with the clear and the
-core reset at the edges that the Menkar-ZC interface gives in section 3.
-Every run reads both counters at random moments while tiles are in flight,
-from a random stream of its own, and again at its end, and compares them
-with the model exactly, with no window of tolerance. Checks that expected
-0x4C and 0x50 to read zero now compare with the model, and reads of 0x4E,
-0x53 and 0x54 are added. A write to either counter is checked to change
-nothing, and a CONTROL write with ``axi_wstrb[0]`` low to neither flush nor
-clear.
-
-The design file allows 12 runs, so the directed cases of the new rows of
-the interface's table of requests that meet sit inside existing runs, as
-listed in the following table.
+The statistics counters, added as ECO 1 (Menkar-ZC ECO 1: compression
+statistics) in release 1.1, are part of the RTL from release 2.0. The
+testbench and reference model are those of release 1.1, which compare
+STAT_TILES and STAT_SPILLS with the model at random reads in every run and
+at its end. The directed cases of the interface's rows of requests that
+meet on the counters sit inside existing runs, as listed in the following
+table.
 
 ================================================  ===========  =================================
 Case                                              Run          Outcome checked
 ================================================  ===========  =================================
 Clear at the edge of a counted beat, and a read   registers    beats one edge before and at
-at the edge of an increment, on both phases of                 each clear and read edge, each
-``clk`` against ``axi_clk``                                    combination seen (12, 12, 7 and
-                                                               6 clears; 65, 77, 38 and 45
-                                                               reads)
+at the edge of an increment, on both phases of                 each clear and read edge
+``clk`` against ``axi_clk``
 Write of CONTROL with bits 0 and 1 set            registers    a flush and a clear
 Clear swept over 9 shifts against ``rst_n``       min_reset    counters zero after the reset
                                                                in every shift
@@ -364,66 +354,81 @@ Reads swept against ``axi_rst_n``                 min_reset    3 abandoned, 5 an
                                                                kept through the reset
 ================================================  ===========  =================================
 
-The watchdogs of three runs were raised (registers 12,000, core_reset
-11,000 and min_reset 40,000 cycles) for the added cases.
-
 7.2 Proofs
 ----------
 
 No run can count to 2^32, nor past 2^24 where bits 31:24 are set, so two
-proofs on the patched RTL cover them (``make eco1-prove``, SBY with smtbmc
-on z3, by k-induction). The first proves, from any start value, that each
-counter counts every H0 beat (spills only those with ``out_spill`` high),
-zeroes on the core reset, keeps the beat taken at the clear's own edge and
-holds at 0xFFFF_FFFF without wrapping. The second proves that every bit of
-both counters reaches ``axi_rdata`` at the read's address edge. Both passed
-(run eco1_prove, commit c564a1d).
+proofs on the RTL cover them (``make prove``, SBY with smtbmc on z3, by
+k-induction). The first proves, from any start value, that each counter
+counts every H0 beat (spills only those with ``out_spill`` high), zeroes on
+the core reset, keeps the beat taken at the clear's own edge and holds at
+0xFFFF_FFFF without wrapping. The second proves that every bit of both
+counters reaches ``axi_rdata`` at the read's address edge. CI runs both.
 
 7.3 Patched copies
 ------------------
 
-Each new check was seen to fail on a copy with one fault of the counters
-(``make eco1-bench-bad``, ``tests/cases/eco1_bad``), as listed in the following
-table (run eco1_bench_bad, commit c564a1d).
+Each counter check is seen to fail on a copy of the RTL with one fault of
+the counters, among the patched copies of ``make bench-bad``
+(``tests/cases/bench_bad/statistics_*``), as listed in the following table.
 
-====================  ===========================  ==========================================
-Patch                 Caught by                    First failing line
-====================  ===========================  ==========================================
-wrapping_count        counter proof                failed assertion at statistics_check.sv
-                                                   lines 74 and 80, step 3
-lost_clear_beat       registers                    read of 4c taken at edge 6761 beside a
-                                                   write of 44 returns 00000028, expected
-                                                   00000029
-spill_on_h1           registers                    STAT_SPILLS read at edge 3591 returns
-                                                   00000062, expected 00000063
-late_read             registers                    STAT_SPILLS read at edge 3591 returns
-                                                   00000062, expected 00000063
-clear_each_edge       registers                    STAT_SPILLS read at edge 6663 returns
-                                                   00000006, expected 00000007
-reset_by_axi          axi_reset, min_reset         STAT_SPILLS read at edge 759 returns
-                                                   00000010, expected 00000013
-clear_without_strobe  registers                    STAT_SPILLS read at edge 5085 returns
-                                                   00000001, expected 00000009
-high_bits_zero        read-path proof              failed assertion at
-                                                   register_read_check.sv line 46, step 2
-====================  ===========================  ==========================================
-
-7.4 Results and gaps
---------------------
-
-On the patched RTL, the 12 runs pass with a tile interval of 2 cycles and a
-worst latency of 13 (run eco1_test, ``make eco1-test``, commit c564a1d).
-Mutants of the ECO configuration, the new module among them, are caught 30
-of 30 over all modules and 19 of 20 in the control logic. The survivor is
-the reset lost on ``pipe.gather_valid_q`` (``rtl/tile_pipe.sv:94``), one of
-the two of section 4, which no allowed reset can show. Coverage is 99.58% of lines and 99.53% of branches, with the miss
-engine's default arm missed as in 1.0.
+=====================================  ===========================
+Patch                                  Caught by
+=====================================  ===========================
+statistics_wrapping_count              counter proof
+statistics_lost_clear_beat             registers
+statistics_spill_on_h1                 registers
+statistics_late_read                   registers
+statistics_clear_each_edge             registers
+statistics_reset_by_axi                axi_reset, min_reset
+statistics_clear_without_strobe        registers
+statistics_high_bits_zero              read-path proof
+=====================================  ===========================
 
 The testbench cannot reach saturation or bits 31:24, which rest on the
 proofs on the RTL and on the equivalence proof for the netlist. Inside a
 core reset the counters read zero whatever a clear does, so the sweep shows
 the outcome but cannot tell an ignored clear from an applied one. A response
 lost to a register-file reset never occurs with the testbench's master,
-which drops its valid signals during that reset. If a core reset ends while
-the clear request is still high, the counters clear once more, which cannot
-be seen, since no beat leaves during the tag invalidation that follows.
+which drops its valid signals during that reset.
+
+8 Clock and data gates
+======================
+
+The gates of the power plan (Menkar-ZC power plan) are checked by a bench of
+their own (``make gate-check``, tests/power), which runs every run of the
+sign-off testbench inside a wrapper, with the behavioural clock gate of the
+pipe bench in place of the kit's ICG cell. At every edge it checks the
+following:
+
+* every clock gate whose latch is open at a ``clk`` edge passes that edge,
+  which fails where a parent gate (front, back or slot) is closed on an
+  enabled child;
+* each SRAM sees a clock edge exactly on the cycles with its access enable
+  high;
+* the decode terms that a lane reads, and the HOLD samples that the merge
+  takes, equal those of an ungated copy kept by the bench;
+* each CLEAR_VALUE register equals an ungated copy of the register writes.
+
+Each run prints how many gate edges, decode-term reads and HOLD-sample reads
+it compared, so a check that never fires shows. Each check is seen to fail
+on a copy of the RTL with one gate closed early (``make gate-bad``,
+tests/cases/gate_bad), as listed in the following table.
+
+======================  ====================  =====================================
+Patch                   Run                   Failure reported
+======================  ====================  =====================================
+front_gate_early        gaps                  enabled edge lost (IN tile gate)
+back_gate_early         gaps                  enabled edge lost (FPC gates)
+slot_gate_early         workload              enabled edge lost (slot H1 gates)
+tag_gate_late           workload              SRAM 0: access without a clock edge
+plane_1_terms_early     fit, random           decode terms of plane 1 differ
+hold_early              forward               HOLD sample differs
+clear_value_reset       axi_reset, registers  CLEAR_VALUE differs
+======================  ====================  =====================================
+
+The implication of each child's enable by its parent's is checked on every
+edge of the twelve runs, not proved in every state. The bench reaches the
+gates as the twelve runs do, so a state that no run reaches is not checked
+there, and the equivalence check at sign-off proves only the netlist against
+this RTL.

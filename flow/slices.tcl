@@ -88,7 +88,8 @@ set plane_registers {
   pipe.pc_plane0_q           pc      -
   pipe.pc_plane1_q           pc      -
   pipe.pc_select_q           pc      -
-  pipe.dec_row_q             dec     -
+  pipe.dec_row_0_q           dec     -
+  pipe.dec_row_1_q           dec     -
   pipe.dec_column            dec     -
   pipe.fpc_plane_a_q         fpc     -
   pipe.fpc_plane_b_q         fpc     -
@@ -584,7 +585,8 @@ if {$mode eq "place"} {
   foreach register $counter_registers {
     foreach entry [register_bits $register] {
       set inst [lindex $entry 1]
-      set x [expr {[$core xMin] + round(($counter_west + ($slot / $counter_rows) * $counter_pitch) * 1000)}]
+      set offset [expr {round(($counter_west + ($slot / $counter_rows) * $counter_pitch) * 1000)}]
+      set x [expr {[$core xMin] + ($offset / $site_width) * $site_width}]
       set row_index [expr {[lsearch -exact $row_ys $top_row] - ($slot % $counter_rows)}]
       place_bit $inst $x [lindex $row_ys $row_index]
       incr slot
