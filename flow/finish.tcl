@@ -120,6 +120,9 @@ if {[gui::enabled]} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+
+  # Spare cells in the highlight colour
+  select -type Inst -name spare_* -highlight 3
   save_image -width 1200 \
     -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     $reports_dir/final.png

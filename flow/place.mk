@@ -6,7 +6,7 @@
 PLACE_THREADS  ?= 4
 PLACE_OPENROAD := FLOW_DIR=$(abspath $(FLOW_DIR)) openroad -exit -no_init -no_splash -threads $(PLACE_THREADS)
 
-.PHONY: scan do-scan slices do-slices place do-place
+.PHONY: scan do-scan slices do-slices place do-place spare-cells
 .PHONY: check-floorplan check-floorplan-bad check-slices
 
 # ----------------------------------------------------------------------------
@@ -27,10 +27,16 @@ do-slices:
 
 # The offscreen GUI only serves the layout picture at the end.
 place: slices
-	$(call stage,place,$(FLOW_DIR)/3_2_slices.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl constraints/func.sdc,,$(FLOW_DIR)/4_place.odb $(FLOW_DIR)/scan_chains.txt)
+	$(call stage,place,$(FLOW_DIR)/3_2_slices.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/common.tcl constraints/func.sdc,,$(FLOW_DIR)/4_place.odb $(FLOW_DIR)/scan_chains.txt)
 
 do-place:
 	QT_QPA_PLATFORM=offscreen $(PLACE_OPENROAD) -gui flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+# Table of the spare cells and a picture with them marked, from the placed
+# or any later database
+SPARE_DB ?= $(FLOW_DIR)/4_place.odb
+spare-cells:
+	SPARE_DB=$(abspath $(SPARE_DB)) QT_QPA_PLATFORM=offscreen $(PLACE_OPENROAD) -gui scripts/spare_cells.tcl 2>&1 | tee $(LOGS)/spare_cells.log
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -31,6 +31,14 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# After the tie repair, which would otherwise give every spare input a tie
+# cell of its own.
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # The slice registers are FIRM and stay where slices.tcl put them.
@@ -110,6 +118,7 @@ if {[gui::enabled]} {
   set dbu [$block getDbUnitsPerMicron]
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Instances/*" visible true
+  select -type Inst -name spare_* -highlight 3
   save_image -width 1200 \
     -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     $reports_dir/4_place.png

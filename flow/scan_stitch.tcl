@@ -94,8 +94,14 @@ proc pin_center {bterm} {
 
 set domains [dict create]
 set domain_of [dict create]
+# Spare flops stay off the chains, with their clock and scan pins tied low
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]
@@ -109,6 +115,8 @@ foreach inst [$block getInsts] {
 dict for {clock flops} $domains {
   utl::info FLW 302 "Domain $clock: [llength $flops] scan flops."
 }
+utl::info FLW 313 "$spare_flops spare flops left off the chains."
+
 
 # ----------------------------------------------------------------------------
 # Synchronizers
