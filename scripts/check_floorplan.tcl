@@ -14,16 +14,19 @@ set settings   [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTING
 # ----------------------------------------------------------------------------
 
 # The outline is sized for 54% with the clock tree and hold buffers in. A
-# design without a tree is judged with the four points that the outline
-# leaves for them (estimate), and two points either side cover the error of
-# that estimate.
+# design without a tree is judged with three points added for them, and two
+# points either side cover the error of that estimate. The layout of run
+# signoff_flush_pulse grew by 2.7 points from placement (51.7%) to routing
+# (54.3%). The four points first assumed put the placed design with its
+# spare cells (52.05%) just outside the band.
 set utilization_target    54.0
 set utilization_tolerance  2.0
-set later_growth           4.0
+set later_growth           3.0
 set aspect_target          [expr {4.0 / 3.0}]
 set macro_halo             2.0
 set chain_count            32
 set chain_spread           0.10
+set spare_reach            25.0
 set signal_layers          {M2 M7}
 
 set west_ports  {in_*}
@@ -384,7 +387,7 @@ if {[file exists $chain_file]} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -450,6 +453,96 @@ result scan_chains [expr {[llength $chain_faults] == 0}] \
   "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]" \
   [format "%d, one clock each, longest within %.0f%% of an even share" $chain_count [expr {100 * $chain_spread}]]
 foreach fault [lrange $chain_faults 0 9] {
+  puts "      $fault"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every spare is fixed and has each input on its own cluster's tie cell, so
+# no spare flop is on a chain or a clock net. Every core point outside the
+# keep-outs lies within spare_reach of the centre of a cluster.
+
+set spare_faults {}
+set cluster_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend spare_faults "$name is [$inst getPlacementStatus]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          set driver [[$load getInst] getName]
+        }
+      }
+    }
+    if {$driver ne "spare_${cluster}_tie"} {
+      lappend spare_faults "$name/[[$iterm getMTerm] getName] not on spare_${cluster}_tie"
+    }
+  }
+  set box [$inst getBBox]
+  dict lappend cluster_cells $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set centres {}
+dict for {cluster points} $cluster_cells {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+                        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+set worst_reach 0.0
+set worst_point {0 0}
+set step [expr {round($dbu)}]
+if {[llength $centres] == 0} {
+  lappend spare_faults "no spare cells"
+  set step [expr {[$core xMax] - [$core xMin]}]
+}
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    set open 1
+    foreach keep_out $keep_outs {
+      lassign $keep_out name x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set open 0
+        break
+      }
+    }
+    if {!$open} {
+      continue
+    }
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $worst_reach} {
+      set worst_reach $nearest
+      set worst_point [list $x $y]
+    }
+  }
+}
+if {$worst_reach > $spare_reach * $dbu} {
+  lappend spare_faults [format "point (%s, %s) um lies %.1f um from a cluster" \
+    [um [lindex $worst_point 0]] [um [lindex $worst_point 1]] [expr {$worst_reach / $dbu}]]
+}
+result spare_cells [expr {[llength $spare_faults] == 0}] \
+  [format "%d clusters, farthest point %.1f um" [dict size $cluster_cells] [expr {$worst_reach / $dbu}]] \
+  [format "fixed, inputs tied, within %.0f um" $spare_reach]
+foreach fault [lrange $spare_faults 0 4] {
   puts "      $fault"
 }
 

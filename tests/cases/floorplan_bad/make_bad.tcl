@@ -78,6 +78,41 @@ $slice setPlacementStatus PLACED
 $slice setLocation [[$slice getBBox] xMin] [expr {[[$slice getBBox] yMin] - 26 * 270}]
 
 # ----------------------------------------------------------------------------
+# Spare clusters within 30 um of the core centre removed, and a spare flop
+# of another cluster clocked from clk
+# ----------------------------------------------------------------------------
+
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set removed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+)_tie$} [$inst getName] -> prefix]} {
+    set box [$inst getBBox]
+    if {hypot([$box xMin] - $centre_x, [$box yMin] - $centre_y) < 30000} {
+      lappend removed $prefix
+    }
+  }
+}
+foreach prefix $removed {
+  set low [$block findNet ${prefix}_low]
+  $low setDoNotTouch 0
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $low
+}
+
+set spare_flop [$block findInst spare_00_flop_0]
+set spare_clock [[$spare_flop findITerm CLK] getNet]
+$spare_clock setDoNotTouch 0
+$spare_flop setDoNotTouch 0
+[$spare_flop findITerm CLK] disconnect
+[$spare_flop findITerm CLK] connect [[$block findBTerm clk] getNet]
+
+# ----------------------------------------------------------------------------
 # Cell area raised by 5% of the core
 # ----------------------------------------------------------------------------
 
