@@ -20,8 +20,9 @@ Menkar-ZC specification          pipeline, memories, hazards, floorplan,
                                  and verification
 Menkar-ZC design review          faults found in the plan, their fixes and
                                  the runs that cover them
-Menkar-ZC integration notes      clocks, resets, link rules, pins, power and
-                                 hand-off views for the chip team
+Menkar-ZC integration notes      clocks, resets, link rules, pins, power,
+                                 hand-off views and spare cells for the chip
+                                 team
 Menkar-ZC protocol models        the Murphi models of the L2 link and the
                                  pipe, and what they found
 Menkar-ZC verification           testbench runs, coverage, mutants and the

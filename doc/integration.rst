@@ -328,3 +328,53 @@ its 9 new ``axi_clk`` flops into chain 31, and writes its own chain list
 In functional mode ``scan_en`` and ``scan_mode`` must be low, and
 ``scan_out`` follows the last flop of each chain and must be ignored. The
 SRAMs are not covered by the chains.
+
+11 Spare cells
+==============
+
+The block carries 1,034 spare cells in 47 clusters, so that a functional fix
+after tape-out can be made in the metal layers alone. The clusters lie on a
+grid of about 27 um over the core, and every core point outside the SRAMs and
+their halos is within 19.4 um of a cluster (run spare_cells). The kinds are
+listed in the following table. Each cluster holds the same set.
+
+=========  =====================  ===========  =========  ============
+Kind       Cell                   Per cluster  In all     Area (um2)
+=========  =====================  ===========  =========  ============
+flop       SDFHx1_ASAP7_75t_L     4            188        68.53
+xor        XOR2x1_ASAP7_75t_L     1            47         8.22
+aoi22      AOI22x1_ASAP7_75t_L    1            47         6.85
+oai22      OAI22x1_ASAP7_75t_L    1            47         6.85
+aoi21      AOI21x1_ASAP7_75t_L    1            47         5.48
+oai21      OAI21x1_ASAP7_75t_L    1            47         5.48
+nand       NAND2x1_ASAP7_75t_L    3            141        12.34
+nor        NOR2x1_ASAP7_75t_L     3            141        12.34
+buf        BUFx2_ASAP7_75t_L      2            94         6.85
+inv        INVx1_ASAP7_75t_L      4            188        8.22
+tie        TIELOx1_ASAP7_75t_L    1            47         2.06
+Total                             22           1,034      143.22
+=========  =====================  ===========  =========  ============
+
+The spares take 1.19% of the standard-cell area. Each is named
+``spare_NN_KIND_I``, where NN is the cluster and I the index within its
+kind, and each cluster's tie cell is ``spare_NN_tie`` on net
+``spare_NN_low``. ``make spare-cells`` writes the place and size of every
+cluster from the placed or any later database to
+``build/flow/reports/spare_cells.txt``, with a picture in which the spares
+are highlighted. The final layout picture marks them in the same way.
+
+Every input of a spare, the clock, scan enable and scan input of the flops
+included, is held low by its cluster's tie cell, and every output is left
+open. The spares are fixed in place and marked dont_touch, so that repair,
+buffering and tie splitting leave them alone. The spare flops are on no scan
+chain and no clock net.
+
+A metal-only change picks the nearest cluster with a free cell of the kind
+it needs, disconnects the used inputs from the tie net, connects them and
+the output to the functional nets, and routes the changed nets again. The
+tie cell keeps the unused inputs low. A spare flop that is used must also
+have its clock pin joined to a nearby leaf of the ``clk`` tree and its
+placement checked against the clock skew of its neighbours. It then has no
+scan path unless the change also joins it into a chain, in which case the
+chain list for the test pattern tool changes as well. Cells, places and
+base layers stay as they are, which the sign-off frozen check can confirm.

@@ -596,7 +596,26 @@ terms down to the lanes and gathers the 64 match results. The fit decision is
 placed at the middle of the spine. The plane registers are placed as
 bit-sliced rows in the spine, in the order of their output pins.
 
-8.4 Pins
+8.4 Spare cells
+---------------
+
+Spare cells are placed and fixed before global placement so that a later
+functional fix can be made in metal alone. They stand in 47 clusters on a
+grid of 6 columns by 8 rows over the core, a pitch of 27.2 um across and
+27.1 um up. A grid point that falls on an SRAM or its halo moves to the
+nearest free core, which puts clusters in both pin channels, beneath
+tag_ram and on both sides of the strip. Every core point outside the
+macros and their halos then lies within 19.4 um of a cluster's centre,
+against a limit of 25 um (run spare_cells).
+
+Each cluster holds 4 SDFHx1 flops, 1 XOR2x1, 1 AOI22x1, 1 OAI22x1, 1
+AOI21x1, 1 OAI21x1, 3 NAND2x1, 3 NOR2x1, 2 BUFx2 and 4 INVx1, all LVT,
+and one TIELOx1 that holds every input low, the flops' clock, scan enable
+and scan input included. The 1,034 cells take 143.2 um2, which is 1.19% of
+the standard-cell area and 0.40 points of utilization. The spare flops are
+kept off the scan chains and the clock tree.
+
+8.5 Pins
 --------
 
 Inputs enter on the west edge, outputs and the L2 link leave on the east

@@ -208,6 +208,10 @@ signoff_eco1                      a3e262a  whole sign-off   +19.2   0        +4.
                                                                                                                N/A
 release_1_1_bars_eco1             a3e262a  release sign-    +19.2   0        +4.6    \-        0       13,056  --release: SIGNOFF PASS, 29
                                            off                                                                 checks, record compared
+spare_cells                       fc4dcf5  placement        +99.8   0        \-      \-        \-      12,143  1,034 spare cells, 52.05%
+                                                                                                               utilization
+spare_cells, clock tree           fc4dcf5  clock tree and   +7.0    0        +8.3    \-        \-      13,048  port registers up to 47.5 ps
+                                           repair                                                              from the mean
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

@@ -386,9 +386,10 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make synth`           | `build/flow/1_synth.v`, synthesized with ORFS             |
 | `make floorplan`       | `build/flow/2_floorplan.odb` with outline, SRAMs, taps and pins |
 | `make pdn`             | `build/flow/3_pdn.odb` with the power grid                |
-| `make place`           | scan insertion and global placement                       |
+| `make place`           | scan insertion, spare cells and global placement          |
 | `make early`           | constraints, taps, macros and supplies of the placed design |
 | `make check-floorplan` | floorplan targets of the placed design                    |
+| `make spare-cells`     | table and picture of the spare cells of the placed design (`SPARE_DB` for another) |
 | `make ci`              | the test, the register-port bench and its bad copy, the ECO 1 checks on the patched copy, and all the stages above, as CI runs them |
 | `make cts`, `route`, `finish`, `eco`, `eco-fix` | clock tree, routing, fill, the first ECO round, the last-violation round and final database |
 | `make signoff`         | every stage of both layouts to GDS, the whole `signoff` run of both configurations and the own checks of both final databases |
