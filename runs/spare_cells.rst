@@ -147,8 +147,10 @@ or unconstrained endpoint.
   PASS  constrained  19 of 19 items passed, 102 s
   PASS  sdc          21 of 21 items passed, 104 s
 
-The structure and crossings checks were run on the placed database.
-Crossings passed. Structure failed on eight constant outputs, exactly as it
+The equivalence, structure and crossings checks were run on the placed
+database. Equivalence proved all 16,569 registers, 1,437 outputs and 631
+macro inputs equal to the synthesized netlist. The 188 spare flops drive
+nothing and are not among the registers compared. Crossings passed. Structure failed on eight constant outputs, exactly as it
 does on the same placement without spares, because the release 1.0 netlist
 drives ``axi_rdata[31:24]`` low and the configuration of the current RTL no
 longer allows it. Its latch, loop, unread-input, undriven and driver items
@@ -156,6 +158,7 @@ passed, so the open spare outputs and the shared tie nets raised nothing.
 
 ::
 
+  PASS  equiv        6 of 6 items passed, 33 s
   FAIL  structure    6 of 7 items passed, 24 s
           fail constant_output: 8 constant outputs not listed under [[allow]] what = "constant_output": axi_rdata[24], axi_rdata[25], axi_rdata[26], axi_rdata[27], axi_rdata[28] and 3 more
   PASS  crossings    2 of 2 items passed, 46 s
