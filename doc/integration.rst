@@ -374,9 +374,9 @@ it needs, disconnects the used inputs from the tie net, connects them and
 the output to the functional nets, and routes the changed nets again. The
 tie cell keeps the unused inputs low. The change must first clear the
 dont_touch mark of the spares and the tie net that it edits, because
-OpenROAD refuses to connect a pin to a dont_touch net (ODB-0373). A spare flop that is used must also
-have its clock pin joined to a nearby leaf of the ``clk`` tree and its
-placement checked against the clock skew of its neighbours. It then has no
+OpenROAD refuses to connect a pin to a dont_touch net (ODB-0373). A spare
+flop that is used must also have its clock pin joined to a nearby leaf of
+the ``clk`` tree, and its arrival checked against that of its neighbours. It then has no
 scan path unless the change also joins it into a chain, in which case the
 chain list for the test pattern tool changes as well. Cells, places and
 base layers stay as they are, which the sign-off frozen check can confirm.
