@@ -14,6 +14,11 @@ sites and routed incrementally. The 1.0 design files stay as released, and
 the ECO's RTL and testbench changes are patches that the Makefile applies to
 a copy.
 
+This document is the plan of release 1.1, whose files (eco/, the ECO
+configuration and its targets) stand at that release's commit, b47c899.
+From release 2.0 the counters are part of the RTL, and the ECO's patches,
+stage and configuration are no longer in the tree.
+
 1 Function
 ==========
 

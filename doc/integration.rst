@@ -146,8 +146,8 @@ CLEAR_VALUE[0] to CLEAR_VALUE[15], MODE, CONTROL and STATUS, mapped as in the
 Menkar-ZC interface, section 3. Software starts a flush by writing 1 to
 CONTROL.flush and waits until STATUS.flush busy reads 0.
 
-The layout of ECO 1 (release 1.1) adds STAT_TILES at 0x4C and STAT_SPILLS at
-0x50, which count the tiles that leave on the east output and the spilled
+STAT_TILES at 0x4C and STAT_SPILLS at 0x50 (added by ECO 1 in release 1.1,
+part of the RTL from release 2.0) count the tiles that leave on the east output and the spilled
 ones among them, and CONTROL bit 1, which zeroes both. The driver reads the
 two counters of a slice to follow its compression rate, and clears them
 with one write. They saturate at 0xFFFF_FFFF and never wrap, so software
@@ -198,10 +198,7 @@ that the top grid feeds each M9 strap at points no more than 50 um apart.
 ================
 
 The views are written by ``make views`` from the final database into
-``build/views`` (``VIEWS_DIR``). Those of the ECO 1 layout (release 1.1)
-are written by ``make eco1-views`` from ``build/eco1/final.odb`` into
-``build/eco1/views``, with the same files, and its GDS and netlist are those
-that ``make eco1`` writes. The GDS and the netlist are copies of those
+``build/views`` (``VIEWS_DIR``). The GDS and the netlist are copies of those
 that ``make eco-fix`` writes at the end of the flow, and the database that
 the other views are read from (``OWN_DB``, by default
 ``build/flow/final.odb``) comes from the same target. Each Liberty view and
@@ -322,9 +319,6 @@ The ASAP7 scan flop SDFHx1 has only a QN output, and each flop inverts the
 data that it shifts on. The test pattern tool must model the inversion of
 each chain, and a chain of odd length shifts out the complement of its input.
 The chain lengths are recorded in the Menkar-ZC specification, section 13.
-The ECO 1 layout stitches its 65 new ``clk`` flops into chains 0 and 1 and
-its 9 new ``axi_clk`` flops into chain 31, and writes its own chain list
-(``build/eco1/scan_chains.txt``).
 In functional mode ``scan_en`` and ``scan_mode`` must be low, and
 ``scan_out`` follows the last flop of each chain and must be ignored. The
 SRAMs are not covered by the chains.

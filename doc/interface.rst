@@ -166,7 +166,8 @@ Offset   Name                Type  Reset      Fields
                                               with ``out_spill`` high
 =======  ==================  ====  =========  =================================
 
-STAT_TILES, STAT_SPILLS and CONTROL bit 1 were added by ECO 1 (release 1.1).
+STAT_TILES, STAT_SPILLS and CONTROL bit 1 were added by ECO 1 (release 1.1)
+and are part of the RTL from release 2.0.
 In release 1.0, 0x4C and 0x50 read as zero and CONTROL bit 1 is ignored.
 
 STAT_TILES counts every tile whose H0 beat leaves on the east output, writes

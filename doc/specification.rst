@@ -1016,6 +1016,28 @@ FF, in both modes, with +19.2 ps of setup at SS, +4.2 ps of hold at FF and
 a clock skew of 80.5 ps. The stage's estimate of the strip's leaves thus
 remains the weak point of its moves.
 
+10.5 Class gates and SRAM gates
+-------------------------------
+
+From release 2.0 the stage gates of the pipe and the ingress slots sit
+behind three parent gates of the RTL (Menkar-ZC power plan, section 4):
+front (the gates of the IN to PD registers), back (FPC to HOLD) and slot
+(the ingress slots). A parent drives only clock gates. The stage clones its
+stage gates as before, and then each parent once for each band that holds
+its children, at the band's node on the spine, and once for each group of
+up to 8 of its children in the strip, at the group's middle. A parent clone
+is an ICGx5 with the parent's enable and the scan-enable net of the nearest
+of its children. In a band, the node drives the branch buffers of the
+registers that no gate drives directly, and each class's branch buffers
+through the band's clone of its parent, so that a class's branch buffers
+and clone clock pins stop whenever its parent is closed. In the strip, the
+parent clones are leaf pins of the strip's tree.
+
+Each SRAM has a clock gate in its wrapper, enabled by its access enable. The
+stage takes it off the tree with the SRAM and hangs it where release 1.1
+put the SRAM's own leaf buffer, at the SRAM clock pin, so the SRAM keeps its
+depth in the tree.
+
 11 Power grid
 =============
 

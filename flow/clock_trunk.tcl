@@ -406,6 +406,7 @@ utl::info FLW 329 "$test_enable_moves gates and clones take the scan-enable net 
 
 set clk_net [$trunk_block findNet clk]
 set strip_sinks {}
+set parents_on_clk [dict create]
 foreach iterm [$clk_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -413,6 +414,7 @@ foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   lassign [trunk_center $inst] x y
   if {$inst in $parent_gates} {
+    dict set parents_on_clk [$inst getName] 1
     $iterm disconnect
   } elseif {[dict exists $gate_band_keys [$inst getName]]} {
     dict lappend band_sinks [dict get $gate_band_keys [$inst getName]] [list $iterm $x $y]
@@ -432,7 +434,7 @@ set strip_sinks [concat $strip_sinks $strip_clone_pins]
 # Children of each parent gate: its stage gates where the clone step left
 # them
 foreach parent $parent_gates {
-  if {[[$parent findITerm CLK] getNet] ne $clk_net} {
+  if {![dict exists $parents_on_clk [$parent getName]]} {
     utl::error FLW 331 "Parent gate [$parent getName] is not clocked by clk."
   }
   foreach iterm [[[$parent findITerm GCLK] getNet] getITerms] {
@@ -560,35 +562,56 @@ foreach group [trunk_split $strip_registers $clone_max_loads $clone_max_span] {
   incr strip_pairs
 }
 
-# The strip's children of each parent gate hang in groups on clones of the
-# parent, which are leaf pins of the strip's tree.
+# Leaf cells of the strip's tree, each driving a group of up to
+# strip_leaf_fanout pins of one class within clone_max_span: a BUFx8 for
+# the pins of clk, a clone of the parent gate for its children. A parent
+# clone thus stands in place of a leaf buffer, and every register of the
+# strip sits at the same depth (in a trial with the clones one level below
+# the leaf buffers, 465 port registers of the strip were left over 18 ps,
+# the worst 51.6 ps late).
+set strip_leaf_cells {}
+set strip_leaf_buffers 0
+foreach group [trunk_split $strip_leaf_pins $strip_leaf_fanout $clone_max_span] {
+  set x [trunk_middle $group 1]
+  set y [trunk_middle $group 2]
+  set buffer [odb::dbInst_create $trunk_block [trunk_master $trunk_branch_master] clkbuf_strip_leaf_$strip_leaf_buffers]
+  set net [odb::dbNet_create $trunk_block clknet_strip_leaf_$strip_leaf_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  trunk_place $buffer $x $y
+  foreach pin $group {
+    [lindex $pin 0] connect $net
+  }
+  lappend strip_leaf_cells [list [$buffer findITerm A] $x $y]
+  incr strip_leaf_buffers
+}
 set strip_parent_clones 0
 dict for {name pins} $strip_class_pins {
   set parent [$trunk_block findInst $name]
-  foreach group [trunk_split $pins $branch_max_gates $clone_max_span] {
+  foreach group [trunk_split $pins $strip_leaf_fanout $clone_max_span] {
     set x [trunk_middle $group 1]
     set y [trunk_middle $group 2]
     lassign [parent_clone $parent $x $y strip$strip_parent_clones $group] clone net
     foreach pin $group {
       [lindex $pin 0] connect $net
     }
-    lappend strip_leaf_pins [list [$clone findITerm CLK] $x $y]
+    lappend strip_leaf_cells [list [$clone findITerm CLK] $x $y]
     incr strip_parent_clones
   }
 }
 
-# The strip's tree is built by halving its leaf pins, along the longer side
-# of their bounding box, to the same depth on every branch, with a buffer at
-# the middle of each part; a last part has at most strip_leaf_pins pins.
+# The tree above the leaf cells is built by halving their input pins, along
+# the longer side of their bounding box, to the same depth on every branch,
+# with a buffer at the middle of each part; a last part has at most
+# strip_leaf_fanout pins.
 set strip_depth 0
-while {[llength $strip_leaf_pins] > $strip_leaf_fanout * (1 << $strip_depth)} {
+while {[llength $strip_leaf_cells] > $strip_leaf_fanout * (1 << $strip_depth)} {
   incr strip_depth
 }
 set strip_nodes 0
 proc strip_node {pins parent_net depth} {
-  global trunk_spine_master trunk_branch_master strip_nodes
-  set master [expr {$depth == 0 ? $trunk_branch_master : $trunk_spine_master}]
-  set net [trunk_buffer $master $parent_net [trunk_middle $pins 1] [trunk_middle $pins 2] strip_tree]
+  global trunk_spine_master strip_nodes
+  set net [trunk_buffer $trunk_spine_master $parent_net [trunk_middle $pins 1] [trunk_middle $pins 2] strip_tree]
   incr strip_nodes
   if {$depth == 0} {
     foreach pin $pins {
@@ -601,9 +624,9 @@ proc strip_node {pins parent_net depth} {
   strip_node [lrange $sorted 0 [expr {$half - 1}]] $net [expr {$depth - 1}]
   strip_node [lrange $sorted $half end] $net [expr {$depth - 1}]
 }
-strip_node $strip_leaf_pins $strip_net $strip_depth
-utl::info FLW 323 [format "Strip: %d clock gates (%d parent clones) and %d buffer pairs on a tree of %d buffers, %d levels, below %s at (%.1f, %.1f) um." \
-  [expr {[llength $strip_leaf_pins] - $strip_pairs}] $strip_parent_clones $strip_pairs $strip_nodes [expr {$strip_depth + 1}] \
+strip_node $strip_leaf_cells $strip_net $strip_depth
+utl::info FLW 323 [format "Strip: %d clock gates and %d buffer pairs on %d leaf buffers, and %d parent clones, below a tree of %d buffers, %d levels, below %s at (%.1f, %.1f) um." \
+  [expr {[llength $strip_leaf_pins] - $strip_pairs}] $strip_pairs $strip_leaf_buffers $strip_parent_clones $strip_nodes [expr {$strip_depth + 1}] \
   [$strip_net getName] [expr {$strip_x / double($trunk_dbu)}] [expr {$strip_y / double($trunk_dbu)}]]
 
 # Spine head at the north end of the bands

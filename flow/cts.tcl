@@ -278,7 +278,9 @@ proc driver_of {net} {
 # the parent net of the leaf buffer of the nearest register on the ungated
 # tree, and placed at the SRAM clock pin. The SRAM then sits at leaf depth
 # without loading the registers' leaf net.
-set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+# An ICGx5 drove the 25 fF of a macro clock pin at 69.4 ps of slew at SS on
+# the stage's estimate, over the 60 ps of the clock paths.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set sram_index 0
 foreach entry $sram_clock_pins {
   lassign $entry sram_pin port sram_gate

@@ -2,9 +2,9 @@
 .. signoff_final.rst : whole sign-off run after the ECO round
 .. ===========================================================================
 
-=====================================
+=======================================
 Run: whole sign-off after the ECO round
-=====================================
+=======================================
 
 1 Run
 =====

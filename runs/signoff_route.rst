@@ -2,9 +2,9 @@
 .. signoff_route.rst : whole sign-off run on the routed layout
 .. ===========================================================================
 
-======================================
+========================================
 Run: whole sign-off of the routed layout
-======================================
+========================================
 
 1 Run
 =====
