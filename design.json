@@ -33,7 +33,7 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload",
+      {"name": "workload", "plusargs": "+test=workload"},
       "+test=forward",
       "+test=miss",
       "+test=flush",

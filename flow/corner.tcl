@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] common.tcl]
 # corner, because with both loaded every arc gets the slow clock-to-output.
 proc read_corner {corner} {
   global lib_dir
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS fast FF typical TT} $corner]
   define_corners $corner
 
   foreach vt {L R SL} {

@@ -29,7 +29,7 @@ status=0
 if [ -n "${RUNS:-}" ]; then
   echo "$RUNS" | tr ';' '\n' > "$OUT/runs.txt"
 else
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$OUT/runs.txt"
+  python3 -c 'import json; print("\n".join(run["plusargs"] if isinstance(run, dict) else run for run in json.load(open("design.json"))["bench"]["plusargs"]))' > "$OUT/runs.txt"
 fi
 index=0
 while read -r arguments; do
