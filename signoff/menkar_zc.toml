@@ -56,3 +56,18 @@ names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "a
           "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
           "axi_wstrb[3]"]
 reason = "address bits 1:0 are ignored, and no register has written bits above 23"
+
+# ----------------------------------------------------------------------------
+# Goals of release 2.0
+# ----------------------------------------------------------------------------
+# Workload power at most 52.0 mW, and at most 25.0 mW outside the macros
+# (Menkar-ZC power plan)
+
+[[goal]]
+figure = "power_mw"
+max    = 52.0
+
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 25.0
