@@ -76,7 +76,7 @@ gate-check:
 
 # The gate checks on copies of the RTL with one gate closed early in each
 gate-bad:
-	tests/cases/gate_bad/run.sh
+	tests/cases/bench_bad/run.sh $(notdir $(basename $(wildcard tests/cases/bench_bad/gate_*.patch)))
 
 # Testbench runs and proofs on copies of the RTL with one fault patched in
 # each

@@ -250,7 +250,7 @@ on every edge of every run:
 A proof (``make prove``, SBY with smtbmc on z3) shows on the RTL that every
 child's enable implies its parent's in every state. Each check is seen to
 fail on a copy of the RTL with its gate closed one cycle early
-(tests/cases/bench_bad). The clock gates are proved equal to the RTL by the
+(tests/cases/bench_bad, ``gate_*``). The clock gates are proved equal to the RTL by the
 equivalence check at sign-off, which cannot find a fault of the RTL itself.
 
 6 Judgement

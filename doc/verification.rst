@@ -413,18 +413,18 @@ following:
 Each run prints how many gate edges, decode-term reads and HOLD-sample reads
 it compared, so a check that never fires shows. Each check is seen to fail
 on a copy of the RTL with one gate closed early (``make gate-bad``,
-tests/cases/gate_bad), as listed in the following table.
+tests/cases/bench_bad/gate_*), as listed in the following table.
 
 ======================  ====================  =====================================
 Patch                   Run                   Failure reported
 ======================  ====================  =====================================
-front_gate_early        gaps                  enabled edge lost (IN tile gate)
-back_gate_early         gaps                  enabled edge lost (FPC gates)
-slot_gate_early         workload              enabled edge lost (slot H1 gates)
-tag_gate_late           workload              SRAM 0: access without a clock edge
-plane_1_terms_early     fit, random           decode terms of plane 1 differ
-hold_early              forward               HOLD sample differs
-clear_value_reset       axi_reset, registers  CLEAR_VALUE differs
+gate_front_early        gaps                  enabled edge lost (IN tile gate)
+gate_back_early         gaps                  enabled edge lost (FPC gates)
+gate_slot_early         workload              enabled edge lost (slot H1 gates)
+gate_tag_late           workload              SRAM 0: access without a clock edge
+gate_plane_1_early      fit, random           decode terms of plane 1 differ
+gate_hold_early         forward               HOLD sample differs
+gate_clear_value_reset  axi_reset, registers  CLEAR_VALUE differs
 ======================  ====================  =====================================
 
 The implication of each child's enable by its parent's is checked on every

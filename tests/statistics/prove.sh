@@ -14,7 +14,8 @@ OUT=${OUT:-$ROOT/build/prove}
 rm -rf "$OUT"
 mkdir -p "$OUT"
 cp "$COPY/rtl/statistics.sv" "$COPY/rtl/register_file.sv" "$OUT/"
-cp "$ROOT/tests/statistics/statistics_check.sv" "$ROOT/tests/statistics/register_read_check.sv" "$ROOT/tests/statistics/statistics.sby" "$OUT/"
+cp "$ROOT/tests/statistics/statistics_check.sv" "$ROOT/tests/statistics/register_read_check.sv" "$ROOT/tests/statistics/clock_gate_pass.sv" \
+  "$ROOT/tests/statistics/statistics.sby" "$OUT/"
 cd "$OUT"
 status=0
 sby -f statistics.sby > sby.log 2>&1 || status=$?

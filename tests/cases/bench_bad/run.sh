@@ -4,9 +4,11 @@
 # ============================================================================
 #
 # Usage: tests/cases/bench_bad/run.sh [name ...], from any folder. Each
-# patch names its runs on "Run:" lines, either testbench plusargs or "proof"
-# for tests/statistics/prove.sh, and the failure it must cause on an
-# "Expect:" line (an extended regular expression).
+# patch names its runs on "Run:" lines: testbench plusargs, "proof" for
+# tests/statistics/prove.sh, or "gate" and the runs of the gate check
+# (plusargs separated by semicolons) for tests/power/gate_check.sh. An
+# "Expect:" line gives the failure it must cause (an extended regular
+# expression).
 
 set -eu
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -40,15 +42,27 @@ for name in "$@"; do
     fi
   fi
 
+  # Gate checks
+  if grep -q '^gate ' "$copy/runs.txt"; then
+    runs=$(sed -n 's/^gate //p' "$copy/runs.txt")
+    RUNS=$runs OUT=$copy/gate "$ROOT/tests/power/gate_check.sh" "$copy" > "$copy/gate.log" 2>&1 || true
+    echo "$name: gate check: $(tail -n 1 "$copy/gate.log")"
+    lines=$(grep -hE "^GATE FAIL [0-9]+: .*($expect)" "$copy"/gate/run_*.log || true)
+    if [ -n "$lines" ]; then
+      echo "$lines" | head -n 2
+      caught=1
+    fi
+  fi
+
   # Testbench runs; the behavioural clock gate stands in for the kit's ICG cell
-  if grep -qvx proof "$copy/runs.txt"; then
+  if grep -vx proof "$copy/runs.txt" | grep -qv '^gate '; then
     rtl=$(cd "$copy" && python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/clock_gate.sv"))')
     (cd "$copy" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
       --x-initial unique --x-assign unique --top-module menkar_zc_tb --Mdir obj -o bench \
       "$ROOT/tests/pipe/clock_gate.sv" tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
       $rtl tb/menkar_zc_ref.sv tb/menkar_zc_tb.sv > build.log 2>&1) || { tail -20 "$copy/build.log"; exit 1; }
     index=0
-    grep -vx proof "$copy/runs.txt" > "$copy/bench_runs.txt" || true
+    grep -vx proof "$copy/runs.txt" | grep -v '^gate ' > "$copy/bench_runs.txt" || true
     while read -r arguments; do
       index=$((index + 1))
       (cd "$ROOT" && "$copy/obj/bench" $arguments +period_ns=0.909) > "$copy/run_$index.log" 2>&1 || true
