@@ -580,6 +580,13 @@ entry_ram_3   R0           113.32       10.8 um pin channel
 The strip ends at x = 130.04 um and leaves 34.4 um for the L2 link and output
 control on the east. It is 84 um tall.
 
+The 64 flops of the statistics counters are read only through the register
+file's read multiplexer, so the slice placement script places them with the
+register file, in eight rows from y = 190 um down, 2 um east of the west core
+edge, and fixes them before placement. Placed into free sites by ECO 1, they
+had formed a dense cluster in the north-west corner, 140 um from some of
+their scan successors.
+
 8.3 Sample bands and spine
 --------------------------
 
@@ -1131,9 +1138,9 @@ Placed and repaired, 79,076 cells       10.24%    30.30%    59.47%
 The block has 32 scan chains shifted at 200 MHz. Each chain stays in one clock
 domain, and no lock-up latch is needed. 31 chains on ``clk`` are stitched by
 location along the bands and the strip, and one chain on ``axi_clk`` holds the
-register file. The 16,107 flops on ``clk`` make chains of 519 or 520 flops,
-and the 450 flops on ``axi_clk`` (16 x 24 clear-value bits, the MODE bits and
-the AXI4-Lite state) make one shorter chain. A load or unload takes
+register file. In release 1.0 the 16,107 flops on ``clk`` made chains of
+519 or 520 flops, and the 450 flops on ``axi_clk`` (16 x 24 clear-value bits, the MODE bits and
+the AXI4-Lite state) one shorter chain. A load or unload took
 520 x 5 ns = 2.6 us.
 
 The scan flop swap and stitching are done by a script of the project, because
@@ -1154,18 +1161,17 @@ Chains                  Flops per chain (run place_first)
 The scan shift simulation of the project passes every chain of the placed
 netlist, with 128 bits compared on each.
 
-The layout of ECO 1 (Menkar-ZC ECO 1: compression statistics) stitches its
-74 new flops into the chains of their own clocks, each behind a chain flop
-that its link grows least from, as listed in the following table (run
-eco1). A load or unload then takes 559 x 5 ns = 2.8 us.
+From release 2.0 the statistics counters are part of the RTL, and the
+chains are stitched again by location, as listed in the following table
+(run respin). The 188 spare flops are on no chain. A load or unload takes
+523 x 5 ns = 2.6 us. The layout of ECO 1 (release 1.1) had grown chains 0
+and 1 to 559 and 545 flops.
 
 ======================  ==================================================
-Chain                   Flops, 1.0 layout and ECO 1 layout
+Chains                  Flops per chain (run respin)
 ======================  ==================================================
-chain 0, clk            519 and 559
-chain 1, clk            520 and 545
-chain 31, axi_clk       450 and 459
-other 29 chains         unchanged
+31 clk chains           522 or 523, 16,185 in all
+1 axi_clk chain         459
 ======================  ==================================================
 
 14 Verification

@@ -301,8 +301,18 @@ proc gate_class {inst} {
   return clk
 }
 
+# A gate of another clock (the clear values' gates on axi_clk) is cloned by
+# the same groups, and its clones stay on its own clock net, whose tree the
+# tree builder makes. Hung on the trunk, the clones of those gates ran 252
+# clear-value registers on clk, which the equivalence check found (run
+# respin_first).
+set clk_net [$trunk_block findNet clk]
+set other_clock_clones 0
+
 foreach gate $gates {
   set gclk [[$gate findITerm GCLK] getNet]
+  set gate_clock_net [[$gate findITerm CLK] getNet]
+  set other_clock [expr {[gate_class $gate] eq "clk" && $gate_clock_net ne $clk_net}]
   set groups [dict create]
   foreach iterm [$gclk getITerms] {
     if {![$iterm isInputSignal]} {
@@ -362,7 +372,7 @@ foreach gate $gates {
         [$gate findITerm SE] connect $group_enable
         incr test_enable_moves
       }
-      if {$key ne "strip"} {
+      if {$key ne "strip" && !$other_clock} {
         dict set gate_band_keys [$gate getName] [concat $key [list $class]]
       }
       continue
@@ -386,7 +396,10 @@ foreach gate $gates {
       $iterm connect $clone_net
     }
     trunk_place $clone $x $y
-    if {$key eq "strip" && $class eq "clk"} {
+    if {$other_clock} {
+      [$clone findITerm CLK] connect $gate_clock_net
+      incr other_clock_clones
+    } elseif {$key eq "strip" && $class eq "clk"} {
       lappend strip_clone_pins [$clone findITerm CLK]
     } elseif {$key eq "strip"} {
       dict lappend strip_class_pins $class [list [$clone findITerm CLK] $x $y]
@@ -397,14 +410,13 @@ foreach gate $gates {
   }
   incr gates_cloned
 }
-utl::info FLW 322 "$gates_cloned clock gates cloned into $clone_count clones by band, half and group."
+utl::info FLW 322 "$gates_cloned clock gates cloned into $clone_count clones by band, half and group, $other_clock_clones of them on their own clock net."
 utl::info FLW 329 "$test_enable_moves gates and clones take the scan-enable net of one of their own registers."
 
 # ----------------------------------------------------------------------------
 # Loads of the clk port
 # ----------------------------------------------------------------------------
 
-set clk_net [$trunk_block findNet clk]
 set strip_sinks {}
 set parents_on_clk [dict create]
 foreach iterm [$clk_net getITerms] {

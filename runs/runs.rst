@@ -212,6 +212,18 @@ spare_cells                       fc4dcf5  placement        +99.8   0        \- 
                                                                                                                utilization
 spare_cells, clock tree           fc4dcf5  clock tree and   +7.0    0        +8.3    \-        \-      13,048  port registers up to 47.5 ps
                                            repair                                                              from the mean
+workload_duty                     417f59f  RTL testbench    \-      \-       \-      \-        \-      \-      enable duties of the gates on
+                                                                                                               the workload run
+gate_check                        417f59f  RTL testbench    \-      \-       \-      \-        \-      \-      12 of 12 runs, every gate
+                                                                                                               check passes
+bench_bad_2_0                     6b15bd9  RTL testbench    \-      \-       \-      \-        \-      \-      28 of 28 patched copies
+                                                                                                               caught, 7 of them gates
+cts_class_first                   169bac4  clock tree and   +8.1    0        +9.2    \-        \-      \-      port registers up to 51.6 ps
+                                           repair                                                              from the mean, 465 over 18
+cts_class                         d634997  clock tree and   -0.2    \-       +9.2    \-        \-      \-      port registers up to 28.4
+                                           repair                                                              ps, 5,515 hold buffers
+grt_respin                        d634997  global route     +21.3   \-       +4.6    20        \-      \-      power estimate 41.91 mW,
+                                                                                                               23.91 mW outside the macros
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

@@ -28,13 +28,15 @@ class Fault(Exception):
 REGISTER_UNITS = [
     (r"ingress\..*", "ingress"),
     (r"engine\..*", "miss engine"),
-    (r"pipe\.(pc_(plane0|plane1|select|state|clear)_q|dec_(row_q|column|select_q|use_plane_q|fill_q))", "decode lanes"),
-    (r"pipe\.(g_select\.forward(_any)?_q|(pc|mrg|pd|evl)_forward_q|(pc|mrg|pd|evl|fit)_prev_spill_q)", "merge"),
+    (r"pipe\.(pc_(plane0|plane1|select|state|clear)_q|dec_(row_q|row_[01]_q|column|select_q|use_plane_q|fill_q))", "decode lanes"),
+    (r"pipe\.(g_select\.forward(_any)?_q|(pc|mrg|pd|evl)_forward_q|mrg_forward_4_q|(pc|mrg|pd|evl|fit)_prev_spill_q)", "merge"),
     (r"pipe\.(fpc_plane_[ab]_q|evl_row_q|evl_column|gather_match_[ab]_q)", "fitter lanes"),
     (r"pipe\.(fit_match_[ab]_q|gather_plane_[ab]_q|out_(state|clear_index|plane0|plane1|select|spill|partial_q|byte_mask))", "fit decide"),
     (r"pipe\..*", "tile pipe"),
     (r"registers\..*", "register file"),
     (r"statistics\..*", "statistics"),
+    (r"(tag_ram|entry_ram_\d)\..*", "SRAM macros"),
+    (r"spare_.*", "spare cells"),
     (r"(core_reset_sync|axi_reset_sync)\..*|[^.]+", "top level"),
 ]
 
@@ -48,10 +50,11 @@ WRITER_UNITS = [
 ]
 
 UNIT_ORDER = ["ingress", "miss engine", "decode lanes", "merge", "fitter lanes", "fit decide", "tile pipe",
-              "register file", "statistics", "top level", "clock tree", "SRAM macros", "other"]
+              "register file", "statistics", "spare cells", "top level", "clock tree", "SRAM macros", "other"]
 
 KIND_ORDER = ["flops", "clock gates", "clock-tree buffers", "hold buffers", "repair and port buffers",
-              "ECO cells", "scan-in buffers", "synthesized logic", "other cells", "SRAM macros", "fill and taps"]
+              "ECO cells", "scan-in buffers", "spare cells", "synthesized logic", "other cells", "SRAM macros",
+              "fill and taps"]
 
 GROUPS = ["clock", "sequential", "combinational", "macro", "pad"]
 
@@ -70,6 +73,8 @@ def unit_of(name, table):
 def kind_of(name, cell, group, macros):
     if cell in macros:
         return "SRAM macros"
+    if name.startswith("spare_"):
+        return "spare cells"
     if group == "sequential":
         return "flops"
     if cell.startswith("ICG"):

@@ -361,9 +361,9 @@ The following tools must be installed and on `PATH`.
 | GNU make, Python 3                  | the build                                    |
 | rumur                               | the protocol models (`make model`)           |
 | Icarus Verilog, KLayout             | the project's own checks and the GDS stream  |
-| ImageMagick (`convert`)             | the README's layout pictures (`make picture`, `make eco1-picture`) |
-| SBY with z3                         | the proofs of the ECO's counters (`make eco1-prove`) |
-| GNU patch                           | the ECO's patched copies (`make eco1-src`)   |
+| ImageMagick (`convert`)             | the README's layout pictures (`make picture`) |
+| SBY with z3                         | the proofs of the statistics counters (`make prove`) |
+| GNU patch                           | the patched copies of `make bench-bad` and `make register-port-bad` |
 
 ## 2 Test
 
@@ -371,11 +371,9 @@ The testbench and the design description are checked with
 
     signoff run signoff/menkar_zc.toml --only lock,design,bench,coverage,mutants
 
-which `make test` also runs. The patched copy of ECO 1 is checked with
-
-    signoff run signoff/menkar_zc_eco1.toml --only lock,design,bench,coverage,mutants
-
-after `make eco1-src`, which `make eco1-test` runs together.
+which `make test` also runs. `make prove` proves the statistics counters,
+and `make gate-check` runs every testbench run with the clock and data
+gates checked at each edge.
 
 ## 3 Build
 
@@ -390,21 +388,18 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make early`           | constraints, taps, macros and supplies of the placed design |
 | `make check-floorplan` | floorplan targets of the placed design                    |
 | `make spare-cells`     | table and picture of the spare cells of the placed design (`SPARE_DB` for another) |
-| `make ci`              | the test, the register-port bench and its bad copy, the ECO 1 checks on the patched copy, and all the stages above, as CI runs them |
+| `make ci`              | the test, the register-port bench and its bad copy, the counter proofs, the gate check, and all the stages above, as CI runs them |
 | `make cts`, `route`, `finish`, `eco`, `eco-fix` | clock tree, routing, fill, the first ECO round, the last-violation round and final database |
-| `make signoff`         | every stage of both layouts to GDS, the whole `signoff` run of both configurations and the own checks of both final databases |
-| `make eco1-src`        | the patched copy of ECO 1 in `build/eco1/src`, with its design file `build/eco1/design.json` |
-| `make eco1-test`, `eco1-ci` | `signoff run signoff/menkar_zc_eco1.toml --only lock,design,bench,coverage,mutants` (or `lock,design,bench`) on the patched copy |
-| `make eco1-prove`      | the proofs of the counters' saturation and read path (SBY, smtbmc with z3) |
-| `make eco1-bench-bad`  | the ECO testbench and proofs on copies with one fault of the counters each, every one caught |
-| `make eco1-synth`, `eco1-logic` | the patched RTL synthesized whole (the equivalence reference) and the new logic alone (the ECO's cells) |
-| `make eco1`            | the ECO 1 layout from the 1.0 final database, in `build/eco1` |
-| `make eco1-signoff-full`, `eco1-own-checks`, `eco1-views`, `eco1-picture` | the ECO layout's sign-off, own checks, hand-off views in `build/eco1/views` and picture |
+| `make signoff`         | every stage to GDS, the whole `signoff` run and the own checks of the final database |
+| `make prove`           | the proofs of the counters' saturation and read path (SBY, smtbmc with z3) |
+| `make duty`            | the enable duty of the clock gates on the workload run |
+| `make gate-check`      | every testbench run with each clock gate's enabled edges, the SRAM accesses and ungated copies of the data-gated registers checked at each edge |
+| `make gate-bad`        | the gate check on copies with one gate closed early, every one caught |
 | `make own-checks`      | scan shift, four-state reset, utilization, clocks, Vt mix, clock slew, slice bands |
 | `make views`           | hand-off views: GDS, abstract LEF, netlist, SPEF, SDC, Liberty at SS and FF |
 | `make report-sram-clocks` | SRAM clock pins against the register mean, and SRAM path slack, at SS and FF |
 | `make picture`         | runs/route_small.png and runs/route.png from the final layout |
-| `make bench-bad`       | the testbench on copies of the RTL with one fault each, every one caught |
+| `make bench-bad`       | the testbench, the proofs and the gate check on copies of the RTL with one fault each, every one caught |
 | `make register-port`   | the directed bench of a flush against a register-file reset, two writes outstanding |
 | `make register-port-bad` | the same bench on a copy of the RTL with the old flush toggle, which it must fail |
 | `make model`           | the Murphi models of the L2 link and the pipe (outside CI) |
