@@ -281,22 +281,22 @@ are listed in the following table.
 +--------+----------+-------------------------------------+-----------------------------------+------------------------+
 | ID     | Severity | Failing case                        | Fix                               | Covered by             |
 +========+==========+=====================================+===================================+========================+
-| PWR-1  | serious  | The plan named the classes by       | The plan names each class by the  | ``make prove`` (child  |
-|        |          | stage ranges that left the PD       | registers of its children: front  | enable implies parent  |
-|        |          | registers' gate (enabled by PAIR's  | takes the gates of IN to PD, whose| enable), and the gate  |
-|        |          | flag) under a back gate that PAIR   | enables are the flags of IN to    | bench, which fails on  |
-|        |          | does not open. A tile four or more  | PAIR and ``lookup_valid``; back   | a copy whose back gate |
-|        |          | slots behind its predecessor would  | takes the gates of FPC to HOLD,   | misses one flag        |
-|        |          | then leave PD stale.                | whose enables are the flags of PD |                        |
+| PWR-1  | serious  | The plan named the classes by       | The plan names each class by the  | the gate bench, which  |
+|        |          | stage ranges that left the PD       | registers of its children: front  | checks every child's   |
+|        |          | registers' gate (enabled by PAIR's  | takes the gates of IN to PD, whose| enabled edge on every  |
+|        |          | flag) under a back gate that PAIR   | enables are the flags of IN to    | edge of the twelve     |
+|        |          | does not open. A tile four or more  | PAIR and ``lookup_valid``; back   | runs and fails on a    |
+|        |          | slots behind its predecessor would  | takes the gates of FPC to HOLD,   | copy whose back gate   |
+|        |          | then leave PD stale.                | whose enables are the flags of PD | misses PD's flag       |
 |        |          |                                     | to OUT.                           |                        |
 +--------+----------+-------------------------------------+-----------------------------------+------------------------+
-| PWR-2  | serious  | The IN load is enabled by           | The plan defines ``lookup_valid`` | ``make prove`` and the |
-|        |          | ``issue_valid``, which comes from   | as the register of a tag read in  | gate bench (test=gaps  |
-|        |          | the tag compare. If the front       | flight, which ``issue_valid``     | with a late H1 among   |
-|        |          | enable did not cover every cycle    | requires, so the front enable     | its runs)              |
+| PWR-2  | serious  | The IN load is enabled by           | The plan defines ``lookup_valid`` | the gate bench         |
+|        |          | ``issue_valid``, which comes from   | as the register of a tag read in  | (test=gaps with a late |
+|        |          | the tag compare. If the front       | flight, which ``issue_valid``     | H1 among its runs),    |
+|        |          | enable did not cover every cycle    | requires, so the front enable     | which fails on a copy  |
 |        |          | in which it can be high (a tile     | covers IN on every edge.          |                        |
-|        |          | whose H1 arrives late), IN would    |                                   |                        |
-|        |          | load stale data.                    |                                   |                        |
+|        |          | whose H1 arrives late), IN would    |                                   | whose front gate       |
+|        |          | load stale data.                    |                                   | ignores lookup_valid   |
 +--------+----------+-------------------------------------+-----------------------------------+------------------------+
 | PWR-3  | minor    | The duty table measured other stage | The duties are measured on the    | run workload_duty      |
 |        |          | sets than the enables.              | RTL's own enables.                |                        |
@@ -322,8 +322,10 @@ are listed in the following table.
 |        |          |                                     | bands are balanced as before; the |                        |
 |        |          |                                     | hold cost is budgeted.            |                        |
 +--------+----------+-------------------------------------+-----------------------------------+------------------------+
-| PWR-9  | minor    | Equivalence at sign-off cannot find | A proof of the enable implications| ``make prove``         |
-|        |          | a fault of the gated RTL itself.    | on the RTL, and the gate bench.   |                        |
+| PWR-9  | minor    | Equivalence at sign-off cannot find | The gate bench checks the         | ``make gate-check``;   |
+|        |          | a fault of the gated RTL itself.    | implications on every edge of the | no proof in every      |
+|        |          |                                     | twelve runs. A proof in every     | state (open)           |
+|        |          |                                     | state was not written.            |                        |
 +--------+----------+-------------------------------------+-----------------------------------+------------------------+
 | PWR-10 | minor    | The hold-buffer saving (P6) rested  | P6 is dropped; hold buffers are   | hold-buffer counts in  |
 |        |          | on moving port registers off a mean | counted at each stage.            | the run records        |
@@ -333,3 +335,20 @@ are listed in the following table.
 |        |          | balance or hold cost.               | its SRAM's leaf buffer; the hold  |                        |
 |        |          |                                     | buffers of P5 are budgeted.       |                        |
 +--------+----------+-------------------------------------+-----------------------------------+------------------------+
+
+The runs that cover the findings are listed in the following table.
+
+=============================  ============================  ==========================================
+Findings                       Run, commit                   Result
+=============================  ============================  ==========================================
+PWR-1, PWR-2, PWR-9            gate_check, 417f59f, and      every gate check passes on the twelve runs,
+                               bench_bad_2_0, 6b15bd9        and the seven gate copies are caught
+PWR-3                          workload_duty, 417f59f        duties of the RTL's own enables
+PWR-4, PWR-5, PWR-6, PWR-7     signoff_respin_first          42.51 mW, 24.49 mW outside the macros,
+                                                             against 42.84 and 24.82 planned
+PWR-8, PWR-11                  signoff_respin_first          slack, clocks and electrical pass; the
+                                                             clear values' gates exposed a fault of
+                                                             the clock-tree stage (run record *Run:
+                                                             first layout of the 2.0 respin*)
+PWR-10                         respin                        hold buffers counted at each stage
+=============================  ============================  ==========================================

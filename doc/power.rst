@@ -247,16 +247,19 @@ on every edge of every run:
   those of an ungated copy of the register, kept by the bench;
 * for P5, that each CLEAR_VALUE register equals an ungated copy.
 
-A proof (``make prove``, SBY with smtbmc on z3) shows on the RTL that every
-child's enable implies its parent's in every state. Each check is seen to
+That a child's enable implies its parent's is thus checked on every edge
+of the twelve runs, and not proved in every state. Each check is seen to
 fail on a copy of the RTL with its gate closed one cycle early
-(tests/cases/bench_bad, ``gate_*``). The clock gates are proved equal to the RTL by the
-equivalence check at sign-off, which cannot find a fault of the RTL itself.
+(tests/cases/bench_bad, ``gate_*``). The clock gates are proved equal to
+the RTL by the equivalence check at sign-off, which cannot find a fault of
+the RTL itself.
 
 6 Judgement
 ===========
 
-Each change is judged before a full run by the sign-off power check on the
-globally routed database (``signoff run --only power -D
-database=...``), which read 57.50 mW on the release 1.1 global-route
-database against 57.65 mW on the final one.
+Each change is judged before detailed routing by the project's estimate
+(``scripts/power_estimate.tcl``), which reads the global-route database at
+TT with the gate-level workload activity of sign-off's power check and adds
+the fixed macro power. Sign-off's own check needs routed wires. The
+estimate read 57.49 mW on the release 1.1 layout against sign-off's
+57.65 mW (run record *Run: first layout of the 2.0 respin*, section 3).

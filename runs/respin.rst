@@ -96,4 +96,96 @@ Database                       Hold buffers
 =============================  ============
 5_cts.odb (clock tree)         5,515
 6_2_grt_repair.odb             5,645
+final.odb (after the ECO       6,164
+rounds)
 =============================  ============
+
+5 Routing and ECO rounds
+========================
+
+Detailed routing ended with no violation. The first ECO round read the
+routed database at +30.7 ps of setup and -3.1 ps of hold, with 81 pins over
+a slew limit, the clock paths' 60 ps at SS among them, and after its repair
+and the router's second pass the Vt swaps left no pin over. The
+last-violation round then stepped 7 clock cells, all of them for
+CLEAR_VALUE registers that the port-register budget of ``clk`` counted, and
+added 46 hold buffers.
+
+::
+
+  [INFO FLW-0600] before ECO     setup    30.7 ps  hold    -3.1 ps  slew 81  capacitance 0
+  [INFO FLW-0600] after Vt swaps setup     1.6 ps  hold    -5.0 ps  slew 0  capacitance 0
+  [INFO FLW-0807] 7 clock cells swapped for the port-register offset.
+  [INFO FLW-0600] after round    setup     6.3 ps  hold     5.0 ps  slew 0  capacitance 0
+
+6 Sign-off
+==========
+
+The whole sign-off of the final database (run signoff_respin_first) ended
+in SIGNOFF FAIL, with 25 checks passing, goals among them.
+
+::
+
+  figures: ... power_mw=42.508 period_ns=0.909 setup_slack_ns=0.006312 hold_slack_ns=0.004604 ... logic_power_mw=24.493
+  SIGNOFF FAIL menkar_zc (not signed off): 25 passed; failed: gatesim, equiv, rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Equivalence found 252 CLEAR_VALUE registers clocked differently from the
+synthesized netlist, and the gate-level run test=registers read a clear
+value with bytes of another write. The cause was the clock-tree stage: it
+cloned every clock gate and hung the clones on the trunk of ``clk``, which
+was right while every gate was a gate of ``clk``. The gates of the clear
+values are gates of ``axi_clk``, and 252 of their 384 registers sat on
+clones, so they ran on ``clk``. The stage now leaves the clones of a gate
+of another clock on that clock's net, whose tree the tree builder makes
+(commit d8d6ebb). On the clock-tree database rebuilt with the fix,
+``signoff run --only equiv,rtl,gatesim`` passes (run check_cts2: equiv 6 of
+6 items, rtl 6 of 6, gatesim 24 of 24).
+
+The check ``rtl`` also failed on 156 registers, whose next states it did
+not prove equal to the RTL (144 bits of ``pipe.mrg_depth_q`` and 12 of the
+gather match registers), and on the clocks of the same 252 clear-value
+registers. The decode lanes take the clear value of a tile in state clear,
+so registers clocked at the wrong rate reach both. On the clock-tree
+database rebuilt with the fix, ``signoff run --only rtl`` passes as well
+(run check_cts2, 6 of 6 items). Its note names four RTL registers with no
+partner in the netlist, constant bits of the row terms that synthesis
+removed (``pipe.dec_row_0_q[1]``, ``pipe.dec_row_1_q[1]``,
+``pipe.evl_row_q[1]`` and ``pipe.evl_row_q[121]``).
+
+Every other check passed: slack in both modes at SS, TT and FF (+6.3 ps of
+setup at SS, +4.6 ps of hold at FF), clocks (port registers of ``clk``
+within 24.6 ps of the mean at SS, clock-pin slew 37.0 ps at TT), electrical
+(the clock paths within the SDCs' 60 ps at every corner), IR drop (1.12% VDD,
+1.46% VSS), DRC, LVS, routing and power (42.51 mW, 24.49 mW outside the
+macros, both goals met). Of the own checks, scan shift, four-state reset,
+clock figures and Vt mix passed, and the utilization check failed at
+55.29% against 54% within 1 point. The spare cells add 0.40 points and the
+parent clones and SRAM gates about 0.15.
+
+7 Power against release 1.1 and the plan
+========================================
+
+The run records *Run: workload power of the release 1.1 layout* and *Run:
+workload power of the first 2.0 layout* break both layouts down. Their main
+rows are compared in the following table, in mW.
+
+=============================  ============  ===========  ============
+Row                            Release 1.1   First 2.0    Plan
+=============================  ============  ===========  ============
+total                          57.65         42.51        42.84
+macros                         29.48         18.02        18.02
+outside the macros             28.17         24.49        24.82
+clock-tree buffers             5.67          3.30
+clock gates                    2.63          2.83
+flops                          10.38         9.57
+hold buffers                   1.06          1.10
+synthesized logic              4.98          4.54
+repair and port buffers        3.34          3.10
+decode lanes (unit)            1.84          1.61
+register file (unit)           0.47          0.22
+=============================  ============  ===========  ============
+
+Of the 11.46 mW saved in the macros, all rests on the fakeram views'
+clock-pin energy. Outside the macros the layout saves 3.68 mW, 0.33 mW more
+than the plan's 3.35 mW. The clock-tree buffers lost 2.37 mW and the clock
+gates gained 0.20 mW, against the 2.30 mW net that P2 planned.

@@ -224,6 +224,12 @@ cts_class                         d634997  clock tree and   -0.2    \-       +9.
                                            repair                                                              ps, 5,515 hold buffers
 grt_respin                        d634997  global route     +21.3   \-       +4.6    20        \-      \-      power estimate 41.91 mW,
                                                                                                                23.91 mW outside the macros
+respin_first                      b0b9391  ECO rounds and   +6.3    \-       +5.0    \-        0       13,139  7 clock cells stepped, 6,164
+                                           GDS                                                                 hold buffers
+signoff_respin_first              6b15bd9  whole sign-off   +6.3    0        +4.6    \-        0       13,139  SIGNOFF FAIL (equiv, rtl,
+                                                                                                               gatesim); 42.51 mW, 24.49 mW
+                                                                                                               outside the macros
+check_cts2                        d8d6ebb  clock tree       \-      \-       \-      \-        \-      \-      equiv, rtl and gatesim pass
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

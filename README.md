@@ -18,130 +18,122 @@ east. The tree of `clk` runs as a trunk down the spine at x = 85.1 um, with
 a branch into each band. runs/route.png is the layout of release 1.0 (run
 flush_pulse) at 1200 x 1600 px.
 
-The block is **signed off** in two layouts, each rebuilt by `make signoff`
-from the committed files and judged by the whole `signoff run` in both
-modes at SS, TT and FF.
+Releases 1.0 (commit c77378c) and 1.1 (commit b47c899) are **signed off**
+(sections Release 1.0 and Release 1.1). The checkout is now the respin of
+release 2.0 (section Release 2.0), which is **not signed off**: its first
+layout met both power goals but failed three checks, the cause of two of
+them is fixed in this commit's clock-tree stage, and the layout built with
+the fix has not yet been signed off.
 
-- **Release 1.0** (commit c77378c) is the layout of run flush_pulse, built
-  from synthesis to GDS at commit 4f5328f on a die of 165.60 x 220.80 um
-  (36,564 um2), through the two ECO rounds. Its sign-off (run
-  signoff_flush_pulse) ended in SIGNOFF PASS with 28 checks, lock and goals
-  among them (the die area within 35,900 to 36,600 um2), and frozen,
-  antenna, rebuilt, levels, faults and record had nothing to judge (run
-  record *Run: flush request as a pulse*, section 5).
-- **Release 1.1** (commit b47c899) adds ECO 1 (Menkar-ZC ECO 1:
-  compression statistics): the read-only counters STAT_TILES (0x4C) and
-  STAT_SPILLS (0x50) and CONTROL bit 1, which clears them, as a functional
-  ECO on the 1.0 final routed database. rtl/, constraints/, flow/, tb/ and
-  signoff/menkar_zc.toml are those of release 1.0, and the change is the
-  patches and the ECO stage in eco/. `signoff run
-  signoff/menkar_zc_eco1.toml` on the ECO's GDS (run signoff_eco1) ended in
-  SIGNOFF PASS with 28 checks (the lock not applicable in the clone where it
-  ran; `signoff lock` passes in the project's checkout), among them the equivalence proof
-  against the patched RTL resynthesized, the frozen ports, placement, pins,
-  pin order and outline of the 1.0 database (no 1.0 cell moved or removed),
-  and the ECO's own goals on the cells added and the nets rerouted.
+The targets and the measured figures are listed below, each with the run
+that gave it (table *Menkar-ZC runs*) and its commit. Figures that rest on
+the typical-only SRAM views or the stated SRAM power are estimates. The
+figures of release 1.0 come from run signoff_flush_pulse and the own checks
+of run flush_pulse (commit 4f5328f), those of release 1.1 from run
+signoff_eco1 and its own checks (commit a3e262a, in the clone of run
+release_1_0), and those of the first 2.0 layout from run signoff_respin_first
+(flow inputs of commit b0b9391, configuration of commit 6b15bd9), which ended
+in SIGNOFF FAIL.
 
-Six of the project's seven own checks (`make own-checks`, `make
-eco1-own-checks`) pass on each final database, and the clock-path slew check
-has nothing to judge, since the SDCs set no clock-path slew limit. `make
-views` and `make eco1-views` write all nine hand-off views of each layout.
-Nothing is pending (there is no signoff/pending list). The targets and the
-measured figures are listed below, each with the run that gave it (table
-*Menkar-ZC runs*) and its commit. Figures that rest on the typical-only
-SRAM views or the stated SRAM power are estimates.
+| Target                          | Specification      | Release 1.0                       | Release 1.1 (ECO 1)               | First 2.0 layout (not signed off) |
+|---------------------------------|--------------------|-----------------------------------|-----------------------------------|-----------------------------------|
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0 | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | +19.2 ps, the same path; +31.5 ps to the same clock-gate enable | +6.3 ps, `entry_write_way` to `pc_select_q` |
+| Hold at FF                      | WNS >= 0 | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | +4.6 ps, the same input; +10.9 ps at TT, +7.9 ps at SS | +4.6 ps, `in_depth[0]` to a slot register; +8.7 ps at TT, +8.5 ps at SS |
+| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold | +641.3 ps setup, +4.6 ps hold | +672.1 ps setup, +4.6 ps hold |
+| Register-port clock (`axi_clk`) | 1818 ps | +138.3 ps setup at SS, +8.4 ps hold at FF | +41.6 ps setup at SS (`axi_araddr` through the new read merge), +6.4 ps hold at FF | not taken from this run |
+| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | 28.4 ps at SS, 26.6 ps at TT, 26.7 ps at FF (4,664 registers in func, 4,816 in shift); `axi_clk` 7.4 ps (72 registers) | 24.6 ps at SS, 20.7 ps at TT, 18.3 ps at FF in func (27.7 ps at SS in shift); `axi_clk` 5.9 ps; 7 clock cells stepped by the last-violation round |
+| Clock-pin slew at TT            | 60 ps | 35.3 ps, 0 of 16,569 pins over | 58.8 ps, 0 of 16,643 pins over | 37.0 ps, 0 of 16,644 pins over; every clock-path pin within the SDCs' 60 ps at SS, TT and FF |
+| Signal slew                     | 320 ps | 316.1 ps worst at SS, 0 pins over | 316.1 ps worst at SS, 0 pins over | 306.0 ps worst at SS, 0 pins over |
+| Tile interval, sustained        | 2 cycles at most | 2.000 cycles | 2.000 cycles | 2.000 cycles |
+| Latency, first half to result   | 13 cycles at most | 13 cycles, every tile | 13 cycles, every tile | 13 cycles, every tile |
+| Workload power                  | 52.0 mW at most (2.0 goal) | 57.4 mW (estimate) | 57.6 mW (estimate) | 42.5 mW (estimate; 11.5 mW of the cut rests on the SRAM views' clock energy) |
+| Power outside the macros        | 25.0 mW at most (2.0 goal) | about 28.0 mW | 28.2 mW | 24.5 mW |
+| Cells (plan about 50,000)       | 100,000 locked | 76,122 synthesized, 86,734 placed | 76,747 synthesized (patched RTL), 87,635 placed | 76,975 synthesized, 1,034 spare cells |
+| Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | unchanged | unchanged |
+| Utilization, routed             | 54% within 1 point | 54.32% | 54.62% | 55.29% (own check fails) |
+| SLVT share of cells             | 32% at most | 11.04% | 11.37% | 10.60% |
+| Static IR drop per rail         | 3% at most | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | 2.73% VDD (19.1 mV), 2.33% VSS (16.3 mV) | 1.12% VDD (7.9 mV), 1.46% VSS (10.2 mV) |
+| DRC, LVS and routing            | clean | clean; 0 router violations | clean | clean; 0 router violations |
+| Equivalence with the RTL        | proved             | proved (16,569 registers)         | proved against the patched RTL (16,643 registers) | fails: 252 clear-value registers clocked by `clk`; passes against the synthesized netlist and the RTL on the clock-tree database with the fix (run check_cts2) |
+| Gate-level testbench runs       | every run | 24 of 24 | 24 of 24 | 23 of 24: test=registers fails on the same 252 registers; 24 of 24 on the clock-tree database with the fix (run check_cts2) |
+| Coverage, lines and branches    | 90% | 99.6% and 99.5% | 99.6% and 99.5% (ECO testbench) | 99.6% and 99.1% |
+| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 |
 
-The figures of release 1.0 come from run signoff_flush_pulse and the own
-checks of run flush_pulse (commit 4f5328f), and those of release 1.1 from
-run signoff_eco1 and its own checks (commit a3e262a, in the clone of run
-release_1_0).
+The power goals and the breakdown by unit and cell kind of both layouts are
+in the run records *Run: workload power of the release 1.1 layout* and
+*Run: workload power of the first 2.0 layout*, and the plan that set them in
+the Menkar-ZC power plan.
 
-| Target                          | Specification      | Release 1.0                       | Release 1.1 (ECO 1)               |
-|---------------------------------|--------------------|-----------------------------------|-----------------------------------|
-| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0 | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | +19.2 ps, the same path; +31.5 ps to the same clock-gate enable |
-| Hold at FF                      | WNS >= 0 | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | +4.6 ps, the same input; +10.9 ps at TT, +7.9 ps at SS |
-| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold | +641.3 ps setup, +4.6 ps hold |
-| Register-port clock (`axi_clk`) | 1818 ps | +138.3 ps setup at SS, +8.4 ps hold at FF | +41.6 ps setup at SS (`axi_araddr` through the new read merge), +6.4 ps hold at FF |
-| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | 28.4 ps at SS, 26.6 ps at TT, 26.7 ps at FF (4,664 registers in func, 4,816 in shift); `axi_clk` 7.4 ps (72 registers) |
-| Clock-pin slew at TT            | 60 ps | 35.3 ps, 0 of 16,569 pins over | 58.8 ps, 0 of 16,643 pins over |
-| Signal slew                     | 320 ps | 316.1 ps worst at SS, 0 pins over | 316.1 ps worst at SS, 0 pins over |
-| Tile interval, sustained        | 2 cycles at most | 2.000 cycles | 2.000 cycles |
-| Latency, first half to result   | 13 cycles at most | 13 cycles, every tile | 13 cycles, every tile |
-| Cells (plan about 50,000)       | 100,000 locked | 76,122 synthesized, 86,734 placed | 76,747 synthesized (patched RTL), 87,635 placed |
-| Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | unchanged |
-| Utilization, routed             | 54% within 1 point | 54.32% | 54.62% |
-| Static IR drop per rail         | 3% at most | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | 2.73% VDD (19.1 mV), 2.33% VSS (16.3 mV) |
-| Power, workload activity        | none set | 57.4 mW, clock network 8.2 mW (estimate) | 57.6 mW, clock network 8.3 mW (estimate) |
-| DRC and LVS                     | clean | no marker beyond the rules that stock blocks break; LVS clean | the same |
-| Router violations               | none | 0 after the ECO rounds; routing check passes (0 markers, 932,511 vias) | 0 after the ECO stage; routing check passes (951,144 vias) |
-| SLVT share of cells             | 32% at most | 11.04% | 11.37% |
-| Coverage, lines and branches    | 90% | 99.6% and 99.5% | 99.6% and 99.5% (ECO testbench) |
-| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 |
-| Slice registers in their bands  | every one | 15,292 of 15,292 | 15,292 of 15,292 |
-| Scan shift, every chain         | 32 chains | 32 of 32 pass on the final netlist | 32 of 32 pass on the ECO netlist |
-| clk insertion delay at SS       | none set | 256.1 to 392.4 ps at the register and SRAM clock pins | 255.5 to 398.7 ps |
-| ECO cells added, removed, moved | goals: at most 950, 0, 0 | \- | 901 added (874 of logic, 27 tap buffers), 0 removed, 0 moved; 6 Vt swaps |
-| ECO nets routed again          | goal: at most 1,500 | \- | 1,152 |
-| Equivalence with the RTL        | proved             | proved (16,569 registers)         | proved against the patched RTL (16,643 registers) |
+## Release 2.0
 
-The clock skew that sign-off reports for `clk` is 80.5 ps on release 1.0
-and 98.8 ps on release 1.1, where the new flops load 21 leaves of the
-ungated tree. The worst setup and hold paths of release 1.0 are in
-runs/worst_paths.txt.
+Release 2.0 is the respin of the block from its RTL after ECO 1, and it is
+not yet released. What changes against release 1.1:
 
-What is closed: the specification, interface and review table; the RTL and its
-testbench (12 runs, all passing, on a reference model, with the reset and
-register-port cases of the run record *Run: reset and register-port cases*);
-the directed bench of the register port (`make register-port`), which
-passes since commit 4f5328f and fails on the old flush toggle (`make
-register-port-bad`); the two protocol models (`make model`); constraints
-for both modes; synthesis, the outline at 54% of the routed areas,
-floorplan, power grid, scan insertion (32 chains), slice placement,
-placement, clock tree, routing with no violation, the two ECO rounds, fill,
-GDS and the hand-off views (`make views`); the tree of `clk` as a trunk
-down the spine with a branch into each band; each clock gate and clone on
-the scan-enable net of its own registers, set by the clock-tree stage; the
-SDC read after the wire estimates in the clock-tree and routing stages;
-port registers within the specification's 30 ps of the mean arrival in
-both modes at SS, TT and FF; the whole sign-off (SIGNOFF PASS, run
-signoff_flush_pulse) and the project's own checks (`make own-checks`: scan
-shift, four-state reset, utilization, clock figures, Vt mix and slice bands
-pass, and the clock-path slew check has nothing to judge, since the SDCs set
-no clock-path slew limit).
+| Part           | Change | Run or checked by |
+|----------------|--------|-------------------|
+| RTL            | The statistics counters of ECO 1 are part of rtl/ (rtl/statistics.sv, the register file and the top), and eco/ and the ECO's configuration leave the tree. The gates of the Menkar-ZC power plan: SRAM clock gates in the wrappers, the front, back and slot class gates ahead of the stage gates, the decode terms loaded per plane, HOLD loaded on demand and gated clear values. | `make test`, `make prove`, `make gate-check`, `make bench-bad` (28 patched copies, all caught) |
+| Testbench      | tb/ equals the locked testbench of release 1.1, and the workload run is named `workload` in design.json, as the locked limits call it. | `signoff lock`, `make test` |
+| Constraints    | Both SDCs hold every clock path to the specification's 60 ps (`set_max_transition 60 -clock_path`), at every corner. | the electrical check and `make own-checks` (clock-path slew) |
+| Flow           | Spare cells (47 clusters, 1,034 cells, 1.19% of the cell area, every open core point within 19.4 um of a cluster, flow/spares.tcl); the statistics counters placed with the register file; the clock-tree stage clones the parent gates at the band nodes and in the strip, and the SRAM gates take the place of the SRAM leaf buffers. | `make check-floorplan`, `make spare-cells`, run records *Run: spare cells* and *Run: first layout of the 2.0 respin* |
+| Sign-off       | signoff/menkar_zc.toml gains the goals `power_mw` at most 52.0 and `power_mw - macro_power_mw` at most 25.0, and bits 31:24 of `axi_rdata` are no longer allowed as constant outputs. | the goals check |
+| Documents      | The power plan, its review (Menkar-ZC design review, section 7), the specification, interface, integration notes and verification. | |
 
-ECO 1 adds to the closed items: its plan, reviewed by one reviewer with
-only the specification and the plan (Menkar-ZC design review, section 6);
-the patched RTL, testbench and reference model, whose new cases each fail
-on a broken copy; the proofs of saturation and of the read path; the ECO
-stage and its last-violation stage on the 1.0 database; and the whole
-sign-off of the ECO layout (run signoff_eco1) with its own checks.
+The runs that support it (table *Menkar-ZC runs*):
 
-What is open, with the reason:
+- Runs workload_duty and gate_check: the enable duties of the new gates on
+  the workload run, and the gate check on every testbench run.
+- Run bench_bad_2_0: 28 of 28 patched copies caught, the 7 gate copies
+  among them.
+- Runs cts_class_first and cts_class: the clock-tree stage with the strip's
+  parent clones one level below the leaf buffers (465 port registers over
+  18 ps, the worst 51.6 ps) and in their place (64 over 18 ps, 28.4 ps).
+- Run grt_respin: the project's power estimate on the global-route
+  database, 41.91 mW and 23.91 mW outside the macros.
+- Runs respin_first and signoff_respin_first: every stage from synthesis
+  in the checkout's build folder at 12 threads, and the whole sign-off:
+  SIGNOFF FAIL with 25 checks passing, both power goals met (42.51 mW and
+  24.49 mW), and equiv, rtl and gatesim failing on 252 clear-value
+  registers that the clock-tree stage had hung on the trunk of `clk`.
+  runs/signoff.csv holds this run's figures.
+- Run check_cts2: `signoff run --only equiv,rtl,gatesim` on the clock-tree
+  database rebuilt with the fix (commit d8d6ebb): all three pass (24 of 24
+  gate-level runs).
 
-- The clock-tree stage places the port registers on its placement
-  estimate, but behind three strip clones of the L2 link's clock gate the
-  extraction reads the link's write-data registers up to 42.1 ps late, and
-  the last-violation round steps six clock cells for them. The margin of
-  the worst port register at SS is 1.5 ps against the specification's
-  30 ps (run record *Run: flush request as a pulse*, section 4.1).
-- Hold at FF is +4.2 ps, on an input of the L2 fill data, the least margin
-  of the layouts at this outline (+6.3 ps on run signoff_outline_54).
-- The SRAM clock pins lie 37 to 60 ps after the register mean at SS on
-  this layout (`make report-sram-clocks` on run flush_pulse, run record
-  *Run: SRAM clock pins against the register mean*, section 2.2). The SRAM
-  views apply their own 50 ps setup time, not the 55 ps that the
-  specification's memory budget assumes.
-- The SDCs set no clock-path slew limit (set_max_transition -clock_path), so
-  the project's clock-slew check reports not applicable in every mode and
-  corner; sign-off's own clock-pin slew limit still applies.
-- SRAM timing rests on typical-only views with a 10% derate, and SRAM power
-  on the stated 3 mW and 2 mW, so every figure that depends on them is an
-  estimate.
-- The cell count is well above the plan's 50,000, because the sample path
-  holds 16,569 flops, each ASAP7 flop has only a QN output with an inverter
-  behind it, and hold repair adds thousands of buffers.
-- `duplicates` lists four pairs of places in the testbench changes of the
-  reset and register-port cases (port lists and hookups of the same shape).
+What stays open, with the reason:
+
+- The layout of commit d8d6ebb, whose clock-tree stage keeps the clones of
+  the clear values' gates on `axi_clk`, has not been signed off. A first
+  rebuild from its clock tree was killed out of memory in detailed routing,
+  where it ran beside the sign-off of run respin_first. Release 2.0 then
+  needs `make signoff` whole from an empty build folder in a clean clone at
+  one commit, and `signoff run --release` on it.
+- The utilization own check fails at 55.29% against 54% within 1 point.
+  The spare cells add 0.40 points and the parent clones and SRAM gates
+  about 0.1.
+- The last-violation round stepped 7 clock cells for port registers, all of
+  them clear-value registers that the fault above put on `clk`. Whether the
+  fixed tree needs none is not yet known.
+- Hold buffers grew from 5,796 to 6,164 and draw 1.10 mW; the plan planned
+  no saving from them.
+- 11.46 mW of the 15.14 mW cut rests on the fakeram views' clock-pin energy
+  of 1.345 pJ at every edge, which a compiled SRAM does not draw when it is
+  not selected. Without it the layout would draw 54.0 mW, over the 52.0 mW
+  goal. The power outside the macros meets its goal without it.
+- The implication of each child gate's enable by its parent's is checked on
+  every edge of the twelve testbench runs, not proved in every state.
+- Two control mutants survive (the core reset lost on `gather_valid_q` and
+  on `mrg_valid_q`, which no allowed reset length can show), where release
+  1.1 had one.
+
+## Rebuilding releases 1.0 and 1.1
+
+Each release is rebuilt from its own commit in a clean clone with an empty
+build folder: `git checkout c77378c` (release 1.0) or `git checkout b47c899`
+(release 1.1), then `make signoff RECORD=1 THREADS=12`, which for release
+1.1 builds the 1.0 layout and the ECO layout on it. Such a checkout judged
+against today's locked files fails `signoff lock`: the lock now holds the
+testbench at its 1.1 content (tb/ with ECO 1's testbench patch applied) and
+the limits with the power table, and neither commit has them.
 
 ## Release 1.0
 
