@@ -7,23 +7,24 @@ SRAM macros, and sends each tile's new encoding, or on a spill the tile itself,
 to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
 `menkar_zc` for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
-![Layout of release 1.1, the cells of ECO 1 in red](runs/eco1_cells.png)
+![Routed layout of the first 2.0 layout, spare cells marked](runs/respin_first_small.png)
 
-The routed layout of release 1.1 (run eco1, commit e279c9c, in the table
-*Menkar-ZC runs*): the layout of release 1.0 with the 901 cells of ECO 1 in
-red, most of them in the north-west corner beside the register file, the
-others buffers at their taps. The SRAM strip lies along the north edge, and
-the 32 sample bands lie below it with their stage columns from west to
-east. The tree of `clk` runs as a trunk down the spine at x = 85.1 um, with
-a branch into each band. runs/route.png is the layout of release 1.0 (run
+The routed layout of the first 2.0 layout (run respin_first, flow inputs of
+commit b0b9391, in the table *Menkar-ZC runs*), with the 47 spare-cell
+clusters marked. The SRAM strip lies along the north edge, and the 32
+sample bands lie below it with their stage columns from west to east. The
+tree of `clk` runs as a trunk down the spine at x = 85.1 um, with a branch
+into each band. runs/eco1_cells.png is the layout of release 1.1 with the
+cells of ECO 1 marked, and runs/route.png that of release 1.0 (run
 flush_pulse) at 1200 x 1600 px.
 
 Releases 1.0 (commit c77378c) and 1.1 (commit b47c899) are **signed off**
 (sections Release 1.0 and Release 1.1). The checkout is now the respin of
 release 2.0 (section Release 2.0), which is **not signed off**: its first
-layout met both power goals but failed three checks, the cause of two of
-them is fixed in this commit's clock-tree stage, and the layout built with
-the fix has not yet been signed off.
+layout met both power goals but failed three checks on one fault of the
+clock-tree stage, which this commit fixes. On the clock-tree database built
+with the fix those three checks pass, and the routed layout built with the
+fix has not yet been signed off.
 
 The targets and the measured figures are listed below, each with the run
 that gave it (table *Menkar-ZC runs*) and its commit. Figures that rest on
@@ -182,7 +183,7 @@ What the release contains:
 | Hand-off views | build/views, written by `make views`         | GDS, abstract LEF, netlist, SPEF at SS and FF, SDC of each mode, Liberty at SS and FF, slice placement script (Menkar-ZC integration notes, section 9) |
 | Documents      | doc/, runs/, README.md                       | specification, interface, integration notes, verification, design review, run records |
 
-What stays open is the list above, with its reasons: the port registers
+What stays open for release 1.0, with its reasons: the port registers
 behind the strip clones of the L2 link's clock gate, which the
 last-violation round still steps six clock cells for (28.5 ps against
 30 ps); the hold margin of +4.2 ps at FF; the SRAM clock pins 37 to 60 ps
