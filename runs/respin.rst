@@ -158,9 +158,23 @@ within 24.6 ps of the mean at SS, clock-pin slew 37.0 ps at TT), electrical
 (the clock paths within the SDCs' 60 ps at every corner), IR drop (1.12% VDD,
 1.46% VSS), DRC, LVS, routing and power (42.51 mW, 24.49 mW outside the
 macros, both goals met). Of the own checks, scan shift, four-state reset,
-clock figures and Vt mix passed, and the utilization check failed at
-55.29% against 54% within 1 point. The spare cells add 0.40 points and the
-parent clones and SRAM gates about 0.15.
+clock figures, Vt mix and slice bands passed. The utilization check failed
+at 55.29% against 54% within 1 point: the spare cells add 0.40 points and
+the parent clones and SRAM gates about 0.1. The clock-path slew check
+failed at SS in both modes, where sign-off's electrical check read no pin
+over.
+
+::
+
+  clk         20492       22       60.0       75.9
+    clkbuf_branch_91/A                                               75.9 ps over 60.0
+    clkbuf_branch_157/A                                              69.5 ps over 60.0
+
+The 22 pins are inputs of branch buffers, each driven by a class gate's
+clone at the band node on the spine across up to 80 um of the band. Commit
+after d8d6ebb places the band clones at the middle of their class's pins;
+no run has built it yet. At FF every clock pin is within 60 ps (54.3 ps the
+worst).
 
 7 Power against release 1.1 and the plan
 ========================================

@@ -108,6 +108,12 @@ What stays open, with the reason:
   where it ran beside the sign-off of run respin_first. Release 2.0 then
   needs `make signoff` whole from an empty build folder in a clean clone at
   one commit, and `signoff run --release` on it.
+- The clock-path slew own check fails at SS: 22 inputs of branch buffers
+  behind the band clones of the class gates stand over the SDCs' 60 ps, up
+  to 75.9 ps (sign-off's electrical check reads no pin over). The clones
+  stood at the band node on the spine, up to 80 um from the branch buffers
+  that they drive. This commit places them at the middle of their class's
+  pins in the band instead, which no run has built yet.
 - The utilization own check fails at 55.29% against 54% within 1 point.
   The spare cells add 0.40 points and the parent clones and SRAM gates
   about 0.1.
