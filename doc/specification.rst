@@ -1031,18 +1031,18 @@ behind three parent gates of the RTL (Menkar-ZC power plan, section 4):
 front (the gates of the IN to PD registers), back (FPC to HOLD) and slot
 (the ingress slots). A parent drives only clock gates. The stage clones its
 stage gates as before, and then each parent once for each band that holds
-its children, at the middle of those children's clock pins in the band, and
-once for each group of up to 6 of its children in the strip, at the group's
-middle. A parent clone
+its children, at the band's node on the spine, and once for each group of
+up to 6 of its children in the strip, at the group's middle. A parent clone
 is an ICGx5 with the parent's enable and the scan-enable net of the nearest
 of its children. In a band, the node drives the branch buffers of the
 registers that no gate drives directly, and each class's branch buffers
 through the band's clone of its parent, so that a class's branch buffers
 and clone clock pins stop whenever its parent is closed. In the strip, the
 parent clones stand in place of leaf buffers of the strip's tree, so that
-every register of the strip has the same depth. With the band clones at the
-node on the spine, 22 branch-buffer inputs stood over the clock paths' 60 ps
-at SS, up to 75.9 ps (run respin_first).
+every register of the strip has the same depth. The band clones, ICGx5 at
+the node, drive the class's branch buffers across the band, and 22 of their
+inputs stood over the clock paths' 60 ps at SS, up to 75.9 ps (run
+respin_first).
 
 Each SRAM has a clock gate in its wrapper, enabled by its access enable. The
 stage takes it off the tree with the SRAM and hangs it where release 1.1

@@ -500,8 +500,8 @@ utl::info FLW 326 "$ungated_leaves buffer pairs for ungated band registers."
 # Parent-gate clones
 # ----------------------------------------------------------------------------
 
-# A parent's clone drives the branch buffers of its class in a band, or up
-# to strip_leaf_fanout clock gates in the strip. The parent itself is the first
+# A parent's clone drives branch buffers across a band or up to
+# branch_max_gates clock gates in the strip. The parent itself is the first
 # clone. Each clone takes the parent's enable and the scan-enable net of
 # the nearest of its children. Returns the clone and its output net.
 set parent_master ICGx5_ASAP7_75t_L
@@ -675,14 +675,10 @@ proc spine_node {bands parent_net level} {
     if {[llength $sinks] == 0} {
       continue
     }
-    # A class's clone stands at the middle of the class's clock pins in the
-    # band, where its wires to the branch buffers are shortest. At the node
-    # on the spine, an ICGx5 drove branch buffers up to 80 um away at 75.9 ps
-    # of slew at SS (run respin_first), over the 60 ps of the clock paths.
     set class_net $net
     if {$class ne "clk"} {
       set parent [[ord::get_db_block] findInst $class]
-      lassign [parent_clone $parent [trunk_middle $sinks 1] [band_center_y $band] band$band $sinks] clone class_net
+      lassign [parent_clone $parent $x [band_center_y $band] band$band $sinks] clone class_net
       [$clone findITerm CLK] connect $net
     }
     set sinks [lmap sink $sinks {list [lindex $sink 0] [lindex $sink 1] 0}]

@@ -171,9 +171,8 @@ over.
     clkbuf_branch_157/A                                              69.5 ps over 60.0
 
 The 22 pins are inputs of branch buffers, each driven by a class gate's
-clone at the band node on the spine across up to 80 um of the band. Commit
-after d8d6ebb places the band clones at the middle of their class's pins;
-no run has built it yet. At FF every clock pin is within 60 ps (54.3 ps the
+clone at the band node on the spine across up to 80 um of the band.
+Section 8 gives the trials of a fix. At FF every clock pin is within 60 ps (54.3 ps the
 worst).
 
 7 Power against release 1.1 and the plan
@@ -203,3 +202,32 @@ Of the 11.46 mW saved in the macros, all rests on the fakeram views'
 clock-pin energy. Outside the macros the layout saves 3.68 mW, 0.33 mW more
 than the plan's 3.35 mW. The clock-tree buffers lost 2.37 mW and the clock
 gates gained 0.20 mW, against the 2.30 mW net that P2 planned.
+
+8 Clock-path slew trials
+========================
+
+Three changes of the band clones were judged on the clock-tree stage's
+estimate at SS (``scripts/check_clock_slew.tcl`` on the database of the
+stage, with placement parasitics, at commit d8d6ebb with each change), each
+in a build folder of its own from the placement of this run. The estimate
+of the tree as built read 48 branch-buffer inputs over 60 ps and the worst
+at 77.3 ps, where the routed layout read 22 and 75.9 ps, so the estimate
+serves to compare. The following table lists the trials.
+
+================================  ===========  ==========  ====================  ===========
+Band clones                       Branch pins  Worst       Port registers        Hold buffers
+                                  over 60 ps   branch pin  over 18 ps, worst     at the tree
+================================  ===========  ==========  ====================  ===========
+ICGx5 at the node (as built)      48           77.3 ps     2, 24.0 ps            5,515
+ICGx5 at the class's middle       \-           \-          16, 28.4 ps           4,835
+ICGx8DC at the node               36           69.5 ps     21, 27.9 ps           5,625
+ICGx5 and a BUFx12f at the node   35           66.7 ps     71, 30.4 ps           5,290
+================================  ===========  ==========  ====================  ===========
+
+With the clone at the middle of its class's pins, the long wire moved ahead
+of the clone: the node drove the slot class's clones 75 um away at up to
+93.2 ps. A stronger driver at the node left the branch wires themselves,
+up to 80 um of M6 and M7, at 66 to 70 ps. None of the three reached the
+limit, and two moved port registers off the mean, so none was kept. A fix
+must shorten the branch wires, with a second level of branch buffers on
+each side of the spine.

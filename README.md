@@ -111,9 +111,10 @@ What stays open, with the reason:
 - The clock-path slew own check fails at SS: 22 inputs of branch buffers
   behind the band clones of the class gates stand over the SDCs' 60 ps, up
   to 75.9 ps (sign-off's electrical check reads no pin over). The clones
-  stood at the band node on the spine, up to 80 um from the branch buffers
-  that they drive. This commit places them at the middle of their class's
-  pins in the band instead, which no run has built yet.
+  stand at the band node on the spine, up to 80 um from the branch buffers
+  that they drive. Three trials on the clock-tree stage's estimate did not
+  reach 60 ps (run record *Run: first layout of the 2.0 respin*, section
+  8), so the tree is as in run respin_first and the fix stays open.
 - The utilization own check fails at 55.29% against 54% within 1 point.
   The spare cells add 0.40 points and the parent clones and SRAM gates
   about 0.1.
