@@ -342,6 +342,13 @@ on the pulse, fails on a copy with the toggle put back (`make
 register-port-bad`), and `make test`, `make bench-bad` and the four-state
 reset check pass on it (run record *Run: flush request as a pulse*).
 
+Release 2.0 changes the RTL twice more, each change with its reason. The
+counters of ECO 1 are folded into rtl/, as the patch of release 1.1 made
+them. The gates of the Menkar-ZC power plan each cite the row of the
+release 1.1 power breakdown that they act on, and were reviewed before they
+were written (Menkar-ZC design review, section 7). `make test`, `make
+prove`, `make gate-check` and `make bench-bad` pass on them.
+
 The outline is derived from the routed areas of run signoff_port_modes
 in the specification, section Outline: a die of 165.60 x 220.80 um, whose
 core of 163.404 x 217.080 um holds the layout of run outline_54 at 54.30%
@@ -401,7 +408,7 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make picture`         | runs/route_small.png and runs/route.png from the final layout |
 | `make bench-bad`       | the testbench, the proofs and the gate check on copies of the RTL with one fault each, every one caught |
 | `make register-port`   | the directed bench of a flush against a register-file reset, two writes outstanding |
-| `make register-port-bad` | the same bench on a copy of the RTL with the old flush toggle, which it must fail |
+| `make register-port-bad` | the same bench on copies of the RTL with the old flush toggle and with an abandoned flush served, which it must fail |
 | `make model`           | the Murphi models of the L2 link and the pipe (outside CI) |
 
 A stage runs again only when the content of its inputs changes. OpenROAD
