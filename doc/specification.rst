@@ -477,7 +477,9 @@ The flop estimate of the plan was low. The sample path alone holds 17 half
 registers of 768 bits (4 in the skid buffer, 12 from IN to OUT and the one
 behind OUT), which is 13,056 flops. Coverage, addresses, planes, entries,
 match results, the register file and the L2 link add the rest, and the first
-synthesis has 16,557 flops.
+synthesis has 16,557 flops. With the statistics counters and the gates of
+release 2.0, synthesis gives 76,975 cells, 16,644 of them flops (run
+respin_first), and the placed design adds 1,034 spare cells of 143.2 um2.
 
 The first outline as built was derived from the first synthesis (run
 floorplan_outline), with every cell that is added after synthesis
