@@ -231,3 +231,30 @@ up to 80 um of M6 and M7, at 66 to 70 ps. None of the three reached the
 limit, and two moved port registers off the mean, so none was kept. A fix
 must shorten the branch wires, with a second level of branch buffers on
 each side of the spine.
+
+9 Rebuild with the clock-tree fix
+=================================
+
+Run respin rebuilt the layout from the clock tree at commit d8d6ebb, whose
+stage keeps the clones of the clear values' gates on ``axi_clk``. Its
+first attempt was killed out of memory in detailed routing, beside the
+sign-off of run respin_first, and ``make eco-fix do-gds THREADS=12`` then
+took it up from routing. The clock-tree stage left 2 port registers over
+18 ps, the worst at 24.0 ps, and 17 clock gates in the strip where run
+respin_first had 82. Detailed routing ended with no violation, and the
+ECO rounds read the following lines.
+
+::
+
+  [INFO FLW-0600] before ECO     setup    24.5 ps  hold    -2.4 ps  slew 78  capacitance 0
+  [INFO FLW-0600] after ECO      setup    31.1 ps  hold    -3.6 ps  slew 87  capacitance 0
+  [INFO FLW-0804] 4812 port registers on clk, worst offset 29.8 ps from the mean.
+  [INFO FLW-0807] 1 clock cells swapped for the port-register offset.
+  [INFO FLW-0600] after repair   setup    31.1 ps  hold    -3.6 ps  slew 0  capacitance 0
+
+The last-violation round stepped one clock cell, for
+``pipe.out_clear_index[1]`` 29.8 ps early, where run respin_first stepped
+seven. On the routed database of its first ECO round (8_eco.odb), run
+check_eco2 (``signoff run --only equiv,rtl,gatesim``) passed all three
+checks: equiv 6 of 6 items, rtl 6 of 6 and gatesim 24 of 24. The whole
+sign-off of its final database was not run before this record was written.

@@ -230,6 +230,10 @@ signoff_respin_first              6b15bd9  whole sign-off   +6.3    0        +4.
                                                                                                                gatesim); 42.51 mW, 24.49 mW
                                                                                                                outside the macros
 check_cts2                        d8d6ebb  clock tree       \-      \-       \-      \-        \-      \-      equiv, rtl and gatesim pass
+respin                            d8d6ebb  ECO rounds       +31.1   \-       -3.6    \-        0       \-      1 clock cell stepped; ECO
+                                                                                                               round's figures
+check_eco2                        d8d6ebb  first ECO round  \-      \-       \-      \-        \-      \-      equiv, rtl and gatesim pass
+                                                                                                               on 8_eco.odb
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

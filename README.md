@@ -22,9 +22,9 @@ Releases 1.0 (commit c77378c) and 1.1 (commit b47c899) are **signed off**
 (sections Release 1.0 and Release 1.1). The checkout is now the respin of
 release 2.0 (section Release 2.0), which is **not signed off**: its first
 layout met both power goals but failed three checks on one fault of the
-clock-tree stage, which this commit fixes. On the clock-tree database built
-with the fix those three checks pass, and the routed layout built with the
-fix has not yet been signed off.
+clock-tree stage, which this commit fixes. On the layout rebuilt with the
+fix (run respin) those three checks pass on the routed database of its
+first ECO round, and its final database has not yet been signed off.
 
 The targets and the measured figures are listed below, each with the run
 that gave it (table *Menkar-ZC runs*) and its commit. Figures that rest on
@@ -99,15 +99,17 @@ The runs that support it (table *Menkar-ZC runs*):
 - Run check_cts2: `signoff run --only equiv,rtl,gatesim` on the clock-tree
   database rebuilt with the fix (commit d8d6ebb): all three pass (24 of 24
   gate-level runs).
+- Runs respin and check_eco2: the layout rebuilt from the clock tree with
+  the fix, through routing and the ECO rounds; the last-violation round
+  stepped one clock cell (seven in run respin_first), and equiv, rtl and
+  gatesim pass on the routed database of its first ECO round.
 
 What stays open, with the reason:
 
 - The layout of commit d8d6ebb, whose clock-tree stage keeps the clones of
-  the clear values' gates on `axi_clk`, has not been signed off. A first
-  rebuild from its clock tree was killed out of memory in detailed routing,
-  where it ran beside the sign-off of run respin_first. Release 2.0 then
-  needs `make signoff` whole from an empty build folder in a clean clone at
-  one commit, and `signoff run --release` on it.
+  the clear values' gates on `axi_clk` (run respin), has not had the whole
+  sign-off. Release 2.0 then needs `make signoff` whole from an empty build
+  folder in a clean clone at one commit, and `signoff run --release` on it.
 - The clock-path slew own check fails at SS: 22 inputs of branch buffers
   behind the band clones of the class gates stand over the SDCs' 60 ps, up
   to 75.9 ps (sign-off's electrical check reads no pin over). The clones
@@ -118,9 +120,11 @@ What stays open, with the reason:
 - The utilization own check fails at 55.29% against 54% within 1 point.
   The spare cells add 0.40 points and the parent clones and SRAM gates
   about 0.1.
-- The last-violation round stepped 7 clock cells for port registers, all of
-  them clear-value registers that the fault above put on `clk`. Whether the
-  fixed tree needs none is not yet known.
+- The last-violation round stepped 7 clock cells for port registers in run
+  respin_first, all of them clear-value registers that the fault above put
+  on `clk`, and one in run respin (`pipe.out_clear_index[1]`, 29.8 ps
+  early), so the clock-tree stage does not yet hold every port register
+  within 30 ps by itself.
 - Hold buffers grew from 5,796 to 6,164 and draw 1.10 mW; the plan planned
   no saving from them.
 - 11.46 mW of the 15.14 mW cut rests on the fakeram views' clock-pin energy
