@@ -77,7 +77,7 @@ not yet released. What changes against release 1.1:
 | Constraints    | Both SDCs hold every clock path to the specification's 60 ps (`set_max_transition 60 -clock_path`), at every corner. | the electrical check and `make own-checks` (clock-path slew) |
 | Flow           | Spare cells (47 clusters, 1,034 cells, 1.19% of the cell area, every open core point within 19.4 um of a cluster, flow/spares.tcl); the statistics counters placed with the register file; the clock-tree stage clones the parent gates at the band nodes and in the strip, and the SRAM gates take the place of the SRAM leaf buffers. | `make check-floorplan`, `make spare-cells`, run records *Run: spare cells* and *Run: first layout of the 2.0 respin* |
 | Sign-off       | signoff/menkar_zc.toml gains the goals `power_mw` at most 52.0 and `power_mw - macro_power_mw` at most 25.0, and bits 31:24 of `axi_rdata` are no longer allowed as constant outputs. | the goals check |
-| Documents      | The power plan, its review (Menkar-ZC design review, section 7), the specification, interface, integration notes and verification. | |
+| Documents      | The power plan, its review (Menkar-ZC design review, section 7), the specification, interface (the row of a CONTROL flush taken one edge before a register-file reset acts, corrected to the RTL's outcome and covered by `make register-port`), integration notes (spare cells) and verification. | |
 
 The runs that support it (table *Menkar-ZC runs*):
 
@@ -116,7 +116,8 @@ What stays open, with the reason:
   stand at the band node on the spine, up to 80 um from the branch buffers
   that they drive. Three trials on the clock-tree stage's estimate did not
   reach 60 ps (run record *Run: first layout of the 2.0 respin*, section
-  8), so the tree is as in run respin_first and the fix stays open.
+  8), so the band clones stay as in run respin_first and the fix stays
+  open.
 - The utilization own check fails at 55.29% against 54% within 1 point.
   The spare cells add 0.40 points and the parent clones and SRAM gates
   about 0.1.
