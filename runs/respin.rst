@@ -256,5 +256,7 @@ The last-violation round stepped one clock cell, for
 ``pipe.out_clear_index[1]`` 29.8 ps early, where run respin_first stepped
 seven. On the routed database of its first ECO round (8_eco.odb), run
 check_eco2 (``signoff run --only equiv,rtl,gatesim``) passed all three
-checks: equiv 6 of 6 items, rtl 6 of 6 and gatesim 24 of 24. The whole
-sign-off of its final database was not run before this record was written.
+checks: equiv 6 of 6 items, rtl 6 of 6 and gatesim 24 of 24. The second
+last-violation round found no figure over its limit, and the final
+database and GDS were written. The whole sign-off of that database was not
+run before this record was written.
