@@ -258,5 +258,7 @@ seven. On the routed database of its first ECO round (8_eco.odb), run
 check_eco2 (``signoff run --only equiv,rtl,gatesim``) passed all three
 checks: equiv 6 of 6 items, rtl 6 of 6 and gatesim 24 of 24. The second
 last-violation round found no figure over its limit, and the final
-database and GDS were written. The whole sign-off of that database was not
-run before this record was written.
+database and GDS were written. Sign-off's power check on it (run
+power_respin, ``signoff run --only power``) read 42.40 mW, 24.38 mW outside
+the macros, both under their goals. The whole sign-off of that database was
+not run before this record was written.

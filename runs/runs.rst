@@ -234,6 +234,8 @@ respin                            d8d6ebb  ECO rounds       +31.1   \-       -3.
                                                                                                                round's figures
 check_eco2                        d8d6ebb  first ECO round  \-      \-       \-      \-        \-      \-      equiv, rtl and gatesim pass
                                                                                                                on 8_eco.odb
+power_respin                      d8d6ebb  final database   \-      \-       \-      \-        \-      \-      42.40 mW, 24.38 mW outside
+                                                                                                               the macros
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

@@ -102,7 +102,9 @@ The runs that support it (table *Menkar-ZC runs*):
 - Runs respin and check_eco2: the layout rebuilt from the clock tree with
   the fix, through routing and the ECO rounds; the last-violation round
   stepped one clock cell (seven in run respin_first), and equiv, rtl and
-  gatesim pass on the routed database of its first ECO round.
+  gatesim pass on the routed database of its first ECO round. Run
+  power_respin: sign-off's power check on its final database, 42.40 mW and
+  24.38 mW outside the macros.
 
 What stays open, with the reason:
 
