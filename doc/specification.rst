@@ -1033,7 +1033,8 @@ behind three parent gates of the RTL (Menkar-ZC power plan, section 4):
 front (the gates of the IN to PD registers), back (FPC to HOLD) and slot
 (the ingress slots). A parent drives only clock gates. The stage clones its
 stage gates as before, and then each parent once for each band that holds
-its children, at the band's node on the spine, and once for each group of
+its children, halfway between the band's node on the spine and the middle
+of the class's branch buffers in the band, and once for each group of
 up to 6 of its children in the strip, at the group's middle. A parent clone
 is an ICGx5 with the parent's enable and the scan-enable net of the nearest
 of its children. In a band, the node drives the branch buffers of the
@@ -1041,10 +1042,20 @@ registers that no gate drives directly, and each class's branch buffers
 through the band's clone of its parent, so that a class's branch buffers
 and clone clock pins stop whenever its parent is closed. In the strip, the
 parent clones stand in place of leaf buffers of the strip's tree, so that
-every register of the strip has the same depth. The band clones, ICGx5 at
-the node, drive the class's branch buffers across the band, and 22 of their
-inputs stood over the clock paths' 60 ps at SS, up to 75.9 ps (run
-respin_first).
+every register of the strip has the same depth. With the band clones at
+the node, the clones of the ingress slots drove one branch buffer 77 um
+west of the spine, and 22 branch-buffer inputs stood over the clock paths'
+60 ps at SS, up to 75.9 ps (run respin_first). Halfway, the node and the
+clone each drive half of that wire, and the stage's placement estimate
+reads no branch-buffer input over 60 ps (48 at the node; run
+cts_midpoint).
+
+Hold repair in the clock-tree, routing and ECO stages may use
+HB1xp67_ASAP7_75t_R, the platform's smallest delay cell, which the flow
+otherwise leaves out with the other fractional-drive cells. On the
+placement of run respin the clock-tree stage met hold with 4,285 of them
+(250 um2), where 5,371 BUFx2 took 392 um2 (run cts_midpoint). The
+last-violation round keeps its BUFx2 chains (section 10.3).
 
 Each SRAM has a clock gate in its wrapper, enabled by its access enable. The
 stage takes it off the tree with the SRAM and hangs it where release 1.1

@@ -18,9 +18,9 @@
 #
 # A parent gate of the RTL (the pipe's front and back stage classes, the
 # ingress slots) drives only clock gates. It is cloned once for each band
-# that holds its children, at the band's node, and once for each group of
-# its children in the strip, so that the branch buffers of a class stop
-# with its gate.
+# that holds its children, between the band's node and its branch buffers,
+# and once for each group of its children in the strip, so that the branch
+# buffers of a class stop with its gate.
 #
 # The tree of clk:
 #   clk port -> root buffer at the north edge
@@ -33,7 +33,7 @@
 #           -> each band's node drives branch buffers, each at the middle of
 #              up to branch_max_gates of the band's clock pins of one
 #              class, directly or through that band's clone of the
-#              class's parent gate
+#              class's parent gate, halfway to them
 #              -> the clones of that band, and buffer pairs for its
 #                 registers that no gate drives
 # The strip and the bands are then balanced by delay buffers ahead of the
@@ -71,6 +71,13 @@ set strip_leaf_fanout 6
 
 # Each branch buffer drives at most branch_max_gates clock pins of its band.
 set branch_max_gates 8
+
+# A band's clone of a parent gate stands halfway between the band's node at
+# the spine and the middle of its branch buffers. At the node, the clones of
+# the ingress slots drove one branch buffer 77 um west at up to 75.9 ps of
+# slew at SS (run respin_first); halfway, the node and the clone each drive
+# half of that wire.
+set parent_clone_fraction 0.5
 
 proc trunk_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -662,7 +669,7 @@ proc spine_node {bands parent_net level} {
   # A band's node drives the branch buffers of each class, each at the
   # middle of up to branch_max_gates of the class's clock pins in the band:
   # those of clk directly, those of a parent gate through the band's clone
-  # of the parent at the node.
+  # of the parent.
   global branch_max_gates parent_gates
   set band [lindex $bands 0]
   foreach class [concat clk [lmap parent $parent_gates {$parent getName}]] {
@@ -675,15 +682,19 @@ proc spine_node {bands parent_net level} {
     if {[llength $sinks] == 0} {
       continue
     }
+    set sinks [lmap sink $sinks {list [lindex $sink 0] [lindex $sink 1] 0}]
+    set groups [trunk_split $sinks $branch_max_gates]
+    set branch_xs [lmap group $groups {trunk_middle $group 1}]
     set class_net $net
     if {$class ne "clk"} {
       set parent [[ord::get_db_block] findInst $class]
-      lassign [parent_clone $parent $x [band_center_y $band] band$band $sinks] clone class_net
+      set class_x [expr {([tcl::mathfunc::max {*}$branch_xs] + [tcl::mathfunc::min {*}$branch_xs]) / 2}]
+      set clone_x [expr {round($x + $::parent_clone_fraction * ($class_x - $x))}]
+      lassign [parent_clone $parent $clone_x [band_center_y $band] band$band $sinks] clone class_net
       [$clone findITerm CLK] connect $net
     }
-    set sinks [lmap sink $sinks {list [lindex $sink 0] [lindex $sink 1] 0}]
-    foreach group [trunk_split $sinks $branch_max_gates] {
-      set branch_net [trunk_buffer $trunk_branch_master $class_net [trunk_middle $group 1] [band_center_y $band] branch]
+    foreach group $groups branch_x $branch_xs {
+      set branch_net [trunk_buffer $trunk_branch_master $class_net $branch_x [band_center_y $band] branch]
       foreach sink $group {
         [lindex $sink 0] connect $branch_net
       }

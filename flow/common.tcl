@@ -8,6 +8,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lef_dir      $platform_dir/lef
 set lib_dir      $platform_dir/lib/NLDM
 
+# Delay cell that only hold repair uses
+set hold_delay_cells */HB1xp67_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------

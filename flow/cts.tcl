@@ -723,7 +723,13 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 repair_timing -setup -repair_tns 100 -verbose
+
+# Hold repair may use the platform's smallest delay cell, which the *xp*
+# pattern bars elsewhere: on this placement it met hold with 4,285 of them
+# (250 um2), where 5,371 BUFx2 took 392 um2 (run cts_midpoint).
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -58,7 +58,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Slice registers keep their cells, so that legalization, which does not
 # move FIRM cells, leaves them in their bands: in run leaf_cut an upsized

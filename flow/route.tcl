@@ -92,7 +92,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin 5 -verbose
+  set_dont_use [get_lib_cells $hold_delay_cells]
   utl::info FLW 401 "[legalize_changed $before] cells are new, resized or moved."
   global_route -end_incremental \
     -allow_congestion \
