@@ -228,8 +228,8 @@ CLEAR_VALUE[n]    the register-file reset, or a write of CLEAR_VALUE[n]
 
 In the clock tree a parent's clone takes the scan-enable net of the nearest
 of its children, as the stage-gate clones do. In each band a clone of each
-parent stands halfway between the band's node on the spine and the middle
-of the class's branch buffers, and in the strip
+parent drives up to three of the class's branch buffers, halfway between
+the band's node on the spine and their middle, and in the strip
 each group of up to six children has a clone of its parent in place of a
 leaf buffer (Menkar-ZC specification, section 10.5). Each SRAM
 gate takes the place of the leaf buffer that clocked its SRAM in release

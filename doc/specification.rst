@@ -1032,9 +1032,9 @@ From release 2.0 the stage gates of the pipe and the ingress slots sit
 behind three parent gates of the RTL (Menkar-ZC power plan, section 4):
 front (the gates of the IN to PD registers), back (FPC to HOLD) and slot
 (the ingress slots). A parent drives only clock gates. The stage clones its
-stage gates as before, and then each parent once for each band that holds
-its children, halfway between the band's node on the spine and the middle
-of the class's branch buffers in the band, and once for each group of
+stage gates as before, and then each parent once for each group of up to
+three of the class's branch buffers in a band, halfway between the band's
+node on the spine and the group's middle, and once for each group of
 up to 6 of its children in the strip, at the group's middle. A parent clone
 is an ICGx5 with the parent's enable and the scan-enable net of the nearest
 of its children. In a band, the node drives the branch buffers of the
@@ -1042,13 +1042,14 @@ registers that no gate drives directly, and each class's branch buffers
 through the band's clone of its parent, so that a class's branch buffers
 and clone clock pins stop whenever its parent is closed. In the strip, the
 parent clones stand in place of leaf buffers of the strip's tree, so that
-every register of the strip has the same depth. With the band clones at
-the node, the clones of the ingress slots drove one branch buffer 77 um
-west of the spine, and 22 branch-buffer inputs stood over the clock paths'
-60 ps at SS, up to 75.9 ps (run respin_first). Halfway, the node and the
-clone each drive half of that wire, and the stage's placement estimate
-reads no branch-buffer input over 60 ps (48 at the node; run
-cts_midpoint).
+every register of the strip has the same depth. With one band clone at
+the node for each class, the clones of the ingress slots drove one branch
+buffer 77 um west of the spine, and the back class's clone in the
+northernmost band seven across 61 um: 22 branch-buffer inputs stood over
+the clock paths' 60 ps at SS in run respin_first, up to 75.9 ps, and 27 in
+run respin, up to 90.8 ps. Halfway, the node and the clone each drive half
+of the wire, and the stage's placement estimate reads no branch-buffer
+input over 60 ps (48 with the clones at the node; run cts_midpoint).
 
 Hold repair in the clock-tree, routing and ECO stages may use
 HB1xp67_ASAP7_75t_R, the platform's smallest delay cell, which the flow

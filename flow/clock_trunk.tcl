@@ -72,12 +72,14 @@ set strip_leaf_fanout 6
 # Each branch buffer drives at most branch_max_gates clock pins of its band.
 set branch_max_gates 8
 
-# A band's clone of a parent gate stands halfway between the band's node at
-# the spine and the middle of its branch buffers. At the node, the clones of
-# the ingress slots drove one branch buffer 77 um west at up to 75.9 ps of
-# slew at SS (run respin_first); halfway, the node and the clone each drive
-# half of that wire.
+# A band's clone of a parent gate drives up to parent_max_branches branch
+# buffers and stands halfway between the band's node at the spine and their
+# middle. At the node, the clones of the ingress slots drove one branch
+# buffer 77 um west, and the back class's clone in the northernmost band
+# seven across 61 um, at up to 90.8 ps of slew at SS (run respin); halfway,
+# the node and the clone each drive half of the wire.
 set parent_clone_fraction 0.5
+set parent_max_branches   3
 
 proc trunk_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -684,21 +686,38 @@ proc spine_node {bands parent_net level} {
     }
     set sinks [lmap sink $sinks {list [lindex $sink 0] [lindex $sink 1] 0}]
     set groups [trunk_split $sinks $branch_max_gates]
-    set branch_xs [lmap group $groups {trunk_middle $group 1}]
-    set class_net $net
-    if {$class ne "clk"} {
+    if {$class eq "clk"} {
+      set parts [list [list $net $groups]]
+    } else {
+      # Up to parent_max_branches branch buffers for each clone of the
+      # parent, halfway between the node and their middle
       set parent [[ord::get_db_block] findInst $class]
-      set class_x [expr {([tcl::mathfunc::max {*}$branch_xs] + [tcl::mathfunc::min {*}$branch_xs]) / 2}]
-      set clone_x [expr {round($x + $::parent_clone_fraction * ($class_x - $x))}]
-      lassign [parent_clone $parent $clone_x [band_center_y $band] band$band $sinks] clone class_net
-      [$clone findITerm CLK] connect $net
-    }
-    foreach group $groups branch_x $branch_xs {
-      set branch_net [trunk_buffer $trunk_branch_master $class_net $branch_x [band_center_y $band] branch]
-      foreach sink $group {
-        [lindex $sink 0] connect $branch_net
+      set entries {}
+      foreach group $groups {
+        lappend entries [list $group [trunk_middle $group 1] 0]
       }
-      incr branch_buffers
+      set parts {}
+      set part_index 0
+      foreach part [trunk_split $entries $::parent_max_branches] {
+        set class_x [trunk_middle $part 1]
+        set clone_x [expr {round($x + $::parent_clone_fraction * ($class_x - $x))}]
+        set part_groups [lmap entry $part {lindex $entry 0}]
+        set suffix [expr {$part_index == 0 ? "band$band" : "band${band}_$part_index"}]
+        lassign [parent_clone $parent $clone_x [band_center_y $band] $suffix [concat {*}$part_groups]] clone class_net
+        [$clone findITerm CLK] connect $net
+        lappend parts [list $class_net $part_groups]
+        incr part_index
+      }
+    }
+    foreach part $parts {
+      lassign $part class_net part_groups
+      foreach group $part_groups {
+        set branch_net [trunk_buffer $trunk_branch_master $class_net [trunk_middle $group 1] [band_center_y $band] branch]
+        foreach sink $group {
+          [lindex $sink 0] connect $branch_net
+        }
+        incr branch_buffers
+      }
     }
   }
 }
