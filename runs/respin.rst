@@ -262,3 +262,75 @@ database and GDS were written. Sign-off's power check on it (run
 power_respin, ``signoff run --only power``) read 42.40 mW, 24.38 mW outside
 the macros, both under their goals. The whole sign-off of that database was
 not run before this record was written.
+
+
+10 Sign-off of the rebuild
+==========================
+
+Run signoff_respin is ``make signoff-full RECORD=1 THREADS=8`` on the final
+database of run respin: the whole ``signoff run signoff/menkar_zc.toml``
+and ``make own-checks``. Sign-off passed::
+
+  figures: bench_tile_interval_cycles=2 bench_latency_max_cycles=13 synth_cells=76975 die_area_um2=36564 core_area_um2=35472 cell_area_um2=13117 wire_length_um=8.2591e+05 power_mw=42.396 period_ns=0.909 setup_slack_ns=0.031121 hold_slack_ns=0.002305 timed_endpoints=73922 exceptions=4 excepted_endpoints=0 logic_power_mw=24.382
+  SIGNOFF PASS menkar_zc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +31.1 ps at SS and hold +2.3 ps at FF (+6.5 ps at TT, +10.6 ps at
+SS), both modes alike. The port registers of clk lie within 27.1 ps of the
+mean at SS and 19.3 ps at FF, IR drop is 2.06% on VDD and 1.45% on VSS,
+and the workload power 42.40 mW, 24.38 mW of it outside the macros.
+
+Two own checks failed::
+
+  utilization                  55.23%   target 54% +/- 1 point
+  [ERROR FLW-0513] Utilization 55.23% lies outside 54% +/- 1 point.
+  clk         20068       32       60.0       90.8
+  [ERROR FLW-0546] Clock slew in func mode at slow: 32 pins over the limit.
+
+The other five passed. At SS 28 of the 32 clock pins over 60 ps are
+branch-buffer inputs, and 3 are outputs of band clones of parent gates (up
+to 72.4 ps at ``pipe.u_back_gate.gate_band0/GCLK``). The back class's
+clone in the northernmost band drives seven branch buffers from x = 92.8
+to 151.6 um (88.7 to 90.8 ps at the three farthest), and each slot class
+clone drives one branch buffer at x = 13.1 um, 77 um west of it
+(``clkbuf_branch_91`` at 75.6 ps). One is a parent clone in the strip,
+``pipe.u_front_gate.gate_strip42/CLK`` at 76.1 ps, whose driver stands
+22 um west of it, beyond the SRAM entry_ram_3. At FF 4 pins are over, up
+to 66.1 ps. Of the 55.23%, the standard cells take 13,117 um2 (88,769
+cells), of which 5,877 BUFx2 hold buffers take 428 um2.
+
+11 Clock-tree trials after the rebuild
+======================================
+
+Run cts_midpoint judged changes of the clock-tree stage on its own output,
+each from the placement of run respin in a build folder of its own, at 4
+threads (12 for the last two rows). The clock-path slew is the stage's
+placement estimate at SS (``scripts/check_clock_slew.tcl``), which read 48
+branch-buffer inputs over 60 ps on the tree as built; the other 32 pins
+that it reads over 60 ps on every row (the spine head at 125.2 ps among
+them) stand under the limit after routing in run respin. The following
+table lists the trials.
+
+==============================================  ===========  ==========  ==============  ==========
+Change                                          Branch pins  Port        Hold cells      Hold area
+                                                over 60 ps   registers   at the tree     um2
+==============================================  ===========  ==========  ==============  ==========
+As built (run respin, 12 threads)               48           24.0 ps     5,369 BUFx2     \-
+a: band clone halfway to its branch buffers     0            24.3 ps     5,371 BUFx2     392
+b: band clone 65% of the way                    0            25.1 ps     5,375 BUFx2     \-
+c: a, hold repair with HB1 to HB4xp67 freed     \-           24.3 ps     2,699 HB4xp67   276
+d: a, hold repair with HB1xp67 freed            0            24.3 ps     4,285 HB1xp67   250
+e: a, hold repair with HB1 and HB2xp67 freed    \-           24.3 ps     3,563 HB2xp67   260
+f: d at 12 threads (commit b69caeb)             \-           24.3 ps     4,285 HB1xp67   \-
+g: f, up to three branch buffers a clone        0            23.8 ps     4,430 HB1xp67   \-
+==============================================  ===========  ==========  ==============  ==========
+
+Halfway, the node and the clone each drive half of the long wire, and no
+branch-buffer input stands over 60 ps on the estimate. The estimate did not
+show the northernmost band's back-class net as the worst (routed 90.8 ps
+in run respin), so row g also splits a class's branch buffers in a band
+into groups of up to three, each with its own clone halfway to them: 149
+parent clones in place of 143. Hold repair with the smallest delay cell
+takes 142 um2 less than with BUFx2 at the tree, about 0.40 points of
+utilization. Setup after the stage's repair was +8.6 ps and hold +8.9 ps
+on rows c to g (+8.6 and +8.1 on row a). Row g's flow (commit 25f3464) is
+that of the release build.

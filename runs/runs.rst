@@ -236,6 +236,11 @@ check_eco2                        d8d6ebb  first ECO round  \-      \-       \- 
                                                                                                                on 8_eco.odb
 power_respin                      d8d6ebb  final database   \-      \-       \-      \-        \-      \-      42.40 mW, 24.38 mW outside
                                                                                                                the macros
+signoff_respin                    ab2220b  whole sign-off   +31.1   0        +2.3    \-        0       13,117  SIGNOFF PASS (28); own checks
+                                                                                                               fail: 55.23%, 32 clock pins
+                                                                                                               over 60 ps at SS
+cts_midpoint                      25f3464  clock tree and   +8.6    \-       +8.9    \-        \-      \-      no branch pin over 60 ps on
+                                           repair                                                              the estimate, 4,430 HB1xp67
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM
