@@ -241,6 +241,12 @@ signoff_respin                    ab2220b  whole sign-off   +31.1   0        +2.
                                                                                                                over 60 ps at SS
 cts_midpoint                      25f3464  clock tree and   +8.6    \-       +8.9    \-        \-      \-      no branch pin over 60 ps on
                                            repair                                                              the estimate, 4,430 HB1xp67
+release_2_0                       25f3464  ECO rounds and   +42.7   \-       +5.3    \-        0       12,980  clean clone; 1 clock cell
+                                           GDS                                                                 stepped, 4,939 hold cells
+signoff_release_2_0               25f3464  whole sign-off   +42.7   0        +5.3    \-        0       12,980  SIGNOFF PASS (27); 42.01 mW,
+                                                                                                               24.00 mW outside the macros;
+                                                                                                               clock-path slew own check
+                                                                                                               fails (3 pins, 67.9 ps)
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM
