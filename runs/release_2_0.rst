@@ -145,6 +145,16 @@ placement estimate read none of the three over 60 ps, so both need a fix
 judged after routing. ``make signoff`` therefore ended with the own checks
 failing, after the whole sign-off had passed.
 
+Run release_2_0_bars, at 85778a3 on the same database, passed the
+release bars, the record among them::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS menkar_zc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make views`` in the clone listed all nine views: the GDS, the netlist,
+the LEF, the Liberty views at SS and FF, the SPEF at SS and FF, and the
+routed SDCs of both modes.
+
 4 Power against release 1.1
 ===========================
 
@@ -185,8 +195,8 @@ layout would draw about 53.5 mW, over the 52.0 mW goal. The power outside
 the macros meets its 25.0 mW goal without it. The hold cells draw 0.610 mW,
 against 1.095 mW with BUFx2 in run respin_first.
 
-5 Views and picture
-===================
+5 Picture
+=========
 
 runs/release_2_0_small.png is the routed layout of this run as the finish
 stage draws it, before the ECO rounds, 600 x 800 px, with the 47 spare-cell

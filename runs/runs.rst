@@ -247,6 +247,8 @@ signoff_release_2_0               25f3464  whole sign-off   +42.7   0        +5.
                                                                                                                24.00 mW outside the macros;
                                                                                                                clock-path slew own check
                                                                                                                fails (3 pins, 67.9 ps)
+release_2_0_bars                  85778a3  release bars     +42.7   0        +5.3    \-        0       12,980  SIGNOFF PASS (28), record 17
+                                                                                                               of 17; views 9 of 9
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

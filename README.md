@@ -7,24 +7,25 @@ SRAM macros, and sends each tile's new encoding, or on a spill the tile itself,
 to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
 `menkar_zc` for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
-![Routed layout of the first 2.0 layout, spare cells marked](runs/respin_first_small.png)
+![Routed layout of release 2.0, spare cells marked](runs/release_2_0_small.png)
 
-The routed layout of the first 2.0 layout (run respin_first, flow inputs of
-commit b0b9391, in the table *Menkar-ZC runs*), with the 47 spare-cell
+The routed layout of release 2.0 (run release_2_0, commit 25f3464, built in
+a clean clone, in the table *Menkar-ZC runs*), with the 47 spare-cell
 clusters marked. The SRAM strip lies along the north edge, and the 32
 sample bands lie below it with their stage columns from west to east. The
 tree of `clk` runs as a trunk down the spine at x = 85.1 um, with a branch
-into each band. runs/eco1_cells.png is the layout of release 1.1 with the
-cells of ECO 1 marked, and runs/route.png that of release 1.0 (run
-flush_pulse) at 1200 x 1600 px.
+into each band. runs/respin_first_small.png is the first 2.0 layout,
+runs/eco1_cells.png the layout of release 1.1 with the cells of ECO 1
+marked, and runs/route.png that of release 1.0 (run flush_pulse) at 1200 x
+1600 px.
 
-Releases 1.0 (commit c77378c) and 1.1 (commit b47c899) are **signed off**
-(sections Release 1.0 and Release 1.1). The checkout is now the respin of
-release 2.0 (section Release 2.0), which is **not signed off**: its first
-layout met both power goals but failed three checks on one fault of the
-clock-tree stage, which this commit fixes. On the layout rebuilt with the
-fix (run respin) those three checks pass on the routed database of its
-first ECO round, and its final database has not yet been signed off.
+Releases 1.0 (commit c77378c), 1.1 (commit b47c899) and 2.0 (commit
+85778a3) are **signed off** by the whole `signoff run` (sections Release
+1.0, Release 1.1 and Release 2.0). Release 2.0 is the respin of the block
+from its RTL after ECO 1, with the power plan's clock gates and spare
+cells. Its `make signoff` in a clean clone passed the whole sign-off and
+six of the seven own checks: the clock-path slew check still finds three
+clock pins over 60 ps at SS (up to 67.9 ps), which stays open.
 
 The targets and the measured figures are listed below, each with the run
 that gave it (table *Menkar-ZC runs*) and its commit. Figures that rest on
@@ -32,50 +33,63 @@ the typical-only SRAM views or the stated SRAM power are estimates. The
 figures of release 1.0 come from run signoff_flush_pulse and the own checks
 of run flush_pulse (commit 4f5328f), those of release 1.1 from run
 signoff_eco1 and its own checks (commit a3e262a, in the clone of run
-release_1_0), and those of the first 2.0 layout from run signoff_respin_first
-(flow inputs of commit b0b9391, configuration of commit 6b15bd9), which ended
-in SIGNOFF FAIL.
+release_1_0), and those of release 2.0 from run signoff_release_2_0 and its
+own checks (commit 25f3464, in a clean clone).
 
-| Target                          | Specification      | Release 1.0                       | Release 1.1 (ECO 1)               | First 2.0 layout (not signed off) |
+| Target                          | Specification      | Release 1.0                       | Release 1.1 (ECO 1)               | Release 2.0 (`make signoff` in a clean clone) |
 |---------------------------------|--------------------|-----------------------------------|-----------------------------------|-----------------------------------|
-| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0 | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | +19.2 ps, the same path; +31.5 ps to the same clock-gate enable | +6.3 ps, `entry_write_way` to `pc_select_q` |
-| Hold at FF                      | WNS >= 0 | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | +4.6 ps, the same input; +10.9 ps at TT, +7.9 ps at SS | +4.6 ps, `in_depth[0]` to a slot register; +8.7 ps at TT, +8.5 ps at SS |
-| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold | +641.3 ps setup, +4.6 ps hold | +672.1 ps setup, +4.6 ps hold |
-| Register-port clock (`axi_clk`) | 1818 ps | +138.3 ps setup at SS, +8.4 ps hold at FF | +41.6 ps setup at SS (`axi_araddr` through the new read merge), +6.4 ps hold at FF | not taken from this run |
-| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | 28.4 ps at SS, 26.6 ps at TT, 26.7 ps at FF (4,664 registers in func, 4,816 in shift); `axi_clk` 7.4 ps (72 registers) | 24.6 ps at SS, 20.7 ps at TT, 18.3 ps at FF in func (27.7 ps at SS in shift); `axi_clk` 5.9 ps; 7 clock cells stepped by the last-violation round |
-| Clock-pin slew at TT            | 60 ps | 35.3 ps, 0 of 16,569 pins over | 58.8 ps, 0 of 16,643 pins over | 37.0 ps, 0 of 16,644 pins over; every clock-path pin within the SDCs' 60 ps at SS, TT and FF |
-| Signal slew                     | 320 ps | 316.1 ps worst at SS, 0 pins over | 316.1 ps worst at SS, 0 pins over | 306.0 ps worst at SS, 0 pins over |
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0 | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | +19.2 ps, the same path; +31.5 ps to the same clock-gate enable | +42.7 ps, `read_way` to `pc_select_q` |
+| Hold at FF                      | WNS >= 0 | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | +4.6 ps, the same input; +10.9 ps at TT, +7.9 ps at SS | +5.3 ps, `hold_depth_q[27]` to a scan input; +10.5 ps at TT, +9.6 ps at SS |
+| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold | +641.3 ps setup, +4.6 ps hold | +664.1 ps setup (an output), +5.3 ps hold |
+| Register-port clock (`axi_clk`) | 1818 ps | +138.3 ps setup at SS, +8.4 ps hold at FF | +41.6 ps setup at SS (`axi_araddr` through the new read merge), +6.4 ps hold at FF | +130.2 ps setup at SS (`axi_araddr`), +8.2 ps hold at FF |
+| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | 28.4 ps at SS, 26.6 ps at TT, 26.7 ps at FF (4,664 registers in func, 4,816 in shift); `axi_clk` 7.4 ps (72 registers) | 26.8 ps at SS, 22.4 ps at TT, 19.5 ps at FF, in both modes (4,660 registers in func, 4,812 in shift); `axi_clk` 9.6 ps; 1 clock cell stepped by the last-violation round, for a clock buffer that the round had added |
+| Clock-pin slew at TT            | 60 ps | 35.3 ps, 0 of 16,569 pins over | 58.8 ps, 0 of 16,643 pins over | 34.4 ps, 0 of 16,644 pins over; 3 clock-path pins over the SDCs' 60 ps at SS (up to 67.9 ps, own check fails), none at FF |
+| Signal slew                     | 320 ps | 316.1 ps worst at SS, 0 pins over | 316.1 ps worst at SS, 0 pins over | 316.0 ps worst at SS, 0 pins over |
 | Tile interval, sustained        | 2 cycles at most | 2.000 cycles | 2.000 cycles | 2.000 cycles |
 | Latency, first half to result   | 13 cycles at most | 13 cycles, every tile | 13 cycles, every tile | 13 cycles, every tile |
-| Workload power                  | 52.0 mW at most (2.0 goal) | 57.4 mW (estimate) | 57.6 mW (estimate) | 42.5 mW (estimate; 11.5 mW of the cut rests on the SRAM views' clock energy) |
-| Power outside the macros        | 25.0 mW at most (2.0 goal) | about 28.0 mW | 28.2 mW | 24.5 mW |
-| Cells (plan about 50,000)       | 100,000 locked | 76,122 synthesized, 86,734 placed | 76,747 synthesized (patched RTL), 87,635 placed | 76,975 synthesized, 1,034 spare cells |
+| Workload power                  | 52.0 mW at most (2.0 goal) | 57.4 mW (estimate) | 57.6 mW (estimate) | 42.0 mW (estimate; 11.5 mW of the cut rests on the SRAM views' clock energy) |
+| Power outside the macros        | 25.0 mW at most (2.0 goal) | about 28.0 mW | 28.2 mW | 24.0 mW |
+| Cells (plan about 50,000)       | 100,000 locked | 76,122 synthesized, 86,734 placed | 76,747 synthesized (patched RTL), 87,635 placed | 76,975 synthesized, 87,842 placed, 1,034 of them spare cells |
 | Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | unchanged | unchanged |
-| Utilization, routed             | 54% within 1 point | 54.32% | 54.62% | 55.29% (own check fails) |
-| SLVT share of cells             | 32% at most | 11.04% | 11.37% | 10.60% |
-| Static IR drop per rail         | 3% at most | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | 2.73% VDD (19.1 mV), 2.33% VSS (16.3 mV) | 1.12% VDD (7.9 mV), 1.46% VSS (10.2 mV) |
+| Utilization, routed             | 54% within 1 point | 54.32% | 54.62% | 54.84% |
+| SLVT share of cells             | 32% at most | 11.04% | 11.37% | 10.77% |
+| Static IR drop per rail         | 3% at most | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | 2.73% VDD (19.1 mV), 2.33% VSS (16.3 mV) | 2.09% VDD (14.6 mV), 1.45% VSS (10.1 mV) |
 | DRC, LVS and routing            | clean | clean; 0 router violations | clean | clean; 0 router violations |
-| Equivalence with the RTL        | proved             | proved (16,569 registers)         | proved against the patched RTL (16,643 registers) | fails: 252 clear-value registers clocked by `clk`; passes against the synthesized netlist and the RTL on the clock-tree database with the fix (run check_cts2) |
-| Gate-level testbench runs       | every run | 24 of 24 | 24 of 24 | 23 of 24: test=registers fails on the same 252 registers; 24 of 24 on the clock-tree database with the fix (run check_cts2) |
+| Equivalence with the RTL        | proved             | proved (16,569 registers)         | proved against the patched RTL (16,643 registers) | proved (16,644 registers) |
+| Gate-level testbench runs       | every run | 24 of 24 | 24 of 24 | 24 of 24 |
 | Coverage, lines and branches    | 90% | 99.6% and 99.5% | 99.6% and 99.5% (ECO testbench) | 99.6% and 99.1% |
 | Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 |
 
-The power goals and the breakdown by unit and cell kind of both layouts are
-in the run records *Run: workload power of the release 1.1 layout* and
-*Run: workload power of the first 2.0 layout*, and the plan that set them in
-the Menkar-ZC power plan.
+The power goals and the breakdown by unit and cell kind of the layouts are
+in the run records *Run: workload power of the release 1.1 layout*, *Run:
+workload power of the first 2.0 layout* and *Run: workload power of the
+release 2.0 layout*, and the plan that set them in the Menkar-ZC power
+plan.
 
 ## Release 2.0
 
-Release 2.0 is the respin of the block from its RTL after ECO 1, and it is
-not yet released. What changes against release 1.1:
+Release 2.0 is commit 85778a3, whose stage inputs equal those of commit
+25f3464 (the commit between them adds the run's figures to
+runs/signoff.csv). It is the respin of the block from its RTL after ECO 1.
+A clone of the project at 25f3464 with an empty build folder ran `make
+signoff RECORD=1 THREADS=12` whole (run release_2_0): every stage from
+synthesis, then the whole sign-off, **SIGNOFF PASS** with 27 checks (run
+signoff_release_2_0), and the own checks, of which the clock-path slew
+check failed (below). Brought to 85778a3, the clone ran `signoff run
+signoff/menkar_zc.toml --release` on the same database (run
+release_2_0_bars): **SIGNOFF PASS** with 28 checks, the record among
+them. `make views` there listed all nine views, and `signoff lock` passes
+in the checkout, since the clone has no lock to compare with (N/A there). Record *Run: release 2.0 from
+a clean clone* gives the lines and figures. A clone at 85778a3 with an
+empty build folder rebuilds it by the same command. What changes against release
+1.1:
 
 | Part           | Change | Run or checked by |
 |----------------|--------|-------------------|
 | RTL            | The statistics counters of ECO 1 are part of rtl/ (rtl/statistics.sv, the register file and the top), and eco/ and the ECO's configuration leave the tree. The gates of the Menkar-ZC power plan: SRAM clock gates in the wrappers, the front, back and slot class gates ahead of the stage gates, the decode terms loaded per plane, HOLD loaded on demand and gated clear values. | `make test`, `make prove`, `make gate-check`, `make bench-bad` (28 patched copies, all caught) |
 | Testbench      | tb/ equals the locked testbench of release 1.1, and the workload run is named `workload` in design.json, as the locked limits call it. | `signoff lock`, `make test` |
 | Constraints    | Both SDCs hold every clock path to the specification's 60 ps (`set_max_transition 60 -clock_path`), at every corner. | the electrical check and `make own-checks` (clock-path slew) |
-| Flow           | Spare cells (47 clusters, 1,034 cells, 1.19% of the cell area, every open core point within 19.4 um of a cluster, flow/spares.tcl); the statistics counters placed with the register file; the clock-tree stage clones the parent gates at the band nodes and in the strip, and the SRAM gates take the place of the SRAM leaf buffers. | `make check-floorplan`, `make spare-cells`, run records *Run: spare cells* and *Run: first layout of the 2.0 respin* |
+| Flow           | Spare cells (47 clusters, 1,034 cells, 1.19% of the cell area, every open core point within 19.4 um of a cluster, flow/spares.tcl); the statistics counters placed with the register file; the clock-tree stage clones the parent gates in the bands (one clone for up to three branch buffers, halfway between the band's node and them) and in the strip, and the SRAM gates take the place of the SRAM leaf buffers; hold repair may use the smallest delay cell (HB1xp67). | `make check-floorplan`, `make spare-cells`, run records *Run: spare cells*, *Run: first layout of the 2.0 respin* and *Run: release 2.0 from a clean clone* |
 | Sign-off       | signoff/menkar_zc.toml gains the goals `power_mw` at most 52.0 and `power_mw - macro_power_mw` at most 25.0, and bits 31:24 of `axi_rdata` are no longer allowed as constant outputs. | the goals check |
 | Documents      | The power plan, its review (Menkar-ZC design review, section 7), the specification, interface (the row of a CONTROL flush taken one edge before a register-file reset acts, corrected to the RTL's outcome and covered by `make register-port`), integration notes (spare cells) and verification. | |
 
@@ -90,50 +104,44 @@ The runs that support it (table *Menkar-ZC runs*):
   18 ps, the worst 51.6 ps) and in their place (64 over 18 ps, 28.4 ps).
 - Run grt_respin: the project's power estimate on the global-route
   database, 41.91 mW and 23.91 mW outside the macros.
-- Runs respin_first and signoff_respin_first: every stage from synthesis
-  in the checkout's build folder at 12 threads, and the whole sign-off:
-  SIGNOFF FAIL with 25 checks passing, both power goals met (42.51 mW and
-  24.49 mW), and equiv, rtl and gatesim failing on 252 clear-value
-  registers that the clock-tree stage had hung on the trunk of `clk`.
-  runs/signoff.csv holds this run's figures.
-- Run check_cts2: `signoff run --only equiv,rtl,gatesim` on the clock-tree
-  database rebuilt with the fix (commit d8d6ebb): all three pass (24 of 24
-  gate-level runs).
-- Runs respin and check_eco2: the layout rebuilt from the clock tree with
-  the fix, through routing and the ECO rounds; the last-violation round
-  stepped one clock cell (seven in run respin_first), and equiv, rtl and
-  gatesim pass on the routed database of its first ECO round. Run
-  power_respin: sign-off's power check on its final database, 42.40 mW and
-  24.38 mW outside the macros.
+- Runs respin_first and signoff_respin_first: the first layout, SIGNOFF
+  FAIL on equiv, rtl and gatesim (252 clear-value registers that the
+  clock-tree stage had hung on the trunk of `clk`), fixed in commit
+  d8d6ebb and checked on the rebuilt databases (runs check_cts2 and
+  check_eco2).
+- Runs respin and signoff_respin: the layout rebuilt with that fix, SIGNOFF
+  PASS with 28 checks, but the own checks failed on utilization (55.23%)
+  and on 32 clock-path pins over 60 ps at SS (up to 90.8 ps).
+- Run cts_midpoint: the clock-tree trials behind commits b69caeb and
+  25f3464 (band clones halfway to their branch buffers, at most three
+  each, and hold repair with HB1xp67: 142 um2 less at the tree).
+- Runs release_2_0, signoff_release_2_0 and release_2_0_bars: the release
+  build (+42.7 ps setup at SS, +5.3 ps hold at FF, 42.01 mW and 24.00 mW
+  outside the macros, utilization 54.84%, 4,939 hold cells in place of
+  5,877). runs/signoff.csv holds its figures, runs/worst_paths.txt its
+  worst paths, and runs/power_2_0.rst its power by group, unit and cell
+  kind.
 
 What stays open, with the reason:
 
-- The layout of commit d8d6ebb, whose clock-tree stage keeps the clones of
-  the clear values' gates on `axi_clk` (run respin), has not had the whole
-  sign-off. Release 2.0 then needs `make signoff` whole from an empty build
-  folder in a clean clone at one commit, and `signoff run --release` on it.
-- The clock-path slew own check fails at SS: 22 inputs of branch buffers
-  behind the band clones of the class gates stand over the SDCs' 60 ps, up
-  to 75.9 ps (sign-off's electrical check reads no pin over). The clones
-  stand at the band node on the spine, up to 80 um from the branch buffers
-  that they drive. Three trials on the clock-tree stage's estimate did not
-  reach 60 ps (run record *Run: first layout of the 2.0 respin*, section
-  8), so the band clones stay as in run respin_first and the fix stays
-  open.
-- The utilization own check fails at 55.29% against 54% within 1 point.
-  The spare cells add 0.40 points and the parent clones and SRAM gates
-  about 0.1.
-- The last-violation round stepped 7 clock cells for port registers in run
-  respin_first, all of them clear-value registers that the fault above put
-  on `clk`, and one in run respin (`pipe.out_clear_index[1]`, 29.8 ps
-  early), so the clock-tree stage does not yet hold every port register
-  within 30 ps by itself.
-- Hold buffers grew from 5,796 to 6,164 and draw 1.10 mW; the plan planned
-  no saving from them.
-- 11.46 mW of the 15.14 mW cut rests on the fakeram views' clock-pin energy
+- The clock-path slew own check fails at SS in both modes: 3 pins over the
+  SDCs' 60 ps, up to 67.9 ps (32 in run respin, up to 90.8 ps), and none at
+  FF. Two are branch-buffer inputs of the northernmost band's back class,
+  34 um from their clone, and one is a parent clone in the strip whose
+  driver stands 22 um away beyond an SRAM, since the strip's tree halves
+  its leaf cells by count. The clock-tree stage's placement estimate reads
+  none of them over, so the fix must be judged after routing. Sign-off's
+  clock-pin slew check (register clock pins at TT, 34.4 ps) passes.
+  `make signoff` therefore exits with the own checks failing.
+- The last-violation round stepped one clock cell: its first pass added a
+  clock sink buffer for 9 statistics registers at 59.6 ps of slew on the
+  net where the clock-tree stage had moved them, which made them 29.2 ps
+  late, and its second pass stepped that buffer. The clock-tree stage
+  itself left every port register within 30 ps (23.8 ps).
+- 11.46 mW of the 15.64 mW cut rests on the fakeram views' clock-pin energy
   of 1.345 pJ at every edge, which a compiled SRAM does not draw when it is
-  not selected. Without it the layout would draw 54.0 mW, over the 52.0 mW
-  goal. The power outside the macros meets its goal without it.
+  not selected. Without it the layout would draw about 53.5 mW, over the
+  52.0 mW goal. The power outside the macros meets its goal without it.
 - The implication of each child gate's enable by its parent's is checked on
   every edge of the twelve testbench runs, not proved in every state.
 - Two control mutants survive (the core reset lost on `gather_valid_q` and
