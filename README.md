@@ -69,8 +69,8 @@ plan.
 ## Release 2.0
 
 Release 2.0 is commit 85778a3, whose stage inputs equal those of commit
-25f3464 (the commit between them adds the run's figures to
-runs/signoff.csv). It is the respin of the block from its RTL after ECO 1.
+25f3464 (the two commits after it change records only, the run's figures
+in runs/signoff.csv among them). It is the respin of the block from its RTL after ECO 1.
 A clone of the project at 25f3464 with an empty build folder ran `make
 signoff RECORD=1 THREADS=12` whole (run release_2_0): every stage from
 synthesis, then the whole sign-off, **SIGNOFF PASS** with 27 checks (run
