@@ -54,9 +54,9 @@ endef
 # Tests
 # ----------------------------------------------------------------------------
 
-.PHONY: help test prove duty gate-check gate-bad bench-bad register-port register-port-bad
+.PHONY: help test prove duty gate-check gate-bad bench-bad register-port register-port-bad clear-forward clear-forward-bad
 help:
-	@echo "make test | prove | duty | gate-check | gate-bad | bench-bad | register-port | register-port-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
+	@echo "make test | prove | duty | gate-check | gate-bad | bench-bad | register-port | register-port-bad | clear-forward | clear-forward-bad | synth | floorplan | pdn | place | early | check-floorplan | ci | model | signoff"
 
 test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants $(call signoff_out,test)
@@ -88,13 +88,23 @@ bench-bad:
 	FLOW_HOME=$(FLOW_HOME) tests/cases/bench_bad/run.sh
 
 # Flush writes against a register-file reset, with two writes outstanding
-# and at each alignment of a taken write with the reset
+# and at each alignment of a taken write with the reset, and the response
+# valids while axi_rst_n is low
 register-port:
 	tests/register_port/run.sh
 
 # The same bench on patched copies of the RTL, each of which it must fail
 register-port-bad:
-	tests/register_port/run_bad.sh
+	tests/register_port/run_bad.sh register_port
+
+# A write 1 to 6 slots behind a clear of its tile, with a CLEAR_VALUE write
+# or a register-file reset at each edge between them
+clear-forward:
+	tests/clear_forward/run.sh
+
+# The same bench on patched copies of the RTL, each of which it must fail
+clear-forward-bad:
+	tests/register_port/run_bad.sh clear_forward
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -174,6 +184,8 @@ ci:
 	run test || true; \
 	run register-port || true; \
 	run register-port-bad || true; \
+	run clear-forward || true; \
+	run clear-forward-bad || true; \
 	run prove || true; \
 	run gate-check || true; \
 	run synth && run floorplan && run pdn && run place && { run early || true; run check-floorplan || true; }; \

@@ -87,6 +87,12 @@ module menkar_zc (
     .reset     (axi_reset)
   );
 
+  // The register port's handshake takes axi_rst_n at the first edge that
+  // samples it low, in scan mode as in function.
+  logic axi_port_reset;
+
+  assign axi_port_reset = !axi_rst_n;
+
   // Chains are stitched by the flow after synthesis
   assign scan_out = 32'd0;
 
@@ -106,6 +112,7 @@ module menkar_zc (
   register_file registers (
     .clk           (axi_clk),
     .rst           (axi_reset),
+    .port_rst      (axi_port_reset),
     .scan_en       (scan_en),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),

@@ -5,6 +5,7 @@
 module register_file (
   input  logic          clk,
   input  logic          rst,
+  input  logic          port_rst,
   input  logic          scan_en,
 
   input  logic          axi_awvalid,
@@ -58,6 +59,14 @@ module register_file (
   assign axi_bresp = 2'b00;
   assign write_now = address_held && data_held && !axi_bvalid;
 
+  // port_rst is axi_rst_n, taken as a plain synchronous reset of the two
+  // response valids: from the first axi_clk edge that samples axi_rst_n low,
+  // and for as long as it stays low, axi_bvalid and axi_rvalid are low and no
+  // response is raised (AMBA AXI protocol specification, section A3.1.2). A
+  // write whose address and data were taken before then still takes effect,
+  // and a flush that it writes is served, but its response is not raised; a
+  // counter clear, which the response makes, is dropped with it. The
+  // registers take the synchronized reset, which acts two edges later.
   always_ff @(posedge clk) begin
     if (rst) begin
       address_held <= 1'b0;
@@ -75,7 +84,7 @@ module register_file (
         data_held <= 1'b0;
         axi_bvalid <= 1'b1;
       end
-      if (axi_bvalid && axi_bready) begin
+      if ((axi_bvalid && axi_bready) || port_rst) begin
         axi_bvalid <= 1'b0;
       end
     end
@@ -148,12 +157,14 @@ module register_file (
   end
 
   // stat_clear rises with the write response of a CONTROL clear, whatever
-  // the flush state, and the core counts its rising edge
+  // the flush state, and the core counts its rising edge. A clear that would
+  // take effect at an edge that samples axi_rst_n low has no response and
+  // clears nothing.
   always_ff @(posedge clk) begin
     if (rst) begin
       stat_clear <= 1'b0;
     end else begin
-      stat_clear <= write_now && (write_index == CONTROL_INDEX) && write_strobe[0] && write_data[1];
+      stat_clear <= write_now && !port_rst && (write_index == CONTROL_INDEX) && write_strobe[0] && write_data[1];
     end
   end
 
@@ -184,7 +195,7 @@ module register_file (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || port_rst) begin
       axi_rvalid <= 1'b0;
     end else if (axi_arvalid && axi_arready) begin
       axi_rvalid <= 1'b1;

@@ -238,6 +238,9 @@ module tile_pipe (
   //   3   FPC        FIT                   PAIR to PD
   //   4   GATHER     HOLD                  DEC to MRG
   //   5   OUT        new entry at LK       new entry at LK
+  //
+  // Rows 1 to 4 are for an older write. The youngest older tile wins; when it
+  // is a clear, this tile takes the clear's entry at LK, as in row 5.
 
   logic [767:0] lk_depth_q;
   logic [31:0]  lk_cover_q;
@@ -282,9 +285,41 @@ module tile_pipe (
   logic [255:0] lk_entry_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // A clear's result is its entry, state 0 and a clear index, and not the
+  // clear value that it looked up. When the youngest older tile of the same
+  // entry one to four slots ahead is a clear, this tile takes that entry in
+  // place of the samples of forwarding and looks the clear value up here, as
+  // for an entry read from the SRAM, so that a CLEAR_VALUE write completed
+  // between the two tiles is seen. The index select is made from registers
+  // before the SRAM data arrives, so the SRAM to clear-value path keeps one
+  // 2:1 mux ahead of the lookup.
+  logic         lk_older_clear;
+  logic [3:0]   lk_older_index;
+  logic         lk_index_held;
+  logic [3:0]   lk_held_index;
+
+  always_comb begin
+    lk_older_clear = 1'b0;
+    lk_older_index = evl_tile_q.clear_index;
+    if (lk_match[1]) begin
+      lk_older_clear = pc_tile_q.op;
+      lk_older_index = pc_tile_q.clear_index;
+    end else if (lk_match[2]) begin
+      lk_older_clear = mrg_tile_q.op;
+      lk_older_index = mrg_tile_q.clear_index;
+    end else if (lk_match[3]) begin
+      lk_older_clear = pd_tile_q.op;
+      lk_older_index = pd_tile_q.clear_index;
+    end else if (lk_match[4]) begin
+      lk_older_clear = evl_tile_q.op;
+    end
+  end
+
+  assign lk_index_held  = in_tile_q.op | lk_older_clear;
+  assign lk_held_index  = in_tile_q.op ? in_tile_q.clear_index : lk_older_index;
   assign lk_entry_word  = entry_read_data;
   assign lk_entry       = lk_match[5] ? out_entry : lk_entry_word[221:0];
-  assign lk_clear_index = in_tile_q.op ? in_tile_q.clear_index : lk_entry[5:2];
+  assign lk_clear_index = lk_index_held ? lk_held_index : lk_entry[5:2];
   assign lk_clear_value = clear_values[24*lk_clear_index +: 24];
 
   // ==========================================================================
@@ -307,13 +342,14 @@ module tile_pipe (
     pc_cover_q <= lk_cover_q;
   end
 
-  // A clear decodes as state 0 with its own clear index and takes nothing by
-  // forwarding.
+  // A clear decodes as state 0 with its own clear index, and a tile behind an
+  // older clear as state 0 with that clear's index. Neither takes anything by
+  // forwarding, and the entry of a clear is not a spill.
   always_ff @(posedge pc_tile_clk) begin
     pc_tile_q       <= in_tile_q;
-    pc_forward_q    <= lk_match[4:1] & {4{~in_tile_q.op}};
-    pc_prev_spill_q <= lk_entry[1:0] == 2'd3;
-    pc_state_q      <= lk_entry[1:0] & {2{~in_tile_q.op}};
+    pc_forward_q    <= lk_match[4:1] & {4{~lk_index_held}};
+    pc_prev_spill_q <= (lk_entry[1:0] == 2'd3) & ~lk_older_clear;
+    pc_state_q      <= lk_entry[1:0] & {2{~lk_index_held}};
     pc_clear_q      <= lk_clear_value;
     pc_plane0_q     <= lk_entry[81:6];
     pc_plane1_q     <= lk_entry[157:82];

@@ -1,6 +1,10 @@
 // ============================================================================
-// flush_reset_tb.sv : flush write against a register-file reset
+// flush_reset_tb.sv : flush write against a register-file reset, and the
+//                     response valids while axi_rst_n is low
 // ============================================================================
+//
+// Fail lines start with "FLUSH FAIL" or "PORT FAIL"; the last line is
+// "REGISTER PORT PASS" only when no check failed.
 
 module flush_reset_tb;
 
@@ -126,11 +130,15 @@ module flush_reset_tb;
   // Two writes are outstanding: CLEAR_VALUE[2] with its response held, then
   // a flush taken while that response waits. The master takes the first
   // response `lead` axi_clk edges before axi_rst_n falls (0 at the first
-  // edge at which it is low), and the flush's response follows at the next
-  // edge. A flush whose response is raised must be served.
+  // edge at which it is low), and the flush write takes effect at the next
+  // edge at which no response waits: the first response is taken or, from
+  // the first edge at which axi_rst_n is low, dropped. Either way that is
+  // before the synchronized reset acts, so the flush is served in every
+  // case; its response is raised only at an edge at which axi_rst_n is high.
   task automatic attempt(int lead);
     logic [31:0] status;
     int          responses;
+    int          expect_responses;
 
     axi_awaddr  = 8'h08;
     axi_wdata   = 32'h0012_3456;
@@ -154,20 +162,27 @@ module flush_reset_tb;
       if (offset == 4) axi_rst_n = 1'b1;
       if (axi_bvalid && axi_bready) responses++;
       axi_edge();
+      if (!axi_rst_n && (axi_bvalid || axi_rvalid)) begin
+        failures++;
+        $display("PORT FAIL lead %0d: bvalid %0d, rvalid %0d after an edge at which axi_rst_n is low", lead, axi_bvalid, axi_rvalid);
+      end
     end
     axi_bready = 1'b0;
 
+    // the first response is taken at edge -lead if that edge is at most 0;
+    // the flush response is raised at edge 1 - lead and taken at the next
+    // edge if edge 1 - lead is before 0
+    expect_responses = (lead >= 0 ? 1 : 0) + (lead >= 2 ? 1 : 0);
     read_status(status);
-    if (responses < 2 && status[0]) begin
+    if (responses != expect_responses) begin
       failures++;
-      $display("FLUSH FAIL lead %0d: the flush write was abandoned by the register-file reset, but STATUS.flush busy reads 1", lead);
-    end else if (responses < 2) begin
-      $display("flush lead %0d: flush response not given, flush not served", lead);
-    end else if (!status[0]) begin
+      $display("FLUSH FAIL lead %0d: %0d write responses, expected %0d", lead, responses, expect_responses);
+    end
+    if (!status[0]) begin
       failures++;
-      $display("FLUSH FAIL lead %0d: the flush write was answered, but STATUS.flush busy reads 0 after the register-file reset", lead);
+      $display("FLUSH FAIL lead %0d: the flush write took effect before the reset acted, but STATUS.flush busy reads 0", lead);
     end else begin
-      $display("flush lead %0d: flush answered and served", lead);
+      $display("flush lead %0d: %0d responses, flush served", lead, responses);
     end
     while (status[0]) begin
       axi_edge(20);
@@ -228,6 +243,10 @@ module flush_reset_tb;
       if (!axi_arready && reset_edge < -3) reset_edge = edge_index;
       if (axi_bvalid && axi_bready) responses++;
       axi_edge();
+      if (!axi_rst_n && (axi_bvalid || axi_rvalid)) begin
+        failures++;
+        $display("PORT FAIL E+%0d: bvalid %0d, rvalid %0d after edge %0d, at which axi_rst_n is low", shift, axi_bvalid, axi_rvalid, edge_index);
+      end
       if (taken_edge == edge_index) begin
         axi_awvalid = 1'b0;
         axi_wvalid  = 1'b0;
@@ -260,11 +279,14 @@ module flush_reset_tb;
       $display("FLUSH FAIL %0s: the reset acts at edge %0d", name, reset_edge);
     end
 
-    // A flush write whose response is not raised before the reset acts is
-    // abandoned, and the flush with it. At shift 0 the port is held at E, and
-    // the write waits out the reset, which acts at edges 0 to 3.
+    // A flush write that has not taken effect when the reset acts is
+    // abandoned, and the flush with it: at shift 1 it would take effect at
+    // edge 1. At shift 0 the port is held at E, and the write waits out the
+    // reset, which acts at edges 0 to 3. The write's response is raised only
+    // if axi_rst_n is still high at edge 1, the edge at which the write takes
+    // effect: at shift 0, or at shift 4 or more.
     expect_served    = shift != 1;
-    expect_responses = (expect_served && take) ? 1 : 0;
+    expect_responses = (take && (shift == 0 || shift >= 4)) ? 1 : 0;
     if ((shift == 0) ? (taken_edge < 4) : (taken_edge != 0)) begin
       failures++;
       $display("FLUSH FAIL %0s: the flush write was taken at edge %0d", name, taken_edge);
@@ -283,6 +305,79 @@ module flush_reset_tb;
     end
   endtask
 
+  // AMBA AXI protocol specification, section A3.1.2: during reset a slave
+  // drives BVALID and RVALID low. A CLEAR_VALUE write and a read of MODE are
+  // both answered with BREADY and RREADY low, and a second write's address
+  // and data are taken while the first response waits; axi_rst_n is then
+  // driven low just after edge 0 and held low for 4 axi_clk cycles. From
+  // edge 1, the first that sees it low, to the last, bvalid and rvalid are
+  // low, and none is raised. With `second` low there is no second write, and
+  // the first write's address and data are taken at edge 0 itself, so that it
+  // takes effect at edge 1 with no response.
+  task automatic responses_in_reset(logic second);
+    string name;
+    int    raised;
+
+    name = second ? "two responses waiting" : "write taken at the last edge";
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (second) begin
+      axi_araddr  = 8'h40;
+      axi_arvalid = 1'b1;
+      while (!axi_arready) axi_edge();
+      axi_edge();
+      axi_arvalid = 1'b0;
+      axi_awaddr  = 8'h14;
+      axi_wdata   = 32'h0000_5a5a;
+      axi_awvalid = 1'b1;
+      axi_wvalid  = 1'b1;
+      while (!(axi_awready && axi_wready)) axi_edge();
+      axi_edge();
+      while (!axi_bvalid) axi_edge();
+      axi_wdata = 32'h0000_a5a5;
+      while (!(axi_awready && axi_wready)) axi_edge();
+      axi_edge();
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      if (!axi_bvalid || !axi_rvalid) begin
+        failures++;
+        $display("PORT FAIL %s: the responses are not waiting", name);
+      end
+    end else begin
+      axi_awaddr  = 8'h14;
+      axi_wdata   = 32'h0000_5a5a;
+      axi_awvalid = 1'b1;
+      axi_wvalid  = 1'b1;
+      if (!(axi_awready && axi_wready)) begin
+        failures++;
+        $display("PORT FAIL %s: the port is not ready", name);
+      end
+      axi_edge();
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+    end
+
+    // edge 0 has just passed
+    axi_rst_n = 1'b0;
+    raised    = 0;
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      axi_edge();
+      if (axi_bvalid || axi_rvalid) raised++;
+    end
+    axi_rst_n = 1'b1;
+    axi_edge(6);
+    if (raised > 0) begin
+      failures++;
+      $display("PORT FAIL %s: bvalid or rvalid high after %0d of the 4 edges at which axi_rst_n is low", name, raised);
+    end else begin
+      $display("port reset, %s: bvalid and rvalid low at every edge at which axi_rst_n is low", name);
+    end
+    if (axi_bvalid || axi_rvalid) begin
+      failures++;
+      $display("PORT FAIL %s: a response is raised after the reset", name);
+    end
+  endtask
+
   initial begin
     axi_edge(8);
     rst_n     = 1'b1;
@@ -294,14 +389,18 @@ module flush_reset_tb;
     aligned_flush(2, 1'b1);
     aligned_flush(2, 1'b0);
     aligned_flush(0, 1'b1);
-    if (failures == 0) $display("FLUSH PASS");
-    else $display("FLUSH FAIL: %0d failures", failures);
+    aligned_flush(3, 1'b1);
+    aligned_flush(4, 1'b1);
+    responses_in_reset(1'b1);
+    responses_in_reset(1'b0);
+    if (failures == 0) $display("REGISTER PORT PASS");
+    else $display("REGISTER PORT FAIL: %0d failures", failures);
     $finish;
   end
 
   initial begin
     #5ms;
-    $display("FLUSH FAIL: watchdog");
+    $display("REGISTER PORT FAIL: watchdog");
     $finish;
   end
 

@@ -1,6 +1,7 @@
 #!/bin/sh
 # ============================================================================
-# run.sh : build and run the flush and register-file reset bench
+# run.sh : build and run the register-port bench: flushes against a
+#          register-file reset, and the response valids while it is low
 # ============================================================================
 
 set -e
@@ -17,4 +18,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps
   tests/pipe/clock_gate.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
   $RTL tests/register_port/flush_reset_tb.sv > "$OUT/build.log" 2>&1 || { tail -30 "$OUT/build.log"; exit 1; }
 "$OUT/flush_reset_tb" | tee "$OUT/run.log"
-grep -q "^FLUSH PASS" "$OUT/run.log"
+grep -q "^REGISTER PORT PASS" "$OUT/run.log"
