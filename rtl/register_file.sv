@@ -53,25 +53,42 @@ module register_file (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        write_now;
+  logic        response_held;
+  logic        read_held;
+  logic        clear_pulse;
+
+  // port_rst is axi_rst_n, low active, taken by a plain register at every
+  // edge. From the first axi_clk edge that samples axi_rst_n low, and for as
+  // long as it stays low, that register holds axi_bvalid and axi_rvalid low,
+  // so that no response waits or is raised while the port is in reset (AMBA
+  // AXI protocol specification, section A3.1.2). A response held or raised
+  // in that time stays in response_held or read_held until the synchronized
+  // reset, two edges later, clears it, and a write held behind such a
+  // response waits with it and is abandoned. A write whose address and data
+  // were taken before that edge, with no response waiting, still takes
+  // effect there, without a response, and a flush that it writes is served;
+  // a counter clear, which the write response makes, is hidden with the
+  // response. axi_rst_n reaches no output of the port without a register.
+  logic        port_reset_q;
+
+  always_ff @(posedge clk) begin
+    port_reset_q <= port_rst;
+  end
+
+  assign axi_bvalid = response_held && !port_reset_q;
+  assign axi_rvalid = read_held && !port_reset_q;
+  assign stat_clear = clear_pulse && !port_reset_q;
 
   assign axi_awready = !rst && !address_held;
   assign axi_wready = !rst && !data_held;
   assign axi_bresp = 2'b00;
-  assign write_now = address_held && data_held && !axi_bvalid;
+  assign write_now = address_held && data_held && !response_held;
 
-  // port_rst is axi_rst_n, taken as a plain synchronous reset of the two
-  // response valids: from the first axi_clk edge that samples axi_rst_n low,
-  // and for as long as it stays low, axi_bvalid and axi_rvalid are low and no
-  // response is raised (AMBA AXI protocol specification, section A3.1.2). A
-  // write whose address and data were taken before then still takes effect,
-  // and a flush that it writes is served, but its response is not raised; a
-  // counter clear, which the response makes, is dropped with it. The
-  // registers take the synchronized reset, which acts two edges later.
   always_ff @(posedge clk) begin
     if (rst) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      axi_bvalid <= 1'b0;
+      response_held <= 1'b0;
     end else begin
       if (axi_awvalid && axi_awready) begin
         address_held <= 1'b1;
@@ -82,10 +99,10 @@ module register_file (
       if (write_now) begin
         address_held <= 1'b0;
         data_held <= 1'b0;
-        axi_bvalid <= 1'b1;
+        response_held <= 1'b1;
       end
-      if ((axi_bvalid && axi_bready) || port_rst) begin
-        axi_bvalid <= 1'b0;
+      if (axi_bvalid && axi_bready) begin
+        response_held <= 1'b0;
       end
     end
   end
@@ -157,14 +174,12 @@ module register_file (
   end
 
   // stat_clear rises with the write response of a CONTROL clear, whatever
-  // the flush state, and the core counts its rising edge. A clear that would
-  // take effect at an edge that samples axi_rst_n low has no response and
-  // clears nothing.
+  // the flush state, and the core counts its rising edge
   always_ff @(posedge clk) begin
     if (rst) begin
-      stat_clear <= 1'b0;
+      clear_pulse <= 1'b0;
     end else begin
-      stat_clear <= write_now && !port_rst && (write_index == CONTROL_INDEX) && write_strobe[0] && write_data[1];
+      clear_pulse <= write_now && (write_index == CONTROL_INDEX) && write_strobe[0] && write_data[1];
     end
   end
 
@@ -176,7 +191,7 @@ module register_file (
   logic [31:0] read_value;
 
   assign read_index = axi_araddr;
-  assign axi_arready = !rst && !axi_rvalid;
+  assign axi_arready = !rst && !read_held;
   assign axi_rresp = 2'b00;
 
   always_comb begin
@@ -195,12 +210,12 @@ module register_file (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || port_rst) begin
-      axi_rvalid <= 1'b0;
+    if (rst) begin
+      read_held <= 1'b0;
     end else if (axi_arvalid && axi_arready) begin
-      axi_rvalid <= 1'b1;
-    end else if (axi_rready) begin
-      axi_rvalid <= 1'b0;
+      read_held <= 1'b1;
+    end else if (axi_rvalid && axi_rready) begin
+      read_held <= 1'b0;
     end
   end
 

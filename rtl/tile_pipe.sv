@@ -290,33 +290,54 @@ module tile_pipe (
   // entry one to four slots ahead is a clear, this tile takes that entry in
   // place of the samples of forwarding and looks the clear value up here, as
   // for an entry read from the SRAM, so that a CLEAR_VALUE write completed
-  // between the two tiles is seen. The index select is made from registers
-  // before the SRAM data arrives, so the SRAM to clear-value path keeps one
-  // 2:1 mux ahead of the lookup.
+  // between the two tiles is seen.
+  //
+  // The older tiles hold the same stage registers one cycle earlier, while
+  // this tile's H0 is in IN: their H0 is then in PC, MRG, PD and EVL. The
+  // match, and the index that this tile looks up when it does not take the
+  // SRAM word, are found there and registered, so that at LK the SRAM to
+  // clear-value path keeps one 2:1 mux, selected by a register, ahead of the
+  // lookup, as for a clear's own index.
+  logic [4:1]   in_match;
+  logic         in_older_clear;
+  logic [3:0]   in_older_index;
   logic         lk_older_clear;
-  logic [3:0]   lk_older_index;
   logic         lk_index_held;
   logic [3:0]   lk_held_index;
 
+  assign in_match[1] = pc_valid_q & ~pc_half_q
+                     & (pc_tile_q.addr[7:0] == in_tile_q.addr[7:0]) & (pc_tile_q.way == in_tile_q.way);
+  assign in_match[2] = mrg_valid_q & ~mrg_half_q
+                     & (mrg_tile_q.addr[7:0] == in_tile_q.addr[7:0]) & (mrg_tile_q.way == in_tile_q.way);
+  assign in_match[3] = pd_valid_q & ~pd_half_q
+                     & (pd_tile_q.addr[7:0] == in_tile_q.addr[7:0]) & (pd_tile_q.way == in_tile_q.way);
+  assign in_match[4] = evl_valid_q & ~evl_half_q
+                     & (evl_tile_q.addr[7:0] == in_tile_q.addr[7:0]) & (evl_tile_q.way == in_tile_q.way);
+
   always_comb begin
-    lk_older_clear = 1'b0;
-    lk_older_index = evl_tile_q.clear_index;
-    if (lk_match[1]) begin
-      lk_older_clear = pc_tile_q.op;
-      lk_older_index = pc_tile_q.clear_index;
-    end else if (lk_match[2]) begin
-      lk_older_clear = mrg_tile_q.op;
-      lk_older_index = mrg_tile_q.clear_index;
-    end else if (lk_match[3]) begin
-      lk_older_clear = pd_tile_q.op;
-      lk_older_index = pd_tile_q.clear_index;
-    end else if (lk_match[4]) begin
-      lk_older_clear = evl_tile_q.op;
+    in_older_clear = 1'b0;
+    in_older_index = evl_tile_q.clear_index;
+    if (in_match[1]) begin
+      in_older_clear = pc_tile_q.op;
+      in_older_index = pc_tile_q.clear_index;
+    end else if (in_match[2]) begin
+      in_older_clear = mrg_tile_q.op;
+      in_older_index = mrg_tile_q.clear_index;
+    end else if (in_match[3]) begin
+      in_older_clear = pd_tile_q.op;
+      in_older_index = pd_tile_q.clear_index;
+    end else if (in_match[4]) begin
+      in_older_clear = evl_tile_q.op;
     end
   end
 
-  assign lk_index_held  = in_tile_q.op | lk_older_clear;
-  assign lk_held_index  = in_tile_q.op ? in_tile_q.clear_index : lk_older_index;
+  // Loaded with both halves; the values loaded with H0 are used at LK.
+  always_ff @(posedge lk_clk) begin
+    lk_older_clear <= in_older_clear;
+    lk_index_held  <= in_tile_q.op | in_older_clear;
+    lk_held_index  <= in_tile_q.op ? in_tile_q.clear_index : in_older_index;
+  end
+
   assign lk_entry_word  = entry_read_data;
   assign lk_entry       = lk_match[5] ? out_entry : lk_entry_word[221:0];
   assign lk_clear_index = lk_index_held ? lk_held_index : lk_entry[5:2];

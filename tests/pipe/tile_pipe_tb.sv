@@ -45,7 +45,7 @@ module tile_pipe_tb;
   logic [767:0]  out_depth;
   logic [95:0]   out_byte_mask;
 
-  tile_pipe dut (.*, .scan_en(1'b0));
+  tile_pipe dut (.*, .scan_en(1'b0), .lookup_valid(issue_valid));
 
   // ==========================================================================
   // Entry SRAM, read before write

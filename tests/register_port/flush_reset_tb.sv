@@ -131,12 +131,14 @@ module flush_reset_tb;
   // a flush taken while that response waits. The master takes the first
   // response `lead` axi_clk edges before axi_rst_n falls (0 at the first
   // edge at which it is low), and the flush write takes effect at the next
-  // edge at which no response waits: the first response is taken or, from
-  // the first edge at which axi_rst_n is low, dropped. Either way that is
-  // before the synchronized reset acts, so the flush is served in every
-  // case; its response is raised only at an edge at which axi_rst_n is high.
+  // edge, before the synchronized reset acts, so the flush is served; its
+  // response is raised only at an edge at which axi_rst_n is high. From the
+  // first edge at which axi_rst_n is low the first response is hidden and
+  // can no longer be taken, so at lead -1 it waits until the reset acts,
+  // and the flush write waits with it and is abandoned.
   task automatic attempt(int lead);
     logic [31:0] status;
+    logic        expect_served;
     int          responses;
     int          expect_responses;
 
@@ -173,16 +175,17 @@ module flush_reset_tb;
     // the flush response is raised at edge 1 - lead and taken at the next
     // edge if edge 1 - lead is before 0
     expect_responses = (lead >= 0 ? 1 : 0) + (lead >= 2 ? 1 : 0);
+    expect_served    = lead >= 0;
     read_status(status);
     if (responses != expect_responses) begin
       failures++;
       $display("FLUSH FAIL lead %0d: %0d write responses, expected %0d", lead, responses, expect_responses);
     end
-    if (!status[0]) begin
+    if (status[0] != expect_served) begin
       failures++;
-      $display("FLUSH FAIL lead %0d: the flush write took effect before the reset acted, but STATUS.flush busy reads 0", lead);
+      $display("FLUSH FAIL lead %0d: STATUS.flush busy reads %0d after the register-file reset, expected %0d", lead, status[0], expect_served);
     end else begin
-      $display("flush lead %0d: %0d responses, flush served", lead, responses);
+      $display("flush lead %0d: %0d responses, flush %0s", lead, responses, expect_served ? "served" : "abandoned");
     end
     while (status[0]) begin
       axi_edge(20);

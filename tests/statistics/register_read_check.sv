@@ -5,6 +5,7 @@
 module register_read_check (
   input logic          clk,
   input logic          rst,
+  input logic          port_rst,
   input logic          scan_en,
   input logic          axi_awvalid,
   input logic [7:2]    axi_awaddr,
