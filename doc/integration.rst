@@ -11,7 +11,7 @@ Menkar-ZC integration notes
 
 Menkar-ZC sits in each of the 16 depth slices, between the depth-test unit on
 its west edge and the L2 slice on its east edge. It is delivered as one flat
-hardened block, ``menkar_zc``, of 167.70 x 223.60 um with two clocks,
+hardened block, ``menkar_zc``, of 165.60 x 220.80 um with two clocks,
 two resets, a west input link, an east output, an east fill and evict link to
 the L2 slice, an AXI4-Lite register port and 32 scan chains. The behaviour at
 these ports is defined in the Menkar-ZC interface document, and the design
@@ -171,10 +171,10 @@ North    168    ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``axi_*``,
 The west and east edges are divided into 32 sample bands of 4.096 um below the
 84 um SRAM strip. Sample i of a half lies in band i, counted from the north,
 on both edges: ``in_depth[24i+23:24i]`` and ``in_cover[i]`` on the west edge,
-and ``out_depth[24i+23:24i]``, ``out_byte_mask[3i+2:3i]`` and bits i and
-32 + i of ``out_select`` on the east edge. The buses of the depth-test unit
-and of the L2 crossbar can therefore run straight into the block. The other
-west and east pins lie beside the SRAM strip. The exact positions are those
+and ``out_depth[24i+23:24i]`` and ``out_byte_mask[3i+2:3i]`` on the east
+edge. The buses of the depth-test unit and of the L2 crossbar can therefore
+run straight into the block. The other west and east pins, the 64 pins of
+``out_select`` among them, lie beside the SRAM strip. The exact positions are those
 of the pin placement script in the hand-off.
 
 The block routes signals on M1 to M7. West and east pins are on M4, and north

@@ -153,13 +153,15 @@ Offset   Name                Type  Reset      Fields
 0x00+4n  CLEAR_VALUE[n]      RW    0x000000   bits 23:0 clear value n (n 0-15);
                                               bits 31:24 read as zero
 0x40     MODE                RW    0x3        bit 0 compression enable,
-                                              bit 1 two-plane enable
+                                              bit 1 two-plane enable;
+                                              bits 31:2 read as zero
 0x44     CONTROL             WO    0          bit 0 flush: writing 1 starts a
                                               flush; bit 1 clear: writing 1
                                               zeroes STAT_TILES and
                                               STAT_SPILLS; reads as zero
 0x48     STATUS              RO    0          bit 0 flush busy, bit 1 miss
-                                              pending
+                                              pending; bits 31:2 read as
+                                              zero
 0x4C     STAT_TILES          RO    0          bits 31:0 tiles whose H0 beat
                                               left on the east output
 0x50     STAT_SPILLS         RO    0          bits 31:0 of those, the tiles
@@ -179,7 +181,9 @@ address is taken. A write of CONTROL with bit 1 set and ``axi_wstrb[0]`` high
 zeroes both counters at the first ``clk`` edge after the ``axi_clk`` edge
 that raises its write response, and a beat taken at that ``clk`` edge is the
 first count after the clear. A write with bits 0 and 1 set starts a flush and
-clears the counters. The core reset zeroes both counters, and the
+clears the counters. A clear that takes effect at an ``axi_clk`` edge that
+samples ``axi_rst_n`` low raises no response and clears nothing (section
+8.2). The core reset zeroes both counters, and the
 register-file reset leaves them.
 
 STATUS.flush busy reads 1 from the first read accepted after the write response
@@ -187,7 +191,8 @@ of a flush until the flush has evicted every dirty entry and invalidated every
 tag. A flush that a core reset drops or abandons (section 9) reads 0 once the
 reset has acted. A flush written while one is in progress is merged into it. A
 flush written while a miss is served starts after the fill has been installed.
-STATUS.miss pending is 1 while a miss is being served.
+STATUS.miss pending is 1 from the end of the tag compare that finds a miss
+until its fill has been installed, and 0 during a flush.
 
 4 Entry format
 ==============
@@ -310,10 +315,12 @@ during the tag invalidation after a core reset, and while the tile ahead is
 still waiting for its H1. A miss is known only after the H0 edge that follows
 the missing tile's H1, so the H0 accepted at that edge is held with the
 missing tile. After a miss or a flush, ``in_ready`` is high again at the H0 edge
-that follows the one at which the last held tile enters the pipe. A repeated
-lookup that misses again therefore extends the stall instead of starting a new
-one, and a new tile loses one slot after each such stall. A tile that waited
-only for its own H1 loses no slot.
+that follows the one at which the last held tile enters the pipe, also when
+that tile waited for its own H1. A repeated lookup that misses again therefore
+extends the stall instead of starting a new one, and a new tile loses one slot
+after each such stall. A tile that waited only for its own H1 loses no slot.
+``in_ready`` is high at every H1 edge at which the block expects an H1,
+outside a core reset.
 
 6.3 Latency and throughput
 --------------------------
@@ -387,27 +394,43 @@ after ``rst_n`` falls until the end of the tag invalidation, the first tile and
 the first request after the reset. ``l2_req_credit`` and ``l2_fill_valid`` are
 ignored from that edge until the tag invalidation ends. A flush in progress is
 abandoned and STATUS flush busy reads 0 once the core reset has acted.
-STAT_TILES and STAT_SPILLS are zero from that same edge. The register file
-keeps its contents.
+STAT_TILES and STAT_SPILLS are zero from that same edge. A read whose address
+is taken at the edge at which the core reset acts returns the values before
+it. The register file keeps its contents.
 
 8.2 Register-file reset
 -----------------------
 
 ``axi_rst_n`` is synchronized in the ``axi_clk`` domain and applied as a
-synchronous reset. Its minimum length is 4 cycles of ``axi_clk``. It returns
-every register but STAT_TILES and STAT_SPILLS to its reset value, leaves the
-two counters counting, abandons a transfer in progress without a
-response, and holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low
-until it has ended. The register port accepts a transfer at most 3 cycles of
-``axi_clk`` after ``axi_rst_n`` rises. The core keeps running. A flush whose
-write response was raised before the reset acts, and which is not yet
-complete, is completed.
+synchronous reset, which acts from the third ``axi_clk`` edge that samples
+``axi_rst_n`` low. Its minimum length is 4 cycles of ``axi_clk``.
+
+From the first ``axi_clk`` edge that samples ``axi_rst_n`` low, and for as
+long as it stays low, ``axi_bvalid`` and ``axi_rvalid`` are low and no
+response is raised, as the AMBA AXI protocol specification, section A3.1.2,
+requires of a slave. A response still waiting at that edge can no longer be
+taken and is dropped, and a write held behind it is abandoned. A write whose
+address and data were taken before that edge, with no response waiting,
+takes effect at the next edge without a response: its register holds the
+written value until the reset acts, and a flush that it writes is requested,
+but a counter clear, which its response would make, is not.
+
+When the reset acts, it returns every register but STAT_TILES and
+STAT_SPILLS to its reset value, leaves the two counters counting, abandons a
+transfer still held without a response, and holds ``axi_awready``,
+``axi_wready`` and ``axi_arready`` low until it has ended. The register port
+accepts a transfer at most 3 cycles of ``axi_clk`` after ``axi_rst_n`` rises.
+The core keeps running. A flush whose write took effect before the reset
+acts, and which is not yet complete, is completed, whether or not its
+response was raised.
 
 8.3 Both resets
 ---------------
 
 The two resets are independent and may overlap in any way. Each acts as above
-on its own domain.
+on its own domain. Until its first reset acts, the register file holds
+undefined values and can request a flush. If the core reset ends first, that
+flush runs after the tag invalidation and evicts nothing.
 
 8.4 Resets in scan mode
 -----------------------
@@ -433,7 +456,9 @@ Flush against traffic                              pipe empties first; held tile
 Flush between the halves of a tile                 the tile is held, refetched after the flush
 Register write against a tile in flight            the tile uses the old or the new value of
                                                    each register, the same for both halves;
-                                                   the order is free
+                                                   the order is free, but a tile never uses
+                                                   an older value than a tile accepted
+                                                   before it
 Register write completed before a tile's H0        the tile uses the new value
 is accepted
 Read and write of one register (CLEAR_VALUE[n]     the read returns the value before the write,
@@ -441,7 +466,8 @@ or MODE), the read's address taken at the same     which takes effect at the nex
 ``axi_clk`` edge as the write's address and data   its response
 Read and write of one register, the read's         the value before the write
 address taken after the write's address and data
-but before ``axi_bvalid`` is high
+but before ``axi_bvalid`` is high (the edge that
+raises ``axi_bvalid`` included)
 Read of a register whose write response is         the written value, since the write took
 pending (``axi_bvalid`` high, not yet taken)       effect at the edge that raised ``axi_bvalid``
 Core reset in mid-traffic                          tiles in flight lost, entries dropped
@@ -457,11 +483,18 @@ core reset                                         edge at which ``rst_n`` is lo
                                                    later, with ``in_ready`` low until it ends
 Register-file reset in mid-traffic                 tiles use old or reset values, as for a
                                                    register write
-CONTROL flush whose response is raised before a    served, whether or not the master takes
-register-file reset acts                           its response
+CONTROL flush whose write takes effect before a    served, whether or not its response is
+register-file reset acts                           raised (it is not at an edge that samples
+                                                   ``axi_rst_n`` low) and whether or not the
+                                                   master takes it
 CONTROL flush whose address and data are taken     dropped without a response, since the
-but whose response is not raised before a          reset abandons the write
+but whose write has not taken effect when a        reset abandons the write
 register-file reset acts
+Write or read response waiting, or due, at an      dropped: ``axi_bvalid`` and ``axi_rvalid``
+``axi_clk`` edge that samples ``axi_rst_n`` low    are low from that edge for as long as
+                                                   ``axi_rst_n`` is low, and no response is
+                                                   raised in that time; a write held behind
+                                                   a waiting response is abandoned
 Register access during a core reset or in the      served as at any other time, since the
 first ``axi_clk`` cycle after it                   register file keeps running
 Fill with a wrong address                          dropped
@@ -472,12 +505,19 @@ edge at which an H0 beat is taken                  read includes
 CONTROL clear written while ``rst_n`` is low, or   the counters read zero after the reset, and
 whose response is raised near a core reset         the write completes with OKAY
 Read of a counter during a core reset              zero from the third ``clk`` edge after
-                                                   ``rst_n`` falls, the count before it
+                                                   ``rst_n`` falls, the count before it; a
+                                                   read whose address is taken at the edge
+                                                   at which the core reset acts returns the
+                                                   values before it
 Read of a counter near a register-file reset       the count, which the reset leaves; a read
-                                                   that the reset abandons has no response
-CONTROL clear whose response is raised before a    served
-register-file reset
-CONTROL clear whose address and data are taken     dropped without a response, since the
-but whose response is not raised before a          reset abandons the write
-register-file reset acts
+                                                   whose response is dropped (section 8.2)
+                                                   or that the reset abandons has no
+                                                   response
+CONTROL clear whose response is raised before the  served
+first ``axi_clk`` edge that samples ``axi_rst_n``
+low
+CONTROL clear whose address and data are taken     dropped without a response, since no
+but whose response is not raised before the first  response is raised while ``axi_rst_n`` is
+``axi_clk`` edge that samples ``axi_rst_n`` low    low and the reset abandons a write still
+                                                   held (section 8.2)
 =================================================  ============================================

@@ -100,10 +100,11 @@ axi_clk cycle after the edge that takes a new flush, and the core copies it
 into an acknowledge bit in the clk domain and turns a rising edge of the
 request bit (request high, acknowledge low) into a pending flush at the next
 clk edge. A register-file reset only lowers the request bit, so that it
-neither starts a flush nor loses one whose write response is raised at the
-edge where the synchronized reset rises, one edge before it acts. A flush
-write whose response is not raised before the reset acts is abandoned, and
-no flush is requested. The levels that the core returns (flush busy, miss
+neither starts a flush nor loses one whose write takes effect at the edge
+where the synchronized reset rises, one edge before it acts. A flush write
+that takes effect at an edge that samples ``axi_rst_n`` low is requested
+without a response (section 3.2). A flush write that has not taken effect
+when the reset acts is abandoned, and no flush is requested. The levels that the core returns (flush busy, miss
 pending) are read by the register file at axi_clk edges.
 
 3.2 Resets
@@ -122,8 +123,12 @@ rst_n       clk       4 clk cycles    empties the pipe and the skid buffer,
                                       drops the cache entries without evicts,
                                       ends a flush, restores the 2 credits and
                                       the slot phase, starts the tag sweep
-axi_rst_n   axi_clk   4 axi_clk       returns the registers to their reset
-                      cycles          values, abandons a transfer in progress
+axi_rst_n   axi_clk   4 axi_clk       from the first edge that samples it
+                      cycles          low: ``axi_bvalid`` and ``axi_rvalid``
+                                      low and no response raised; when the
+                                      synchronized reset acts: returns the
+                                      registers to their reset values,
+                                      abandons a transfer in progress
 ==========  ========  ==============  ========================================
 
 The minimum length is derived from the synchronizer. A reset that is low for
@@ -132,7 +137,20 @@ applied at 4 consecutive edges. One edge is enough to clear the valid bits,
 the credit count, the slot phase and the sweep counter, because all of them
 have a synchronous reset. The remaining edges are margin for the L2 end of
 the link, which is reset by the same ``rst_n``. The register-file reset
-clears the AXI4-Lite handshake and the registers in one edge. The behaviour
+clears the AXI4-Lite handshake and the registers in one edge. ``axi_rst_n``
+is also taken, ahead of the synchronizer, by a plain register at every
+``axi_clk`` edge, which holds ``axi_bvalid``, ``axi_rvalid`` and the counter
+clear low from the first edge that samples it low for as long as it is low,
+as the AMBA AXI protocol specification, section A3.1.2, requires of a
+slave. A response that waits or is raised in that time stays hidden until
+the synchronized reset clears it, and a write held behind it is abandoned. A
+write whose address and data were taken before that edge, with no response
+waiting, still takes effect at the next edge, without a response, and the
+CONTROL counter clear, which the response makes, is hidden with it.
+``axi_rst_n`` reaches no output of the block without a register, so that
+synthesis cannot merge the raw port with the scan-mode reset multiplexer
+into the cone of the ready outputs, which would make a logically false path
+from the input to the outputs. The behaviour
 of the ports during and after each reset, including the cycle at which each
 port is ready again, is given in the Menkar-ZC interface, section 8.
 
@@ -146,8 +164,8 @@ block ignores ``l2_req_credit`` and ``l2_fill_valid``, because pulses sent
 before the reset can still be on the link.
 
 The core and the register file keep running through the reset of the other
-domain. A flush whose write response was raised before a register-file reset
-acts is completed, because the flush state is held in the clk domain. A core
+domain. A flush whose write took effect before a register-file reset acts is
+completed, with or without its response, because the flush state is held in the clk domain. A core
 reset ends a flush in progress, since the entries are dropped in any case,
 and STATUS.flush busy then reads 0.
 
@@ -186,10 +204,12 @@ Cycle  Stage  Work
 =====  =====  ================================================================
 -2     ING    H0 captured behind the port, tag read launched
 -1     ING    tag compare, H1 captured, issue decided, new tag word formed
-0      IN     input register of the pipe, entry read of the hit way launched
+0      IN     input register of the pipe, entry read of the hit way
+              launched, older clears of the entry matched
 1      LK     entry register (or the new entry of an older same-address
-              tile), clear value looked up, address match against older
-              tiles, tag word written
+              tile, or the entry of an older clear of the address), clear
+              value looked up, address match against older tiles, tag word
+              written
 2      PC     decode precompute of the row terms (4 anchor + y dy + 2) and
               the column terms (x dx) of both stored planes
 3      DEC    32 decode lanes, each adding row term and column term and
@@ -295,9 +315,21 @@ k      (2k)    (11)     MRG                                           FIT
                                     write
 =====  ======  =======  ==========  ================================  ========
 
-For one to four slots, the older tile's merged samples replace the younger
-tile's decoded samples, and the younger tile's covered samples are merged on
-top of them. The older tile's new state is held from its FIT stage (cycle 10)
+For one to four slots, when the youngest older tile of the address is a
+write, its merged samples replace the younger tile's decoded samples, and the
+younger tile's covered samples are merged on top of them. When it is a clear,
+the younger tile takes nothing by forwarding. A clear's result is its entry,
+state 0 and a clear index, not the clear value that it looked up at its own
+LK, so the younger tile takes that entry at LK in place of the SRAM word, as
+at five slots, and looks the clear value up itself (section 6.6). The older
+tiles are matched one cycle earlier, while the younger tile's H0 is in IN
+and theirs are in PC, MRG, PD and EVL, whose tile registers hold them for
+both cycles. The match and the index to look up are registered into LK, so
+the path from the SRAM through the clear-value lookup keeps one 2:1 mux,
+selected by a register, ahead of the 16:1 lookup. Matched at LK from the
+stages that the older tiles occupy then, the select comes from across the
+die and misses setup at ``pc_clear_q`` by 20.9 ps at the clock-tree stage
+(run release_2_1_first). The older tile's new state is held from its FIT stage (cycle 10)
 to the younger tile's FIT stage (cycle 2k + 10), where a spilled older state
 keeps a partially covered younger tile uncompressed. The one-half register
 behind OUT holds each half for one more cycle and serves only as the source
@@ -396,7 +428,10 @@ spill rules at the ports are in the Menkar-ZC interface, section 5.4.
 -----------------------------
 
 A tile samples the MODE bits once, when it is issued, and its clear value
-once, at LK, and carries both to OUT. A register write or a register-file
+once, at LK, and carries both to OUT. This holds for a tile that decodes the
+entry of an older clear of its address one to five slots ahead, which looks
+the value up at its own LK (section 6.1), so no tile uses a clear value older
+than one that a tile accepted before it used. A register write or a register-file
 reset therefore cannot split a tile between two values. A register write
 takes effect no later than the edge at which its write response is raised,
 and a tile whose H0 is accepted after the response uses the new value.
@@ -478,8 +513,11 @@ registers of 768 bits (4 in the skid buffer, 12 from IN to OUT and the one
 behind OUT), which is 13,056 flops. Coverage, addresses, planes, entries,
 match results, the register file and the L2 link add the rest, and the first
 synthesis has 16,557 flops. With the statistics counters and the gates of
-release 2.0, synthesis gives 76,975 cells, 16,644 of them flops (run
-respin_first), and the placed design adds 1,034 spare cells of 143.2 um2.
+release 2.0, synthesis gave 76,975 cells, 16,644 of them flops (run
+respin_first). With the registered older-clear select of the tile pipe and
+the register that takes ``axi_rst_n`` (release 2.1), it gives 77,224 cells,
+16,651 of them flops (run release_2_1), and the placed design adds 1,034
+spare cells of 143.2 um2.
 
 The first outline as built was derived from the first synthesis (run
 floorplan_outline), with every cell that is added after synthesis
@@ -726,7 +764,8 @@ setup in the estimate, and their budget is the period less the uncertainty.
 Path                                            Estimate      Budget
 ==============================================  ============  ===============
 LK: entry read, five-slot forwarding mux,       about 630 ps  882 ps
-clear-value lookup
+index select (entry or an older clear), clear-
+value lookup
 ING: tag read, bypass, compare, issue           about 630 ps  882 ps
 decision, new tag word
 FIT: gather of the 64 match results, fit or     about 480 ps  about 760 ps
@@ -1201,15 +1240,15 @@ netlist, with 128 bits compared on each.
 
 From release 2.0 the statistics counters are part of the RTL, and the
 chains are stitched again by location, as listed in the following table
-(run respin). The 188 spare flops are on no chain. A load or unload takes
+(run release_2_1). The 188 spare flops are on no chain. A load or unload takes
 523 x 5 ns = 2.6 us. The layout of ECO 1 (release 1.1) had grown chains 0
 and 1 to 559 and 545 flops.
 
 ======================  ==================================================
-Chains                  Flops per chain (run respin)
+Chains                  Flops per chain (run release_2_1)
 ======================  ==================================================
-31 clk chains           522 or 523, 16,185 in all
-1 axi_clk chain         459
+31 clk chains           522 or 523, 16,191 in all
+1 axi_clk chain         460
 ======================  ==================================================
 
 14 Verification

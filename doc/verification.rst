@@ -181,8 +181,17 @@ register-file reset begins,      bench)           writes outstanding            
 two writes outstanding
 Flush taken one ``axi_clk``      register port    3 dirty entries, reset        serve_abandoned_flush
 edge before the register-file    (directed        acting 1 edge later, then 2   (make
-reset acts (dropped without a    bench)           (response taken or not) and   register-port-bad)
-response)                                         0 edges later
+reset acts (dropped without a    bench)           (response taken or not), 0,   register-port-bad)
+response)                                         3 and 4 edges later
+Response valids while            register port    two responses waiting and a   responses_in_reset
+``axi_rst_n`` is low (low from   (directed        write held; a write taken at  (make
+the first edge that samples it   bench)           the last edge before the      register-port-bad)
+low, none raised)                                 fall; every edge of the
+                                                  flush cases
+Write 1 to 6 slots behind a      clear forward    CLEAR_VALUE changed by a      forward_clear_samples
+clear of its tile, the clear     (directed        write or a register-file      (make
+value changed between them       bench)           reset at every edge, 180      clear-forward-bad)
+                                                  cases
 ===============================  ===============  ============================  ====================
 
 The shifts of the sweeps place the edge that raises the flush's write
@@ -280,18 +289,36 @@ A directed bench of the register port (``tests/register_port``, ``make
 register-port``) puts two writes outstanding: a flush written while the
 response of a CLEAR_VALUE write waits, with the master taking that response
 at the edges around the first ``axi_clk`` edge at which ``axi_rst_n`` is
-low. It failed on the RTL of every layout before commit 4f5328f: the flush
-whose response was raised at the edge where the synchronized register-file
-reset rises was lost, because the core ignored a change of the request
-toggle while that reset was high. Since commit 4f5328f the request crosses
-as a pulse that the reset only lowers, and the bench passes (run
-register_port_pulse). ``make register-port-bad`` puts the toggle back in a
-copy of the RTL, and the bench fails on it (run register_port_bad). Both
-run outside CI. The bench also writes a flush over three dirty entries whose
-address and data are taken one ``axi_clk`` edge before a register-file reset
-acts, and checks that the reset drops it without a response and leaves the
-entries for the next flush. Its second patch, in which the reset no longer
-lowers the request bit, serves that flush and fails the bench.
+low. In each case the flush takes effect before the synchronized reset acts
+and must be served, with a response only when it is raised before that edge.
+The bench also writes a flush over three dirty entries at five alignments
+with the register-file reset (acting 0 to 4 ``axi_clk`` edges after the
+write is taken, the response taken or not), and checks which flushes are
+served, which are dropped and leave the entries for the next flush, and how
+many responses are given. After every edge at which ``axi_rst_n`` is low it
+checks that ``axi_bvalid`` and ``axi_rvalid`` are low, and two more cases put
+responses in the way of the fall: a write response and a read response
+waiting with a second write held, and a write whose address and data are
+taken at the last edge before the fall (AMBA AXI protocol specification,
+section A3.1.2). ``make register-port-bad`` applies three patches to copies
+of the RTL, and the bench fails on each: the flush request as a toggle that
+the reset clears, a reset that no longer lowers the request bit, and
+response valids that fall only with the synchronized reset.
+
+A directed bench of a write behind a clear of its tile
+(``tests/clear_forward``, ``make clear-forward``) sends, back to back with
+every tile a hit, a clear of one address, clears of other addresses with the
+same clear index in the slots between, and a write of the first address d
+slots behind (d from 1 to 6) that covers samples 1 to 23 of H0. The clear
+value of that index changes at one edge, by a write whose response is raised
+there or by a register-file reset that acts there, from 4 edges before the
+clear's H0 to 3 edges after the write's H0, at both phases of ``axi_clk``
+against the slots: 180 cases. Every tile accepted after the change must use
+the new value (the write in each of its uncovered samples), and no tile may
+use an older value than the tile before it (Menkar-ZC interface, sections 1
+and 9). ``make clear-forward-bad`` applies the tile pipe in which a younger
+write takes the merged samples of an older clear, and the bench fails on it.
+CI runs both benches and both patch sets.
 
 6 Not checked
 =============

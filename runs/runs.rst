@@ -281,6 +281,35 @@ signoff_slew_fix                  16b48f1  sign-off         +32.1   0        +5.
                                                                                                                24.01 mW outside the macros,
                                                                                                                54.84% utilization; own
                                                                                                                checks 7 of 7
+bench_mend                        7a3b2e7  RTL testbench    \-      \-       \-      \-        \-      \-      locked bench 16 of 16 items
+                                                                                                               (12 runs), interval 2.000,
+                                                                                                               latency 13; lock and design
+                                                                                                               pass
+clear_forward                     7a3b2e7  RTL testbench    \-      \-       \-      \-        \-      \-      make clear-forward: 180
+                                                                                                               cases, 440 tiles bound to
+                                                                                                               the new clear value, 0
+                                                                                                               failures
+clear_forward, tile pipe of       7a3b2e7  RTL testbench    \-      \-       \-      \-        \-      \-      24 failures, at d = 2 to 4,
+9674fe2                                                                                                        writes and resets alike
+register_port_mend                7a3b2e7  RTL testbench    \-      \-       \-      \-        \-      \-      make register-port: REGISTER
+                                                                                                               PORT PASS (4 leads, 6
+                                                                                                               alignments, 2 reset cases);
+                                                                                                               on the register file of
+                                                                                                               9674fe2 13 failures
+clear_forward_bad                 7a3b2e7  RTL testbench    \-      \-       \-      \-        \-      \-      1 of 1 patched copy caught
+register_port_bad_mend            7a3b2e7  RTL testbench    \-      \-       \-      \-        \-      \-      3 of 3 patched copies caught
+release_2_1_first                 fa8912d  global route,    \-      \-       \-      \-        \-      \-      clean clone; at the clock-
+                                           stopped                                                             tree stage -20.9 ps at
+                                                                                                               pc_clear_q (older-clear
+                                                                                                               select from LK) and -320.1
+                                                                                                               ps from axi_rst_n to
+                                                                                                               axi_wready (raw port merged
+                                                                                                               with the scan reset mux);
+                                                                                                               stopped
+bench_bad_2_1                     7a3b2e7  RTL testbench    \-      \-       \-      \-        \-      \-      27 of 27 patched copies
+                                                                                                               caught, with two patches
+                                                                                                               rebased on the new register
+                                                                                                               file; gate check passes
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM
