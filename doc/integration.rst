@@ -43,8 +43,9 @@ the following table.
 =========  ===================================================================
 Clock      Insertion delay at SS
 =========  ===================================================================
-clk        256.1 to 392.4 ps, the SRAM clock pins latest (run flush_pulse)
-axi_clk    283.5 to 326.4 ps (run flush_pulse)
+clk        270.0 to 399.6 ps at the register and SRAM clock pins
+           (release 2.1, run release_2_1)
+axi_clk    286.1 to 385.2 ps (release 2.1, run release_2_1)
 =========  ===================================================================
 
 3 Resets
@@ -185,10 +186,12 @@ continues. The top level routes no signal over the block on M1 to M7.
 =======
 
 The block has one supply, VDD and VSS. Its power on the sustained workload is
-57.4 mW at the typical corner (run signoff_flush_pulse), 8.2 mW of it in the
-clock network and 29.5 mW in the macros as sign-off reports them. The SRAM
-power rests on the stated 3 mW for each 256x128 and 2 mW for the 256x64, so
-the figure is an estimate. The static IR drop inside the
+41.8 mW at the typical corner (release 2.1, run signoff_release_2_1), 6.1 mW
+of it in the clock network and 18.0 mW in the macros as sign-off reports
+them, and 23.8 mW outside the macros. The SRAM power rests on the fakeram
+views, whose clock-pin energy is charged at every edge that reaches the
+macro, so the figure is an estimate; 11.5 mW of the macros' share is saved
+by the SRAM clock gates on that energy alone (Menkar-ZC power plan). The static IR drop inside the
 block must stay within 3% of the supply per rail, measured from its M9
 straps. This is the block's share of the IR budget of the chip, and the drop
 of the top grid down to those straps adds to it. The block's figure assumes

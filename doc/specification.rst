@@ -515,7 +515,7 @@ match results, the register file and the L2 link add the rest, and the first
 synthesis has 16,557 flops. With the statistics counters and the gates of
 release 2.0, synthesis gave 76,975 cells, 16,644 of them flops (run
 respin_first). With the registered older-clear select of the tile pipe and
-the register that takes ``axi_rst_n`` (release 2.1), it gives 77,224 cells,
+the register that takes ``axi_rst_n`` (release 2.1), it gives 77,219 cells,
 16,651 of them flops (run release_2_1), and the placed design adds 1,034
 spare cells of 143.2 um2.
 

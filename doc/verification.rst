@@ -231,15 +231,17 @@ redrawn, because one changes only a read that no output uses and the other
 inverts one address bit of the tag RAM at every access. One control mutant is
 proved to change no output and is replaced.
 
-====================  ========  ====================  ====================
-Draw                  Bar       signoff_flush_pulse   bench_resets
-                                (commit 4f5328f)      (commit f0615d0)
-====================  ========  ====================  ====================
-All modules           26 of 30  30 of 30              30 of 30
-Control logic         14 of 20  18 of 20              18 of 20
-====================  ========  ====================  ====================
+====================  ========  ====================  ====================  ====================
+Draw                  Bar       signoff_flush_pulse   bench_resets          signoff_release_2_1
+                                (commit 4f5328f)      (commit f0615d0)      (commit 7a3b2e7)
+====================  ========  ====================  ====================  ====================
+All modules           26 of 30  30 of 30              30 of 30              30 of 30
+Control logic         14 of 20  18 of 20              18 of 20              19 of 20
+====================  ========  ====================  ====================  ====================
 
-The two survivors are listed in the following table.
+The two survivors of the first two draws are listed in the following table;
+the draw of run signoff_release_2_1 leaves the first of them, at
+``rtl/tile_pipe.sv:95`` in that commit.
 
 ==========================  ===================================================
 Mutant                      Reason

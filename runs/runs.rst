@@ -310,6 +310,13 @@ bench_bad_2_1                     7a3b2e7  RTL testbench    \-      \-       \- 
                                                                                                                caught, with two patches
                                                                                                                rebased on the new register
                                                                                                                file; gate check passes
+release_2_1                       7a3b2e7  ECO rounds and   +5.5    \-       +4.9    4         0       12,989  clean clone; 0 clock cells
+                                           GDS                                                                 stepped; 4,818 hold cells;
+                                                                                                               own checks 7 of 7, clock-
+                                                                                                               path slew 54.3 ps at SS
+signoff_release_2_1               7a3b2e7  whole sign-off   +5.5    0        +4.9    \-        0       12,989  SIGNOFF PASS (27); 41.80 mW,
+                                                                                                               23.79 mW outside the macros,
+                                                                                                               54.87% utilization
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM

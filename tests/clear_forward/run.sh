@@ -3,18 +3,4 @@
 # run.sh : build and run the bench of a write behind a clear of its tile
 # ============================================================================
 
-set -e
-ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=${OUT:-$ROOT/build/clear_forward}
-
-# The behavioural clock gate stands in for the kit's ICG cell
-RTL=$(cd "$ROOT" && python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/clock_gate.sv"))')
-
-mkdir -p "$OUT"
-cd "$ROOT"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-  --top-module clear_forward_tb --Mdir "$OUT" -o clear_forward_tb \
-  tests/pipe/clock_gate.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
-  $RTL tests/clear_forward/clear_forward_tb.sv > "$OUT/build.log" 2>&1 || { tail -30 "$OUT/build.log"; exit 1; }
-"$OUT/clear_forward_tb" | tee "$OUT/run.log"
-grep -q "^FORWARD PASS" "$OUT/run.log"
+exec sh "$(dirname "$0")/../bench.sh" clear_forward clear_forward_tb "FORWARD PASS"

@@ -7,31 +7,36 @@ SRAM macros, and sends each tile's new encoding, or on a spill the tile itself,
 to the L2 slice on its east edge. The block is hardened flat in ASAP7 as
 `menkar_zc` for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
-![Routed layout of release 2.0, spare cells marked](runs/release_2_0_small.png)
+![Routed layout of release 2.1, spare cells marked](runs/release_2_1_small.png)
 
-The routed layout of release 2.0 (run release_2_0, commit 25f3464, built in
+The routed layout of release 2.1 (run release_2_1, commit 7a3b2e7, built in
 a clean clone, in the table *Menkar-ZC runs*), with the 47 spare-cell
 clusters marked. The SRAM strip lies along the north edge, and the 32
 sample bands lie below it with their stage columns from west to east. The
 tree of `clk` runs as a trunk down the spine at x = 85.1 um, with a branch
-into each band. runs/respin_first_small.png is the first 2.0 layout,
-runs/eco1_cells.png the layout of release 1.1 with the cells of ECO 1
-marked, and runs/route.png that of release 1.0 (run flush_pulse) at 1200 x
-1600 px.
+into each band. runs/release_2_0_small.png is the layout of release 2.0,
+runs/respin_first_small.png the first 2.0 layout, runs/eco1_cells.png the
+layout of release 1.1 with the cells of ECO 1 marked, and runs/route.png
+that of release 1.0 (run flush_pulse) at 1200 x 1600 px.
 
-Releases 1.0 (commit c77378c), 1.1 (commit b47c899) and 2.0 (commit
-85778a3) are **signed off** by the whole `signoff run` (sections Release
-1.0, Release 1.1 and Release 2.0). Release 2.0 is the respin of the block
-from its RTL after ECO 1, with the power plan's clock gates and spare
-cells. Its `make signoff` in a clean clone passed the whole sign-off and
-six of the seven own checks: the clock-path slew check found three clock
-pins over 60 ps at SS (up to 67.9 ps). The fix (commits 162f83f and
-16b48f1, record *Run: clock-path slew fix after release 2.0*), built from
-the clock tree on release 2.0's placement in the project's build folder
-(run slew_fix), passed the whole sign-off (**SIGNOFF PASS**, 28 checks, run
-signoff_slew_fix) and every own check, the clock-path slew check at 54.9 ps;
-release 2.0 is to be rebuilt from a clean clone at that flow, which has
-not been run yet (section Release 2.0).
+Releases 1.0 (commit c77378c) and 1.1 (commit b47c899) are **signed off**
+by the whole `signoff run` (sections Release 1.0 and Release 1.1). Release
+2.1 (commit 619467b, whose stage inputs are those of 7a3b2e7) is **signed
+off**: a clone of 7a3b2e7 with an empty build folder ran `make signoff`
+whole (run release_2_1), which gave **SIGNOFF PASS** (27 checks, run
+signoff_release_2_1) and passed all seven own checks, and at 619467b the
+release bars passed on the same database (run release_2_1_bars, section
+Release 2.1). It mends two faults of the RTL seen at the ports: a write
+one to four slots behind a clear of its tile decoded the clear with the
+old clear value, and `axi_bvalid` and `axi_rvalid` stayed high for two
+`axi_clk` edges after `axi_rst_n` fell. **Release 2.0 (commit 85778a3) is
+not signed off.** Its `make signoff` in a clean clone gave SIGNOFF PASS but
+failed the clock-path slew own check (3 clock pins over 60 ps at SS, up to
+67.9 ps), and the fix of that miss (commits 162f83f and 16b48f1) was
+signed off only on a build taken up from the clock tree on release 2.0's
+placement (run signoff_slew_fix), not in a clean clone. Release 2.1
+carries that fix, on the RTL of release 2.0 with the two mends, and stands
+in place of release 2.0.
 
 The targets and the measured figures are listed below, each with the run
 that gave it (table *Menkar-ZC runs*) and its commit. Figures that rest on
@@ -39,32 +44,34 @@ the typical-only SRAM views or the stated SRAM power are estimates. The
 figures of release 1.0 come from run signoff_flush_pulse and the own checks
 of run flush_pulse (commit 4f5328f), those of release 1.1 from run
 signoff_eco1 and its own checks (commit a3e262a, in the clone of run
-release_1_0), and those of release 2.0 from run signoff_release_2_0 and its
-own checks (commit 25f3464, in a clean clone).
+release_1_0), those of release 2.0 from run signoff_release_2_0 and its
+own checks (commit 25f3464, in a clean clone), and those of release 2.1
+from run signoff_release_2_1 and the own checks of run release_2_1 (commit
+7a3b2e7, in a clean clone).
 
-| Target                          | Specification      | Release 1.0                       | Release 1.1 (ECO 1)               | Release 2.0 (`make signoff` in a clean clone) |
-|---------------------------------|--------------------|-----------------------------------|-----------------------------------|-----------------------------------|
-| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0 | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | +19.2 ps, the same path; +31.5 ps to the same clock-gate enable | +42.7 ps, `read_way` to `pc_select_q` |
-| Hold at FF                      | WNS >= 0 | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | +4.6 ps, the same input; +10.9 ps at TT, +7.9 ps at SS | +5.3 ps, `hold_depth_q[27]` to a scan input; +10.5 ps at TT, +9.6 ps at SS |
-| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold | +641.3 ps setup, +4.6 ps hold | +664.1 ps setup (an output), +5.3 ps hold |
-| Register-port clock (`axi_clk`) | 1818 ps | +138.3 ps setup at SS, +8.4 ps hold at FF | +41.6 ps setup at SS (`axi_araddr` through the new read merge), +6.4 ps hold at FF | +130.2 ps setup at SS (`axi_araddr`), +8.2 ps hold at FF |
-| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | 28.4 ps at SS, 26.6 ps at TT, 26.7 ps at FF (4,664 registers in func, 4,816 in shift); `axi_clk` 7.4 ps (72 registers) | 26.8 ps at SS, 22.4 ps at TT, 19.5 ps at FF, in both modes (4,660 registers in func, 4,812 in shift); `axi_clk` 9.6 ps; 1 clock cell stepped by the last-violation round, for a clock buffer that the round had added |
-| Clock-pin slew at TT            | 60 ps | 35.3 ps, 0 of 16,569 pins over | 58.8 ps, 0 of 16,643 pins over | 34.4 ps, 0 of 16,644 pins over; 3 clock-path pins over the SDCs' 60 ps at SS (up to 67.9 ps, own check fails), none at FF |
-| Signal slew                     | 320 ps | 316.1 ps worst at SS, 0 pins over | 316.1 ps worst at SS, 0 pins over | 316.0 ps worst at SS, 0 pins over |
-| Tile interval, sustained        | 2 cycles at most | 2.000 cycles | 2.000 cycles | 2.000 cycles |
-| Latency, first half to result   | 13 cycles at most | 13 cycles, every tile | 13 cycles, every tile | 13 cycles, every tile |
-| Workload power                  | 52.0 mW at most (2.0 goal) | 57.4 mW (estimate) | 57.6 mW (estimate) | 42.0 mW (estimate; 11.5 mW of the cut rests on the SRAM views' clock energy) |
-| Power outside the macros        | 25.0 mW at most (2.0 goal) | about 28.0 mW | 28.2 mW | 24.0 mW |
-| Cells (plan about 50,000)       | 100,000 locked | 76,122 synthesized, 86,734 placed | 76,747 synthesized (patched RTL), 87,635 placed | 76,975 synthesized, 87,842 placed, 1,034 of them spare cells |
-| Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | unchanged | unchanged |
-| Utilization, routed             | 54% within 1 point | 54.32% | 54.62% | 54.84% |
-| SLVT share of cells             | 32% at most | 11.04% | 11.37% | 10.77% |
-| Static IR drop per rail         | 3% at most | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | 2.73% VDD (19.1 mV), 2.33% VSS (16.3 mV) | 2.09% VDD (14.6 mV), 1.45% VSS (10.1 mV) |
-| DRC, LVS and routing            | clean | clean; 0 router violations | clean | clean; 0 router violations |
-| Equivalence with the RTL        | proved             | proved (16,569 registers)         | proved against the patched RTL (16,643 registers) | proved (16,644 registers) |
-| Gate-level testbench runs       | every run | 24 of 24 | 24 of 24 | 24 of 24 |
-| Coverage, lines and branches    | 90% | 99.6% and 99.5% | 99.6% and 99.5% (ECO testbench) | 99.6% and 99.1% |
-| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 |
+| Target                          | Specification      | Release 1.0                       | Release 1.1 (ECO 1)               | Release 2.0 (clean clone, not signed off) | Release 2.1 (`make signoff` in a clean clone) |
+|---------------------------------|--------------------|-----------------------------------|-----------------------------------|-----------------------------------| -----------------------------------|
+| Core clock at SS (setup WNS)    | 909 ps, WNS >= 0 | +19.2 ps, an output path of the L2 link; +31.5 ps to a clock-gate enable | +19.2 ps, the same path; +31.5 ps to the same clock-gate enable | +42.7 ps, `read_way` to `pc_select_q` | +5.5 ps, `read_way` to `pc_plane1_q`; +164.3 ps at TT, +231.0 ps at FF |
+| Hold at FF                      | WNS >= 0 | +4.2 ps; +10.9 ps at TT, +7.7 ps at SS | +4.6 ps, the same input; +10.9 ps at TT, +7.9 ps at SS | +5.3 ps, `hold_depth_q[27]` to a scan input; +10.5 ps at TT, +9.6 ps at SS | +4.9 ps, `l2_fill_data[103]` to the L2 link's write register; +8.7 ps at TT, +7.2 ps at SS |
+| Shift mode at 200 MHz           | setup and hold >= 0 | +652.0 ps setup, +4.2 ps hold | +641.3 ps setup, +4.6 ps hold | +664.1 ps setup (an output), +5.3 ps hold | +721.6 ps setup (an output), +4.9 ps hold |
+| Register-port clock (`axi_clk`) | 1818 ps | +138.3 ps setup at SS, +8.4 ps hold at FF | +41.6 ps setup at SS (`axi_araddr` through the new read merge), +6.4 ps hold at FF | +130.2 ps setup at SS (`axi_araddr`), +8.2 ps hold at FF | +129.4 ps setup at SS (`axi_araddr`), +8.1 ps hold at FF |
+| Port registers from mean arrival | 30 ps in the specification; sign-off 45.5 ps (func), 250 ps (shift) | 28.5 ps at SS, 26.7 ps at TT, 26.8 ps at FF, in both modes (4,664 registers in func, 4,751 in shift); `axi_clk` 2.7 ps | 28.4 ps at SS, 26.6 ps at TT, 26.7 ps at FF (4,664 registers in func, 4,816 in shift); `axi_clk` 7.4 ps (72 registers) | 26.8 ps at SS, 22.4 ps at TT, 19.5 ps at FF, in both modes (4,660 registers in func, 4,812 in shift); `axi_clk` 9.6 ps; 1 clock cell stepped by the last-violation round, for a clock buffer that the round had added | 24.1 ps at SS, 21.2 ps at TT, 19.1 ps at FF, in both modes (4,664 registers in func, 4,816 in shift); `axi_clk` 11.2 ps; no clock cell stepped by the last-violation round |
+| Clock-pin slew at TT            | 60 ps | 35.3 ps, 0 of 16,569 pins over | 58.8 ps, 0 of 16,643 pins over | 34.4 ps, 0 of 16,644 pins over; 3 clock-path pins over the SDCs' 60 ps at SS (up to 67.9 ps, own check fails), none at FF | 33.7 ps, 0 of 16,651 pins over; clock paths 54.3 ps worst at SS, 0 pins over the SDCs' 60 ps (own check passes) |
+| Signal slew                     | 320 ps | 316.1 ps worst at SS, 0 pins over | 316.1 ps worst at SS, 0 pins over | 316.0 ps worst at SS, 0 pins over | 309.4 ps worst at SS, 0 pins over |
+| Tile interval, sustained        | 2 cycles at most | 2.000 cycles | 2.000 cycles | 2.000 cycles | 2.000 cycles |
+| Latency, first half to result   | 13 cycles at most | 13 cycles, every tile | 13 cycles, every tile | 13 cycles, every tile | 13 cycles, every tile |
+| Workload power                  | 52.0 mW at most (2.0 goal) | 57.4 mW (estimate) | 57.6 mW (estimate) | 42.0 mW (estimate; 11.5 mW of the cut rests on the SRAM views' clock energy) | 41.8 mW (estimate; the SRAM clock gates' 11.5 mW rests on the SRAM views' clock energy) |
+| Power outside the macros        | 25.0 mW at most (2.0 goal) | about 28.0 mW | 28.2 mW | 24.0 mW | 23.8 mW |
+| Cells (plan about 50,000)       | 100,000 locked | 76,122 synthesized, 86,734 placed | 76,747 synthesized (patched RTL), 87,635 placed | 76,975 synthesized, 87,842 placed, 1,034 of them spare cells | 77,219 synthesized, 88,055 placed, 1,034 of them spare cells |
+| Die area                        | 35,900 to 36,600 um2 | 36,564 um2 (165.60 x 220.80 um, 4:3) | unchanged | unchanged | unchanged |
+| Utilization, routed             | 54% within 1 point | 54.32% | 54.62% | 54.84% | 54.87% |
+| SLVT share of cells             | 32% at most | 11.04% | 11.37% | 10.77% | 9.70% |
+| Static IR drop per rail         | 3% at most | 2.68% VDD (18.8 mV), 2.12% VSS (14.8 mV) | 2.73% VDD (19.1 mV), 2.33% VSS (16.3 mV) | 2.09% VDD (14.6 mV), 1.45% VSS (10.1 mV) | 1.49% VDD (10.4 mV), 1.73% VSS (12.1 mV) |
+| DRC, LVS and routing            | clean | clean; 0 router violations | clean | clean; 0 router violations | clean; 0 router violations |
+| Equivalence with the RTL        | proved             | proved (16,569 registers)         | proved against the patched RTL (16,643 registers) | proved (16,644 registers) | proved (16,656 registers to the netlist, 16,762 to the RTL) |
+| Gate-level testbench runs       | every run | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| Coverage, lines and branches    | 90% | 99.6% and 99.5% | 99.6% and 99.5% (ECO testbench) | 99.6% and 99.1% | 99.6% and 99.1% |
+| Mutants caught                  | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 |
 
 The power goals and the breakdown by unit and cell kind of the layouts are
 in the run records *Run: workload power of the release 1.1 layout*, *Run:
@@ -72,9 +79,80 @@ workload power of the first 2.0 layout* and *Run: workload power of the
 release 2.0 layout*, and the plan that set them in the Menkar-ZC power
 plan.
 
+## Release 2.1
+
+Release 2.1 is commit 619467b, whose stage inputs equal those of commit
+7a3b2e7 (the commits between them change documents, tests and records
+only, the run's figures in runs/signoff.csv among them). A clone of the
+project at 7a3b2e7 with an empty build folder ran `make signoff RECORD=1
+THREADS=12` whole (run release_2_1, 181 minutes): every stage from
+synthesis, then the whole sign-off, **SIGNOFF PASS** with 27 checks (run
+signoff_release_2_1), and the own checks, all seven of which passed (the
+clock-path slew check at 54.3 ps worst at SS). Brought to 619467b, the
+clone ran `signoff run signoff/menkar_zc.toml --release` on the same
+database (run release_2_1_bars): **SIGNOFF PASS** with 28 checks, the
+record among them. `make views` there listed all nine views, and `signoff
+lock` passes in the checkout, since the clone has no lock to compare with
+(N/A there). Record *Run: release 2.1, clear forwarding and register-port
+reset* gives the faults, benches, mends, lines and figures. A clone at
+619467b with an empty build folder rebuilds it by the same command. The
+mends were laid out by this new run from the RTL, not by a metal-only ECO
+on the release 2.0 database, so no ECO script or patch belongs to them.
+What changes against release 2.0:
+
+| Part           | Change | Run or checked by |
+|----------------|--------|-------------------|
+| RTL            | Tile pipe: a tile whose youngest older tile of the same entry, one to four slots ahead, is a clear takes that clear's entry (state 0 and its index) and looks CLEAR_VALUE up at its own LK, where it took the clear's merged samples; the older tiles are matched while its H0 is in IN and the select is registered into LK. Register file: a register takes `axi_rst_n` at every `axi_clk` edge and holds `axi_bvalid`, `axi_rvalid` and the counter clear low from the first edge that samples it low. | `make clear-forward` (180 cases; 24 failures on the release 2.0 tile pipe), `make register-port` (13 failures on the release 2.0 register file), both `-bad` targets, `make test`, `make prove`, `make gate-check`, `make bench-bad` (27 of 27, run bench_bad_2_1) |
+| Flow           | The clock-path slew fix of commits 162f83f and 16b48f1 (strip leaf cells moved to a last node on their side of the SRAMs, a BUFx8 for a buffer pair that takes over 4 moved port registers, the last-violation round sizing up the driver of a clock-tree input over 56 ps, FIRM cells dont-touch in its repair). | own check of the clock-path slew, run release_2_1 |
+| Tests          | The directed benches tests/clear_forward and the response-valid cases of tests/register_port, each with a patched copy that it fails; CI runs them. `make prove` proves in every state that each child clock gate's enable implies its parent's (commit df0e0d0). | `make ci` |
+| Documents      | Interface (registers' unused bits, STATUS.miss pending, `in_ready` at H1 edges, reads at the edge where a reset acts, the register file before its first reset, the register port under `axi_rst_n`, and the requests that meet), specification, integration notes (outline, pins, current figures), verification. | |
+
+The runs that support it (table *Menkar-ZC runs*):
+
+- Runs clear_forward, register_port_mend, clear_forward_bad,
+  register_port_bad_mend, bench_mend and bench_bad_2_1: the benches on the
+  mended RTL and on the RTL of release 2.0, and the locked testbench and
+  the patched copies on the mended RTL.
+- Run release_2_1_first: the clean-clone build of the first mend
+  (fa8912d), stopped in detailed routing; at the clock-tree stage the
+  older-clear select missed setup at `pc_clear_q` by 20.9 ps, and
+  synthesis had merged the raw `axi_rst_n` with the scan-mode reset
+  multiplexer into a false path to `axi_wready` of -320.1 ps. Commit
+  7a3b2e7 mends both.
+- Runs release_2_1, signoff_release_2_1 and release_2_1_bars: the release
+  build (+5.5 ps setup at SS, +4.9 ps hold at FF, 41.80 mW and 23.79 mW
+  outside the macros, utilization 54.87%, 4,818 hold cells). runs/signoff.csv
+  holds its figures and runs/worst_paths.txt its worst paths.
+
+What stays open, with the reason:
+
+- Setup at SS is +5.5 ps, 37.2 ps less than in release 2.0, on the path
+  from `read_way` through the way select of the entry word to
+  `pipe.pc_plane1_q[59]`, which the mends do not touch; an AO21x1 on it
+  drives 19 fF at 304 ps of slew. The margin is met, but small.
+- 11.46 mW of the power cut of release 2.0 rests on the fakeram views'
+  clock-pin energy of 1.345 pJ at every edge, which a compiled SRAM does
+  not draw when it is not selected. Without it the layout would draw about
+  53.3 mW, over the 52.0 mW goal. The power outside the macros meets its
+  goal without it.
+- One control mutant of the 20 drawn survives: the core reset lost on
+  `pipe.gather_valid_q` (rtl/tile_pipe.sv:95), which no allowed reset
+  length shows, as in release 2.0; the testbench is locked.
+- The locked testbench does not reach the two faults: it passed on the RTL
+  of release 2.0. They are judged by the directed benches, which run
+  beside it and not in the sign-off command.
+- A write that the register file holds behind a response hidden by
+  `axi_rst_n` is abandoned, and a flush written at the first edge that
+  samples `axi_rst_n` low is still served, without a response; the
+  interface, section 8.2, states both.
+
 ## Release 2.0
 
-Release 2.0 is commit 85778a3, whose stage inputs equal those of commit
+**Release 2.0 is not signed off.** Its clean-clone build passed the whole
+sign-off but failed the clock-path slew own check (below), and the fix was
+signed off only on a build taken up from the clock tree, not from a clean
+clone; release 2.1 carries the fix and stands in its place. Release 2.0 is
+commit 85778a3, whose stage inputs equal those of commit
 25f3464 (the two commits after it change records only, the run's figures
 in runs/signoff.csv among them). It is the respin of the block from its RTL after ECO 1.
 A clone of the project at 25f3464 with an empty build folder ran `make
@@ -151,10 +229,10 @@ What stays open, with the reason:
   over, 54.9 ps at SS) with SIGNOFF PASS (run signoff_slew_fix: +32.1 ps
   setup at SS, +5.3 ps hold at FF, 42.03 mW, 24.01 mW outside the macros,
   utilization 54.84%). That run was built from the clock tree on release
-  2.0's placement, not in a clean clone, so release 2.0 stands at 85778a3
-  until a clean clone at the fix's commit has run `make signoff` whole and
-  `signoff run --release`.
-- The last-violation round still steps one clock cell: in release 2.0 a
+  2.0's placement, not in a clean clone, so release 2.0 is not signed off.
+  The clean-clone build of release 2.1, which carries the fix, passes the
+  check (run release_2_1, 54.3 ps worst at SS).
+- The last-violation round still stepped one clock cell: in release 2.0 a
   clock sink buffer that its first pass had added for 9 statistics
   registers (now behind a BUFx8 from the clock-tree stage, and no longer
   touched), and in run slew_fix the output tile gate's clone
@@ -162,7 +240,8 @@ What stays open, with the reason:
   at 29.8 ps early on the first ECO round's extraction (within the
   specification's 30 ps, over the round's 28 ps target). The clock-tree
   stage left that register at 23.8 ps on its estimate, with no leaf of its
-  gate within 20 um nearer the mean.
+  gate within 20 um nearer the mean. In release 2.1 neither pass stepped a
+  clock cell (run release_2_1, worst port register 24.1 ps).
 - 11.46 mW of the 15.64 mW cut rests on the fakeram views' clock-pin energy
   of 1.345 pJ at every edge, which a compiled SRAM does not draw when it is
   not selected. Without it the layout would draw about 53.5 mW, over the
@@ -392,6 +471,21 @@ release 1.1 power breakdown that they act on, and were reviewed before they
 were written (Menkar-ZC design review, section 7). `make test`, `make
 prove`, `make gate-check` and `make bench-bad` pass on them.
 
+Release 2.1 changes the RTL for two faults seen at the ports, each with a
+directed bench that fails on the RTL of release 2.0 and passes on the mend
+(section Release 2.1). In the tile pipe, a write one to four slots behind a
+clear of its tile took the clear's merged samples, and with them the clear
+value that the clear had looked up, so a CLEAR_VALUE write or register-file
+reset completed before the write was accepted was not seen (`make
+clear-forward`: 24 failures on the release 2.0 tile pipe, run
+clear_forward). The write now takes the clear's entry and looks the value
+up itself, with the match registered one stage earlier. In the register
+file, `axi_bvalid` and `axi_rvalid` stayed high for two `axi_clk` edges
+after `axi_rst_n` fell, against the AMBA AXI protocol specification,
+section A3.1.2 (`make register-port`: 13 failures on the release 2.0
+register file, run register_port_mend). A register that takes `axi_rst_n`
+at every edge now holds them low from the first edge that samples it low.
+
 The outline is derived from the routed areas of run signoff_port_modes
 in the specification, section Outline: a die of 165.60 x 220.80 um, whose
 core of 163.404 x 217.080 um holds the layout of run outline_54 at 54.30%
@@ -414,7 +508,7 @@ The following tools must be installed and on `PATH`.
 | ImageMagick (`convert`)             | the README's layout pictures (`make picture`) |
 | SBY with z3                         | the proofs of the statistics counters (`make prove`) |
 | Yosys's Python module (`yosys -y`)  | the clock gates' implication proof (`make prove`) |
-| GNU patch                           | the patched copies of `make bench-bad` and `make register-port-bad` |
+| GNU patch                           | the patched copies of `make bench-bad`, `make register-port-bad` and `make clear-forward-bad` |
 
 ## 2 Test
 
@@ -422,7 +516,9 @@ The testbench and the design description are checked with
 
     signoff run signoff/menkar_zc.toml --only lock,design,bench,coverage,mutants
 
-which `make test` also runs. `make prove` proves the statistics counters
+which `make test` also runs. The testbench in tb/ is locked; the directed
+benches `make register-port` and `make clear-forward` (section 3) cover
+cases that it does not reach. `make prove` proves the statistics counters
 and that each child clock gate's enable implies its parent's in every
 state, and `make gate-check` runs every testbench run with the clock and data
 gates checked at each edge.
@@ -440,7 +536,7 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make early`           | constraints, taps, macros and supplies of the placed design |
 | `make check-floorplan` | floorplan targets of the placed design                    |
 | `make spare-cells`     | table and picture of the spare cells of the placed design (`SPARE_DB` for another) |
-| `make ci`              | the test, the register-port bench and its bad copy, the proofs, the gate check, and all the stages above, as CI runs them |
+| `make ci`              | the test, the register-port and clear-forward benches and their bad copies, the proofs, the gate check, and all the stages above, as CI runs them |
 | `make cts`, `route`, `finish`, `eco`, `eco-fix` | clock tree, routing, fill, the first ECO round, the last-violation round and final database |
 | `make signoff`         | every stage to GDS, the whole `signoff` run and the own checks of the final database |
 | `make prove`           | the proofs of the counters' saturation and read path (SBY, smtbmc with z3) and of each child clock gate's enable implying its parent's (Yosys SAT) |
@@ -452,8 +548,10 @@ Each stage of the flow is a make target, and each runs the stages before it.
 | `make report-sram-clocks` | SRAM clock pins against the register mean, and SRAM path slack, at SS and FF |
 | `make picture`         | runs/route_small.png and runs/route.png from the final layout |
 | `make bench-bad`       | the testbench, the proofs and the gate check on copies of the RTL with one fault each, every one caught |
-| `make register-port`   | the directed bench of a flush against a register-file reset, two writes outstanding |
-| `make register-port-bad` | the same bench on copies of the RTL with the old flush toggle and with an abandoned flush served, which it must fail |
+| `make register-port`   | the directed bench of the register port: flushes against a register-file reset, two writes outstanding, and `axi_bvalid` and `axi_rvalid` at every edge at which `axi_rst_n` is low |
+| `make register-port-bad` | the same bench on copies of the RTL with the old flush toggle, with an abandoned flush served and with the response valids left to the synchronized reset, which it must fail |
+| `make clear-forward`   | the directed bench of a write 1 to 6 slots behind a clear of its tile, with a CLEAR_VALUE write or a register-file reset at each edge between them (180 cases) |
+| `make clear-forward-bad` | the same bench on a copy of the tile pipe in which the write takes the clear's merged samples, which it must fail |
 | `make model`           | the Murphi models of the L2 link and the pipe (outside CI) |
 
 A stage runs again only when the content of its inputs changes. OpenROAD
