@@ -232,3 +232,16 @@ inside their bands). The clock figures at SS::
 runs/release_2_1_small.png is the routed layout of this run as the finish
 stage draws it, before the ECO rounds, 600 x 800 px, with the 47 spare-cell
 clusters marked.
+
+8 Release bars
+==============
+
+Run release_2_1_bars, at 619467b on the same database, passed the release
+bars, the record among them::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS menkar_zc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make views`` in the clone then listed all nine views: the GDS, the
+netlist, the LEF, the Liberty views at SS and FF, the SPEF at SS and FF,
+and the routed SDCs of both modes.

@@ -317,6 +317,9 @@ release_2_1                       7a3b2e7  ECO rounds and   +5.5    \-       +4.
 signoff_release_2_1               7a3b2e7  whole sign-off   +5.5    0        +4.9    \-        0       12,989  SIGNOFF PASS (27); 41.80 mW,
                                                                                                                23.79 mW outside the macros,
                                                                                                                54.87% utilization
+release_2_1_bars                  619467b  release bars     +5.5    0        +4.9    \-        0       12,989  SIGNOFF PASS (28), the
+                                                                                                               record among them; make
+                                                                                                               views: 9 of 9 views
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM
