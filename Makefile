@@ -7,6 +7,8 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := help
 
 FLOW_HOME   ?= /opt/orfs/flow
+# The OpenROAD stages read the kit from the environment
+export FLOW_HOME
 FLOW_DIR    ?= build/flow
 STAMPS      := $(FLOW_DIR)/stamps
 LOGS        := $(FLOW_DIR)/logs
