@@ -320,6 +320,11 @@ signoff_release_2_1               7a3b2e7  whole sign-off   +5.5    0        +4.
 release_2_1_bars                  619467b  release bars     +5.5    0        +4.9    \-        0       12,989  SIGNOFF PASS (28), the
                                                                                                                record among them; make
                                                                                                                views: 9 of 9 views
+ci_2_1, CI from a clone           ae387ad  placement        \-      \-       \-      \-        \-      \-      env -i with an empty HOME:
+                                                                                                               every step passed in 23 min
+                                                                                                               (the clear-forward and
+                                                                                                               register-port benches and
+                                                                                                               their bad copies among them)
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM
