@@ -408,12 +408,13 @@ synchronous reset, which acts from the third ``axi_clk`` edge that samples
 From the first ``axi_clk`` edge that samples ``axi_rst_n`` low, and for as
 long as it stays low, ``axi_bvalid`` and ``axi_rvalid`` are low and no
 response is raised, as the AMBA AXI protocol specification, section A3.1.2,
-requires of a slave. A response still waiting at that edge can no longer be
-taken and is dropped, and a write held behind it is abandoned. A write whose
-address and data were taken before that edge, with no response waiting,
-takes effect at the next edge without a response: its register holds the
-written value until the reset acts, and a flush that it writes is requested,
-but a counter clear, which its response would make, is not.
+requires of a slave. A response waiting at that edge is taken there if its
+ready input is high, and is dropped otherwise. A write whose address and data
+were taken before that edge takes effect without a response at that edge if
+no response waits there, at the next edge if the response waiting there is
+taken, and not at all if it is dropped: its register holds the written value
+until the reset acts, and a flush that it writes is requested, but a counter
+clear, which its response would make, is not.
 
 When the reset acts, it returns every register but STAT_TILES and
 STAT_SPILLS to its reset value, leaves the two counters counting, abandons a
@@ -490,11 +491,16 @@ register-file reset acts                           raised (it is not at an edge 
 CONTROL flush whose address and data are taken     dropped without a response, since the
 but whose write has not taken effect when a        reset abandons the write
 register-file reset acts
-Write or read response waiting, or due, at an      dropped: ``axi_bvalid`` and ``axi_rvalid``
-``axi_clk`` edge that samples ``axi_rst_n`` low    are low from that edge for as long as
-                                                   ``axi_rst_n`` is low, and no response is
-                                                   raised in that time; a write held behind
-                                                   a waiting response is abandoned
+Write or read response waiting, or due, at an      dropped, unless its ready input is high at
+``axi_clk`` edge that samples ``axi_rst_n`` low    the first such edge, which takes it if it
+                                                   waits there: ``axi_bvalid`` and
+                                                   ``axi_rvalid`` are low from that edge for
+                                                   as long as ``axi_rst_n`` is low, and no
+                                                   response is raised in that time; a write
+                                                   held behind a dropped response is
+                                                   abandoned, and one held behind a response
+                                                   taken there takes effect at the next edge
+                                                   without a response
 Register access during a core reset or in the      served as at any other time, since the
 first ``axi_clk`` cycle after it                   register file keeps running
 Fill with a wrong address                          dropped

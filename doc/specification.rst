@@ -142,11 +142,13 @@ is also taken, ahead of the synchronizer, by a plain register at every
 ``axi_clk`` edge, which holds ``axi_bvalid``, ``axi_rvalid`` and the counter
 clear low from the first edge that samples it low for as long as it is low,
 as the AMBA AXI protocol specification, section A3.1.2, requires of a
-slave. A response that waits or is raised in that time stays hidden until
-the synchronized reset clears it, and a write held behind it is abandoned. A
-write whose address and data were taken before that edge, with no response
-waiting, still takes effect at the next edge, without a response, and the
-CONTROL counter clear, which the response makes, is hidden with it.
+slave. A response waiting at that edge is taken there if its ready input is
+high. One that is not taken there, or is raised while ``axi_rst_n`` is low,
+stays hidden until the synchronized reset clears it, and a write held behind
+it is abandoned. A write whose address and data were taken before that edge
+takes effect without a response at that edge if no response waits there,
+and at the next edge if the response waiting there is taken; the CONTROL
+counter clear, which the response makes, is hidden with the response.
 ``axi_rst_n`` reaches no output of the block without a register, so that
 synthesis cannot merge the raw port with the scan-mode reset multiplexer
 into the cone of the ready outputs, which would make a logically false path

@@ -289,10 +289,13 @@ The failing lines are listed in the Menkar-ZC testbench cases, section 5.
 
 A directed bench of the register port (``tests/register_port``, ``make
 register-port``) puts two writes outstanding: a flush written while the
-response of a CLEAR_VALUE write waits, with the master taking that response
-at the edges around the first ``axi_clk`` edge at which ``axi_rst_n`` is
-low. In each case the flush takes effect before the synchronized reset acts
-and must be served, with a response only when it is raised before that edge.
+response of a CLEAR_VALUE write waits, with the master raising
+``axi_bready`` for that response 2, 1 or 0 edges before the first
+``axi_clk`` edge at which ``axi_rst_n`` is low (0 is that edge), or 1 edge
+after it. When the response is taken, the flush takes effect before the
+synchronized reset acts and must be served, with a response only when it is
+raised before that edge; at 1 edge after, the response is hidden and not
+taken, and the flush write waits behind it and is abandoned.
 The bench also writes a flush over three dirty entries at five alignments
 with the register-file reset (acting 0 to 4 ``axi_clk`` edges after the
 write is taken, the response taken or not), and checks which flushes are

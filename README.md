@@ -141,10 +141,12 @@ What stays open, with the reason:
 - The locked testbench does not reach the two faults: it passed on the RTL
   of release 2.0. They are judged by the directed benches, which run
   beside it and not in the sign-off command.
-- A write that the register file holds behind a response hidden by
-  `axi_rst_n` is abandoned, and a flush written at the first edge that
-  samples `axi_rst_n` low is still served, without a response; the
-  interface, section 8.2, states both.
+- A response waiting at the first edge that samples `axi_rst_n` low is
+  taken there if its ready input is high, and a write held behind it then
+  takes effect at the next edge without a response; a write held behind a
+  response that is not taken there is abandoned, and a flush whose write
+  takes effect at that edge is still served, without a response; the
+  interface, section 8.2, states these.
 
 ## Release 2.0
 
