@@ -325,6 +325,10 @@ ci_2_1, CI from a clone           ae387ad  placement        \-      \-       \- 
                                                                                                                (the clear-forward and
                                                                                                                register-port benches and
                                                                                                                their bad copies among them)
+ci_2_1_docs, CI from a clone      68e295c  placement        \-      \-       \-      \-        \-      \-      env -i with an empty HOME:
+                                                                                                               every step passed in 20 min;
+                                                                                                               documents only, no stage
+                                                                                                               input changed
 ================================  =======  ===============  ======  =======  ======  ========  ======  ======  ============================
 
 Run sram_clocks (commit 4ee1127) reports the SRAM clock pins and the SRAM
